@@ -255,8 +255,10 @@ falls to three edges after it rises. Within it:
 ``in_ready`` is high after edge e1 + 3, so the first ingress beat can move at
 edge e1 + 4. Outside the window the market-data bus is exactly two cycles from
 pin to pin: a beat sampled at edge e leaves on ``md_out_*`` after edge e + 1,
-for the receiver to take at edge e + 2. ``md_out_data`` holds its last beat
-while ``md_out_valid`` is low.
+for the receiver to take at edge e + 2. Outside the window ``md_out_data``
+holds its last beat while ``md_out_valid`` is low. Within the window the data
+registers keep loading, because every clock gate opens during reset, so
+``md_out_data`` is not defined there.
 
 Reset clears every level slot and every pending answer, and loads the default
 entry into all 16 classes. The level banks, allocation banks and fill-output

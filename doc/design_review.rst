@@ -1,0 +1,130 @@
+Design review
+=============
+
+Each row below is a fault in the plan that a worked case showed, before
+design work started (R1 to R11) or after a later change (R12, R13), with its
+fix and the testbench run, flow stage or test that covers it. Run records are
+kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 29 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Market-data valid flops gated by their own valid. After one beat and
+       then idle, stage 1 keeps its 1 and ``md_out_valid`` sticks high. In
+       reset with the bus idle the valid flops see no edge.
+     - high
+     - Both valid flops on the free clock with a reset. Only the 512 data
+       bits of a stage are gated, by the valid that feeds the stage.
+     - Run mdbus (single beats, bursts, gaps, exactly two cycles). Four-state
+       simulation after reset.
+   * - R2
+     - Synchronous reset blocked by a closed clock gate. Without traffic the
+       class-table defaults are never loaded, and a level of an unwritten
+       class can run with quantum 0 and never end.
+     - high
+     - The enable of every gate includes its local reset. Valid and state
+       flops stay on the free clock.
+     - Four-state simulation after reset (table defaults, control outputs).
+       Run reset (a level of an unwritten class right after reset).
+   * - R3
+     - Unbounded leftover passes. Minimum lot 65535, quantum 1, 256 orders of
+       65535 and A = T - 1 need 65,535 single passes, about 2.6 million
+       cycles with ``in_ready`` low. A one-order level is as bad.
+     - medium
+     - Multi-round passes, which give the fills of m single passes. At most
+       2N + 1 leftover passes, and the longest level in cycles is stated.
+     - Run passes (both cases, against the model and the cycle bound).
+       ``tests/test_model.py``.
+   * - R4
+     - One-sided, narrow quotient correction. For A' = 7, T' = 8, q = 3 the
+       estimate can be 3 against an exact 2.625, the remainder -3 reads as
+       unsigned and the lane fills 5. Without guard columns the error
+       reaches -3 to +4.
+     - high
+     - Three or more guard columns, a signed 27-bit remainder, -1 on a
+       negative remainder and +1 on one of T' or more. The bound is derived
+       both ways in arithmetic.rst.
+     - ``model/lane_arith.py`` (exhaustive at reduced widths). Runs cases and
+       random.
+   * - R5
+     - Reset cannot reach the south and east ports in its first cycle
+       (about 93 ps to ``out_valid``, 53 ps to ``md_out_valid``), so they
+       stay high for D cycles and market-data beats after the release are
+       dropped.
+     - medium
+     - The reset window of a port is its pin edge plus D = 3. Beats inside it
+       are dropped, and outside it the bus is exactly two cycles.
+     - Run reset (each reset alone in mid-traffic, an access on every port
+       in the first cycle after the window).
+   * - R6
+     - Centre column taller than the core. AB pair (84 um) over FB pair
+       (46.8 um) under the 42 um LB band is 172.8 um against 141 um, and
+       egress is walled in.
+     - high
+     - FBs on the south edge beside the column, facing the egress logic. The
+       minimum core height (125 um) is derived and checked against the
+       trial synthesis.
+     - Floorplan stage at the trial synthesis and its run record, layout
+       picture, floorplan check in CI.
+   * - R7
+     - AB pins facing away from half of the lanes. 320 to 450 nets cross the
+       pair on M6 beside the 513-bit bus, 65 to 73% of the tracks.
+     - medium
+     - AB0 and AB1 face one shared channel with the residue unit and fill
+       update. The bus gets an M6 band over the LB rows.
+     - Global route at the trial placement, congestion over the AB pair and
+       the band, in its run record.
+   * - R8
+     - Cell ceiling of 164,000 above the about 110,000 synthesized cells that
+       sign-off fits in one level.
+     - medium
+     - Above about 110,000 cells ``LANES`` goes down and the goal is
+       restated. The ceiling stays, since it bounds a synthesis blow-up.
+     - First synthesis, cell count and ``LANES`` decision in its run record.
+   * - R9
+     - Grid too loose for 3%. About 2 W/mm2 with point-fed bumps at 50 um
+       scales to 3.2 to 3.9%, and single-cut stacks under M9 add about 1%.
+     - medium
+     - Pad-sized source patches at a bump pitch of 50 um or less, M9 pitch
+       of 25 um or less, multi-cut via arrays, wide-pitch M5 straps.
+     - IR analysis at the trial placement with estimated power, then the
+       sign-off IR check, in run records.
+   * - R10
+     - SRAM hold understated. 50 ps becomes 55 ps with the derate and 63 ps
+       with uncertainty, about 35 ps short on each of 1,140 inputs at FF,
+       4,000 to 6,000 hold cells.
+     - medium
+     - Hold budget of 63 ps plus clock OCV, taken by an early SRAM clock tap
+       and hold cells, counted in the cell budget, channels sized for them.
+     - Hold at FF and SS after the clock tree, with the hold-cell count, in
+       a run record.
+   * - R11
+     - Leftover passes cannot run back to back on a single-port AB, so a
+       pass costs about 40 cycles and not 32.
+     - medium
+     - No design change. The port, which serves ingress in the drains, still
+       sets 96 cycles a level up to two leftover passes.
+     - Run workload (``FIGURE level_cycles``). Run passes (two and three
+       leftover passes against the stated counts).
+   * - R12
+     - A reset in mid-packet leaves both streams misframed, because record
+       beats carry no kind field.
+     - high
+     - ``rst_n`` restarts framing on both neighbours. The sender starts
+       again with a header, and the receiver drops its partial packet.
+     - Run reset (a reset pulse at every beat position of a 256-order
+       level).
+   * - R13
+     - At ``LANES`` below 8 the memory map and data path lose records 4 to 7
+       of each beat.
+     - medium
+     - Eight level banks and eight-record rows at every ``LANES`` value, the
+       lanes serving a row over ceil(8 / LANES) cycles. Not built yet.
+     - None, since the RTL is built at ``LANES`` = 8 only.

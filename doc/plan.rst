@@ -1,0 +1,892 @@
+Design plan
+===========
+
+batfish-pra is the pro-rata fill allocation engine of one matching partition.
+The exchange's matching accelerator has four matching partitions, and each of
+them has one engine. The book partition, north of the engine, sends it crossed
+price levels, each an aggressor quantity and up to 256 resting orders in time
+priority. The engine splits the aggressor over the orders by the rule of the
+level's product class and returns a fill record for every order to the egress
+receiver on the south side. The feed encoder's 512-bit market-data bus also
+crosses the block, from the west edge to the gateway on the east edge, through
+two flop stages.
+
+The engine is hardened as one flat ASAP7 block, ``batfish_pra``, at 775.8 ps
+(1.2890625 GHz, one twentieth of the 25.78125 GBd order-entry lane rate). It
+contains 12 SRAM macros and about 82,000 placed cells. ``clk`` is the only
+clock and ``rst_n`` the synchronous, active-low reset. You will find the
+ports, the packet formats, the allocation rule and the behavior at the ports
+around a reset in interface.rst, and the lane arithmetic with its error bound
+in arithmetic.rst.
+
+A level takes four steps through the engine. Ingress writes its records into
+the level banks, one row of eight orders for each beat, and forms the level
+total on the fly. The reciprocal unit then works out the top-order grant and
+the ratio F once for the level. The allocation pass reads the rows back
+through eight lanes, each of which computes the share of one order, and the
+leftover passes hand out the residue in time priority. Egress finally reads
+the fills from a fill-output bank and sends the fill packet.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``pra_ingress``
+     - Input register and skid buffer, header and configuration decode,
+       packet framing, the eight level descriptors, the arrival order of
+       pending packets, the level-bank write port
+   * - Class table
+     - ``pra_class_table``
+     - 16 entries of minimum lot L (16 bits), leftover quantum Q (16 bits) and
+       top-order fraction P (8 bits)
+   * - Prefix-sum tree
+     - ``pra_prefix_tree``
+     - Sum of the eight quantities of a beat, the running total T (24 bits,
+       single-cycle accumulate), the top-order search
+   * - Reciprocal unit
+     - ``pra_recip``, ``pra_serial_div``
+     - Top-order grant g, A' = A - g and T' = T - g, the ratio
+       F = floor(A' x 2^f / T') from a restoring divider, the fill-all flag
+       (A >= T)
+   * - Lanes 0 to 7
+     - ``pra_lane``
+     - One lane for each level bank, pipelined as below
+   * - Residue unit
+     - ``pra_residue``
+     - Per-order caps, the prefix network over the eight capped quantities,
+       the residue register R (24 bits, single-cycle loop), the open-order
+       count
+   * - Pass sequencer
+     - ``pra_sequencer``
+     - Level order, pass count, the rounds m of the next pass, arbitration of
+       the bank ports
+   * - Egress
+     - ``pra_egress``
+     - Fill header from the descriptor, fill beats from the fill-output bank,
+       configuration answers in arrival order, output register and skid
+       buffer
+   * - Market-data pass-through
+     - ``pra_md_pipe``
+     - Two stages of 513 flops (valid and 512 data bits)
+   * - Infrastructure
+     - ``pra_reset_tree``, ``pra_clock_gate``, ``pra_lb_bank``,
+       ``pra_ab_bank``, ``pra_fb_bank``
+     - Reset distribution, clock gates and the wrappers of the three SRAM
+       types
+
+A level descriptor holds what the fill header reports (aggressor, count,
+class, tag, total, top order and grant, filled quantity, passes run) and the
+copy of the class entry that the level takes when its header is accepted.
+The fraction width f of F is given in arithmetic.rst.
+
+
+Lane pipeline
+-------------
+
+Record k of every row belongs to level bank k and lane k. During the
+allocation pass each lane takes one record a cycle. All lanes see the same
+level-wide values (A', T', F, g, L and the fill-all flag), which stay stable
+for the whole pass. Cycle 0 is the cycle in which the row address is at the
+level banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - 0
+     - Row address at the level-bank macros
+   * - 1
+     - Quantity q out of the bank, registered at the lane input with no logic
+       in front
+   * - 2
+     - Remaining quantity, q less g for the top order
+   * - 2 to 4
+     - Exact product P = A' x remaining quantity and the estimate
+       Qe = trunc(remaining quantity x F), side by side
+   * - 5 to 7
+     - Low 27 bits of Qe x T'
+   * - 8
+     - Signed remainder P - Qe x T' and its two compares
+   * - 9
+     - Corrected quotient, minimum-lot zeroing, fill selection (q when
+       A >= T), output register
+   * - 10
+     - Fill at the allocation-bank data pins, written at the end of the cycle
+
+The lane latency is 1 + LANE_DEPTH cycles from the level-bank read to the
+allocation-bank write. It is 10 cycles at LANE_DEPTH = 9 and must never exceed
+12. The two spare cycles are there for timing, so LANE_DEPTH can go to 10 or
+11 if a multiply needs another stage, and the steps of cycles 2 to 9 can move
+inside the lane as long as the total holds. An assertion in ``pra_lane``
+holds the latency. It fails when an output appears at any other distance than
+LANE_DEPTH cycles from its input, and when 1 + LANE_DEPTH exceeds 12.
+
+A leftover pass does not use the lanes. It reads a row from the level banks
+and the fills so far from the input allocation bank in the same cycle, passes
+them through the residue unit (RESIDUE_DEPTH = 4) and writes the new fills to
+the output allocation bank and the fill-output bank RESIDUE_DEPTH + 1 cycles
+after the read, in cycle 5.
+
+
+Memories
+--------
+
+All 12 memories are single-port macros of the kit, each behind a wrapper with
+a read latency of one cycle. A port serves one read or one write a cycle, and
+the read data is defined only in the cycle after a read. The kit gives the
+macros typical timing views only, so every SRAM figure in this document is an
+estimate. It has no simulation model of the 64x256 macro, and the project
+keeps its own models of all three in ``macros/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 24 32
+
+   * - Bank
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - LB0 to LB7
+     - ``fakeram7_256x32``
+     - 8
+     - quantity and slot of one order
+     - level slot (3 bits), row (5 bits)
+   * - AB0, AB1
+     - ``fakeram_256x128``
+     - 2
+     - eight fills of 16 bits
+     - level slot (3 bits), row (5 bits)
+   * - FB0, FB1
+     - ``fakeram7_64x256``
+     - 2
+     - eight (slot, fill) records
+     - 0, row (5 bits)
+
+A row is one beat of the level, numbered 0 to 31. Level bank k holds record k
+of every row. An allocation-bank word holds the eight fills of a row, record k
+in bits 16k+15:16k. A fill-output word is a finished fill beat in the layout
+of interface.rst, so egress sends it as it is read. A fill-output bank holds
+one level, which is why only its lower 32 rows are used.
+
+.. list-table:: Bank use while level n runs
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Step
+     - Level banks
+     - AB0
+     - AB1
+     - FB n mod 2
+   * - Ingress (cycles without a pass read)
+     - write
+     -
+     -
+     -
+   * - Allocation pass
+     - read
+     - write
+     -
+     - write
+   * - Leftover pass k, k odd
+     - read
+     - read
+     - write
+     - write
+   * - Leftover pass k, k even
+     - read
+     - write
+     - read
+     - write
+
+The allocation pass reads the level banks and writes AB0. Leftover pass k
+(k = 1, 2, and so on) reads AB (k + 1) mod 2 and writes AB k mod 2. Every pass
+also writes the level's fill-output bank, so that the bank holds the fills of
+the latest pass and the last pass leaves the final ones, also in a level that
+needs no leftover pass.
+
+A pass starts only after the last write of the pass before it. Each
+allocation bank therefore has one user at a time, and no pass reads a row
+that is still to be written. The level-bank port is shared by ingress writes
+and pass reads. The pass sequencer has priority, and ingress writes in every
+cycle in which no pass reads.
+
+Level n writes fill-output bank n mod 2 while egress reads level n - 1 from
+the other bank. The passes of level n wait until egress has read all of level
+n - 2. No bank is cleared, and no row is read before it has been written for
+the level that reads it.
+
+
+Level schedule and throughput
+-----------------------------
+
+A level of 256 orders takes 32 cycles of level-bank writes on ingress, during
+which the prefix-sum tree forms T and finds the top order. The reciprocal unit
+then runs once for the level, in about 24 cycles and never more than 32,
+while the passes of the level before go on. The allocation pass reads for 32
+cycles and each leftover pass for 32 more. Each pass is followed by its drain,
+the cycles up to its last write, 10 after the allocation pass (the lane
+latency) and about 8 after a leftover pass.
+
+The sustained workload streams full 256-order levels that each need exactly
+one leftover pass, with egress always ready. Two resources are shared by all
+of this work, the level-bank port and the pass engine.
+
+.. list-table:: Cycles per level on the sustained workload
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Work
+     - Level-bank port
+     - Pass engine
+   * - Ingress writes
+     - 32
+     -
+   * - Allocation pass and drain
+     - 32
+     - 32 + 10
+   * - Leftover pass and drain
+     - 32
+     - 32 + 8
+   * - Total
+     - 96
+     - 82
+
+The level-bank port sets the rate at 96 cycles a level. Ingress writes in the
+18 drain cycles and in the 14 cycles a level in which the pass engine waits
+for the next level, 32 in all. While the engine waits for a reciprocal, the
+port keeps serving ingress, so the wait costs no throughput as long as ingress
+has beats and a free level slot. Eight level slots let ingress run up to seven
+levels ahead. Ingress must write a row in every cycle in which the port is
+free and a row is waiting. A header beat needs no port cycle, provided the
+skid buffer already holds the beat behind it, otherwise each level loses one
+cycle (97). Egress sends 33 beats a level and does not bind.
+
+With p leftover passes the port needs 32 x (2 + p) cycles and the engine
+42 + 40p. The port sets the rate up to two leftover passes (128 against 122
+cycles) and the engine from three on (162 against 160).
+
+The workload run of the testbench prints ``FIGURE level_cycles N``, the mean
+number of cycles between the first output beats of consecutive levels over at
+least 16 levels after warm-up. Sign-off reads it as ``bench_level_cycles``.
+The locked goal is at most 104 cycles at 8 lanes, against the 96 derived
+here. The drains can grow by 14 cycles a level before the engine sets the
+rate, and by 22 before the goal is missed.
+
+
+Leftover passes
+---------------
+
+After the allocation pass the residue R = A' less the sum of the shares is
+handed out in leftover passes. interface.rst (Allocation rule) defines the
+rounds m that one pass grants and shows that a level of N orders needs at
+most 2N + 1 leftover passes. This section says how the engine runs them.
+
+The pass sequencer decides each pass from R and the number of open orders O
+at its start. O is counted over the fills of the pass before, from the lane
+outputs for the first leftover pass and by the residue unit for later ones.
+When R is below 2 x O x Q the pass is a single round (m = 1), otherwise
+m = floor(R / (O x Q)). The residue unit loads R and m on its start pulse,
+forms its cap limit min(m x Q, 65535) and raises ready, and the sequencer
+sends rows from the next cycle on. The residue register then updates every
+cycle as R <= max(R - S, 0), where S is the row's sum of caps
+min(cap limit, room), formed in an earlier stage. The grants
+min(cap, max(R - prefix, 0)) are formed beside R and registered, so the loop
+through R stays inside the unit. The sequencer reads R only between passes.
+The level ends with the pass that leaves R = 0.
+
+The gap between two passes is the drain of the first and the start of the
+second, about 8 cycles for a single round. A multi-round pass first divides R
+by O x Q, which adds up to 32 cycles to its gap unless the division finishes
+within the drain.
+
+With r = ceil(N / 8) rows, the pass engine therefore spends at most
+
+.. code-block:: text
+
+   W(N) = (r + 10) + (2N + 1) x (r + 8 + 32)
+
+cycles on one level, from the first read of its allocation pass to the last
+write of its last leftover pass. For N = 256 that is
+42 + 513 x 72 = 36,978 cycles, or 28.7 us. This is the longest level that any
+input can cause. On an engine with nothing else to do, its fill header leaves
+no more than W(N) + 40 cycles after the last beat of the level is accepted,
+which allows 32 cycles for the reciprocal and 8 for the start of the
+allocation pass and the egress pipeline.
+
+The bound is loose. The hardest case known has minimum lot 65535, quantum 1,
+fraction 0 and 256 orders of 65535, with A = T - 1. Every share is
+65534 and zeroed, so R = A = 16,776,959 and O = 256. The first leftover pass
+grants m = 65534 rounds, which leaves R = 255, and the second, a single
+round, gives one unit to each of the 255 oldest orders. That is
+42 + 72 + 40 = 154 cycles by the count above. A level of one order of 65535
+with the same class and A = 65534 ends in one leftover pass.
+
+
+Reset
+-----
+
+``rst_n`` is registered at the north edge, beside its pin, and fanned out
+through two more register levels, a distribution depth of D = 3 cycles.
+``pra_reset_tree`` holds the three levels, which are one flop at the pin, a
+second level at the centre of the core, and one third-level copy beside each
+unit. Each unit uses its copy as its synchronous, active-low reset. A hop of
+the tree is one cycle across at most about 200 um, so the tree needs no
+special care in timing. The reset window of each port runs from D edges after
+``rst_n`` falls at the pin to D edges after it rises. interface.rst (Reset)
+gives the exact edges and what each port does in the window.
+
+.. list-table:: State after reset
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Register
+     - Value
+   * - Level descriptors (8 slots)
+     - all empty
+   * - Ingress framing and skid buffer
+     - expecting a header, empty
+   * - Arrival order and pending answers
+     - empty
+   * - Pass sequencer and reciprocal control
+     - idle
+   * - Valid bits at the head of the lane and residue pipelines
+     - low
+   * - Egress framing, ``out_valid``
+     - idle, low
+   * - ``in_ready``
+     - low until the window ends
+   * - Both market-data valid flops
+     - low
+   * - Class table, all 16 entries
+     - L = 1, Q = 1, P = 0
+
+The data stages of the lanes, the residue unit and the market-data stages,
+the results of the reciprocal unit and the 12 memories are not reset. None of
+them is used before it has been written after the reset. Because the clock
+gates open during reset (see below), the market-data data flops load whatever
+the stage before them holds, so ``md_out_data`` can change within the reset
+window while ``md_out_valid`` is low.
+
+``rst_n`` must stay low for at least 16 cycles, with ``clk`` running. The
+reset needs D = 3 cycles to reach every register. Valid bits behind the first
+stage of the lane and residue pipelines may be left without a reset of their
+own, because the first stage is held invalid and the rest flush within the
+lane latency of at most 12 cycles. That makes 3 + 12 = 15 cycles, and the
+sixteenth is margin. ``rst_n`` is shared with the book partition and the
+egress receiver, and restarts framing on both streams.
+
+
+Clock tree and clock gating
+---------------------------
+
+One clock tree is built from the ``clk`` pin at the north centre, with a trunk
+down the centre column and branches out to the lane columns. The SRAM clock
+pins hang on the register tree and not on a separate macro tree, so that a
+macro and the flops around it share most of their clock path. The port
+registers (ingress on the north edge, the market-data stages on the west and
+east edges, egress on the south edge) are balanced to within the sign-off
+port-skew bar.
+
+Clock gates are ``ICGx*_ASAP7_75t_R`` cells inside ``pra_clock_gate``, with
+the test enable on ``scan_en``. The effective enable of every gate is its
+functional enable or its unit's local reset (enable | ~rst_n), so that a
+synchronous reset reaches every flop behind a gate. Valid flops and state
+flops (state machines, counters, flags, the two market-data valid flops) stay
+on the free clock. No flop sits behind a gate whose enable depends on that
+flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Gate
+     - Functional enable
+     - Registers behind it
+   * - Lane k (eight)
+     - from the first row of a pass to LANE_DEPTH cycles after the last
+     - the data stages of the lane
+   * - Residue unit
+     - from the start pulse of a leftover pass to RESIDUE_DEPTH cycles after
+       its last row
+     - caps, prefixes, grants, fill updates and the residue register R
+   * - Reciprocal unit
+     - from start to done
+     - divider and results (g, A', T', F), which hold from done to the next
+       start
+   * - Class table
+     - a configuration write accepted
+     - the 16 entries
+   * - Market-data stage 1
+     - ``md_in_valid``
+     - the 512 data bits of stage 1
+   * - Market-data stage 2
+     - the valid flop of stage 1
+     - the 512 data bits of stage 2
+
+
+Scan
+----
+
+The block has full scan in 16 chains. Every flop becomes an ``SDFHx*`` cell
+after the floorplan. The chains are stitched by location after the first
+global placement. The flops are split by x into 16 groups of equal size, and
+each group is chained from north to south, from ``scan_in[i]`` on the north
+edge to ``scan_out[i]`` on the south edge. The scan ports stand in the RTL
+with ``scan_out`` tied low until the stitch, and the sign-off configuration
+lists them under ``[[inserted]]``. The SRAMs are not scanned.
+
+In the functional mode ``func``, ``scan_en`` is held at 0. In the shift mode
+``shift``, ``scan_en`` is held at 1, which also opens every clock gate through
+its test enable, and ``clk`` runs at 10 ns. The ASAP7 scan flop has only an
+inverted output, so a chain can invert between its ports. Its polarity
+follows from the stitch, and the scan shift simulation checks it on every
+chain.
+
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Orders come in at the north centre, go
+out to the level banks along the north band and down into the lanes, meet at
+the allocation banks in the centre column, and leave through the fill-output
+banks and egress on the south edge. The market-data bus crosses on a band of
+its own along the north.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Contents
+   * - North band, west and east
+     - LB0 to LB3 and LB4 to LB7 in pairs above their lanes, each pair facing
+       one shared pin channel, with market-data stage 1 at the west end and
+       stage 2 at the east end
+   * - North centre
+     - Ingress registers, class table, descriptors, prefix-sum tree, the
+       ingress pins and ``clk``
+   * - West and east halves
+     - Lanes 0 to 3 and 4 to 7 below their banks
+   * - Centre column
+     - AB0 (MY) and AB1 (R0) facing one shared channel, which holds the
+       residue unit and the fill update. The reciprocal unit and the pass
+       sequencer sit beside the pair
+   * - South edge
+     - FB0 west and FB1 east of the centre column, pins facing the egress
+       logic between them, and the egress pins
+
+Outline
+~~~~~~~
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 8
+     - 2,808.96
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     - 2,808.96
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112.20
+   * - Total
+     -
+     - 12
+     - 8,730.12
+
+The core is a rectangle 1.6 wide to 1 high, sized so that the synthesized
+cell area plus the macros fill 62% of it at the floorplan, before scan, the
+clock tree and repair. Its height is rounded up to whole rows of 0.27 um. The
+width is then exactly 8 sites of 0.054 um for each row, which keeps the ratio
+at 1.6. With the estimate of 11,000 um2 of cells:
+
+.. code-block:: text
+
+   core area   = (11,000 + 8,730) / 0.62 = 31,823 um2
+   height      = sqrt(31,823 / 1.6) = 141.03 um, rounded up to 523 rows = 141.21 um
+   width       = 8 x 523 = 4,184 sites = 225.94 um
+   utilization = 19,730 / 31,905 = 61.8%
+
+The core is inset in the die by 40 sites (2.16 um) on the west and east and
+by 5 rows (1.35 um) on the north and south. That keeps the pin shapes and
+their first vias off the rows and keeps the die at 1.6:1 as well,
+230.26 x 143.91 um for the estimate. The trial synthesis replaces the
+estimate, and the outline joins the sign-off limits at RTL freeze.
+
+Centre column and minimum height
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centre column stacks the ingress logic (about 25 um), the AB pair (84 um,
+the two macros side by side) and the egress strip (about 15 um), 124 um in
+all. The fill-output banks sit beside the column, not under it. With a row or
+two in hand the core must be at least 125 um high, which a 1.6:1 core at 62%
+reaches with
+
+.. code-block:: text
+
+   1.6 x 125^2 x 0.62 - 8,730 = 6,770 um2
+
+of cells or more. The estimate gives 141.2 um, 17 um above the stack. The
+floorplan script checks the height against the area of the trial synthesis.
+Below 6,770 um2 the column would not fit at 62%, and you would have to take
+that up before placement.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every signal pin of these macros is on M4 along one edge, the west edge at
+R0, and the supply pins are M4 stripes across the whole macro. The macros are
+therefore placed R0 or MY only, so that the pin edge faces a channel and never
+the north or south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Macro
+     - Orientation
+     - Place
+   * - LB0, LB2, LB4, LB6
+     - MY
+     - west macro of each pair in the north band, top edge on the core's
+       north edge
+   * - LB1, LB3, LB5, LB7
+     - R0
+     - east macro of each pair
+   * - AB0
+     - MY
+     - west half of the centre column, under the ingress logic
+   * - AB1
+     - R0
+     - east half of the centre column
+   * - FB0
+     - MY
+     - on the south edge, west of the centre column
+   * - FB1
+     - R0
+     - on the south edge, east of the centre column
+
+Pin channels
+~~~~~~~~~~~~
+
+A channel must hold the hold cells on its macro inputs and the registers at
+the macro ports, and it must give every pin a vertical track to turn onto.
+The widths below allow five hold cells on each input (see Timing budgets) at
+0.073 um2 a cell (the size of BUFx2), 0.36 um2 for a scan flop, 60% density,
+and one track for each pin on M3 (36 nm pitch) or M5 (48 nm pitch), which
+gives 48.6 tracks a micron. The fill-output and allocation-bank channels are
+sized first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 10 22 20 14
+
+   * - Channel
+     - Length (um)
+     - Pins
+     - Inputs
+     - Hold cells and registers (um)
+     - Pin access (um)
+     - Width (um)
+   * - FB0, FB1, each
+     - 46.8
+     - 521
+     - 264
+     - (96.2 + 189.5) / 0.6 / 46.8 = 10.2
+     - 521 / 48.6 = 10.7
+     - 11
+   * - AB pair
+     - 84.0
+     - 534
+     - 276
+     - (100.6 + 193.9) / 0.6 / 84 = 5.8
+     - 534 / 48.6 = 11.0
+     - 11, plus the residue unit
+   * - LB pair
+     - 42.0
+     - 150
+     - 84
+     - (30.6 + 53.9) / 0.6 / 42 = 3.4
+     - 150 / 48.6 = 3.1
+     - 4
+
+The allocation-bank channel also holds the residue unit and the fill update.
+At about 500 um2 for the two, an estimate until the trial synthesis, they add
+500 / 0.6 / 84 = 9.9 um, for a channel of about 21 um and a centre column of
+2 x 16.72 + 21 = 54 um. Each market-data stage takes a column of
+513 x 0.36 / 0.6 / 42 = 7.4 um at the end of the band, 8 um in the plan.
+
+Across the core, each half of the north band takes 8 + 2 x (2 x 8.36 + 4) =
+49.4 um, which leaves 225.9 - 2 x 49.4 = 127 um for the ingress logic in the
+north centre. Along the south edge the fill-output banks, their channels and
+the column take 2 x 33.25 + 2 x 11 + 54 = 142.5 um, which leaves 41.7 um on
+either side for the lanes.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 10 12 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Place
+   * - North
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_ready``, ``in_data``,
+       ``scan_en``, ``scan_in``
+     - 277
+     - M5
+     - centre, ``clk`` in the middle
+   * - South
+     - ``out_valid``, ``out_ready``, ``out_data``, ``scan_out``
+     - 274
+     - M5
+     - centre
+   * - West
+     - ``md_in_valid``, ``md_in_data``
+     - 513
+     - M4, M6
+     - market-data band
+   * - East
+     - ``md_out_valid``, ``md_out_data``
+     - 513
+     - M4, M6
+     - market-data band
+
+On the north and south edges the pins take every second M5 track,
+277 x 0.096 = 26.6 um and 274 x 0.096 = 26.3 um, inside the width of the
+centre column. The north pins stay off M6 and M7, so that no via of theirs
+lands in the market-data band. On the west and east edges the 42 um band
+holds 875 M4 and 656 M6 tracks, and every second track gives 437 + 328 = 765
+places for 513 pins.
+
+Market-data band
+~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4 only. The 513 wires from stage 1 to stage 2 run
+straight across on M6 in a band over the level-bank rows, the top 42 um of the
+core, where the lanes route little and the allocation-bank channel is far
+below. The band has 42 / 0.064 = 656 M6 tracks, so the bus takes 78% of them.
+To keep the rest free, the power grid puts no via stack from M5 to M8 inside
+the band, and the M5 straps over the level banks carry their current south to
+via arrays below it. Lane wires to the far allocation bank cross the AB pair
+on M5 to M7, below the band. The congestion map at the trial placement must
+confirm the band.
+
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails along the rows
+   * - M5
+     - Straps over every macro, to reach its M4 supply pins, and over the
+       logic at a wide pitch
+   * - M6, M7
+     - Signals, crossed by via stacks outside the market-data band
+   * - M8, M9
+     - The mesh that carries the current, M9 at a pitch of 25 um or less for
+       each rail, multi-cut via arrays at every crossing
+
+Signals stay on M1 to M7.
+
+Static IR drop is limited to 3% on each rail and judged at the typical corner
+(0.70 V), which allows 21 mV a rail. Each rail is fed from source patches the
+size of a bump pad (16 um square), centred on M9 straps of that rail and no
+more than 50 um apart, and not from every top strap. That is the bump pitch
+that the chip must provide. The 3% is the block's own share of the chip's
+budget, from its M9 straps down.
+
+The power estimate is 60 to 75 mW on the 0.032 mm2 core, 1.9 to 2.4 W/mm2 or
+about 2 W/mm2. The SRAMs take up to 24.6 mW of it at their full access rate:
+8 x 1.2 mW for the level banks, 2 x 3.5 mW for the allocation banks and
+2 x 4.0 mW for the fill-output banks. These SRAM powers are locked and are
+estimates. At this density point sources at a 50 um pitch would drop more
+than 3%, and the pad-sized patches, the M9 pitch and the via arrays are there
+to bring the drop under it. The drop is checked at the trial placement with
+estimated power and again at sign-off.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Budget
+   * - Clock
+     - ``clk``, 775.8 ps in ``func`` and 10 ns in ``shift``
+   * - Setup
+     - SS, 0.63 V, 100 C, 23 ps of uncertainty, which leaves 752.8 ps
+   * - Hold
+     - SS and FF (0.77 V, 0 C), 8 ps of uncertainty
+   * - Derates
+     - 5% early and late on cells and nets, 10% on the SRAMs, which have a
+       typical view only
+   * - Trial placement
+     - worst setup slack at SS of -39 ps or better (5% of the period), with
+       scan flops, clock gates, OCV and uncertainty in
+   * - Vt mix
+     - SLVT cells (``*_ASAP7_75t_SL``) at most 35% of all cells, counted on
+       the final netlist by a project script
+
+Port delays count from the mean clock arrival at the registers. The
+requirements give one delay for each interface, and it applies to the
+interface's return signal too (``in_ready``, ``out_ready``), because the
+neighbour spends the same share of the cycle on its side. Minimum delays are
+0 ps. Every input is driven by ``BUFx4_ASAP7_75t_R``, every output drives
+10 fF, and every output comes straight from a register. The time left inside
+the block is 775.8 - 23 ps less the delay, for the wire and the register at
+the port.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 18 42 8 16 16
+
+   * - Interface
+     - Ports
+     - Edge
+     - Outside
+     - Inside
+   * - Book ingress
+     - ``in_valid``, ``in_data``, ``rst_n`` in, ``in_ready`` out
+     - N
+     - 310 ps
+     - 442.8 ps
+   * - Fill egress
+     - ``out_valid``, ``out_data`` out, ``out_ready`` in
+     - S
+     - 350 ps
+     - 402.8 ps
+   * - Market data in
+     - ``md_in_valid``, ``md_in_data``
+     - W
+     - 390 ps
+     - 362.8 ps
+   * - Market data out
+     - ``md_out_valid``, ``md_out_data``
+     - E
+     - 390 ps
+     - 362.8 ps
+   * - Scan (``shift``)
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - N, S
+     - 2.0 ns
+     - 7,977 ps
+
+Inside the block, the path from market-data stage 1 on the west edge to stage
+2 on the east edge is about 230 um of M6 with repeaters, about 400 ps of the
+752.8. The total loop T <= T + chunk sum and the residue loop
+R <= max(R - S, 0) are single-cycle 24-bit loops with no timing exception.
+Their other operands are registered in earlier stages, and the SS and FF
+timing reports of both loops are part of the hand-off.
+
+.. list-table:: SRAM budgets (estimates)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Budget
+     - Value
+   * - Read
+     - 218 ps clock to output, 239.8 ps with the derate. That leaves
+       752.8 - 239.8 = 513 ps for the wire and the capture register, so every
+       level-bank and allocation-bank output is registered before any
+       arithmetic
+   * - Setup
+     - 50 ps, 55 ps with the derate
+   * - Hold (design_review.rst, R10)
+     - 50 ps, 55 ps with the derate, 63 ps with the hold uncertainty, plus
+       the OCV on the clock paths. An early clock tap for the macros takes
+       part of it (useful skew, as far as setup into the macro allows), and
+       hold cells take the rest
+   * - Hold cells
+     - About 35 ps short on each of the 1,140 SRAM inputs at FF
+       (8 x 42 + 2 x 138 + 2 x 264), 3.5 to 5 cells an input. With the 789
+       inputs at 0 ps minimum delay that makes 4,000 to 6,000 hold cells,
+       counted in the 82,000
+
+The pin channels are sized for these hold cells (see Floorplan).
+
+
+Sizing parameter LANES
+----------------------
+
+``LANES`` sets the number of arithmetic lanes. 8 is planned and 4 to 8 are
+accepted. The RTL is built and verified at ``LANES`` = 8 only. Other values
+are specified here and not built yet.
+
+At every value of ``LANES`` the eight level banks and the eight-record rows
+stay as they are, so the memory map, ingress, egress and the residue unit do
+not change. With fewer lanes, each row of the allocation pass is served over
+k = ceil(8 / LANES) cycles. Lane j takes record j + LANES x c in cycle c of
+the row, and the fills of the row are collected into one word before the
+allocation-bank and fill-output writes. The row is read from the level banks
+once and held, so the level-bank port is free for ingress in the other k - 1
+cycles. The lane latency then runs from the row read to the write of the
+whole row, k + LANE_DEPTH cycles, so LANE_DEPTH must not exceed 12 - k.
+
+The allocation pass then takes 32k cycles and drains in 10 + (k - 1), and the
+pass engine needs 33k + 49 cycles a level on the sustained workload, against
+the port's 96. The goal keeps the 8 cycles of margin over the larger of the
+two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 16 20 22
+
+   * - LANES
+     - k
+     - Port
+     - Engine
+     - Cycles a level
+     - Goal
+   * - 8
+     - 1
+     - 96
+     - 82
+     - 96
+     - 104 (locked)
+   * - 4 to 7
+     - 2
+     - 96
+     - 115
+     - 115
+     - 123
+
+If you build at another value, the goal in the locked limits must change
+with it. Sign-off fits
+about 110,000 synthesized cells in one level. If the first synthesis gives
+more, ``LANES`` goes down, below 4 if need be, and the goal is restated by the
+rule above. The locked ceiling of 164,000 cells, twice the estimate, stays,
+because it bounds a blow-up in synthesis.
