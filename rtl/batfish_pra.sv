@@ -1,0 +1,411 @@
+// batfish-pra pro-rata fill engine
+module batfish_pra
+  import pra_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [BEAT_W-1:0]      in_data,
+
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic [BEAT_W-1:0]      out_data,
+
+  input  logic                   md_in_valid,
+  input  logic [MD_W-1:0]        md_in_data,
+  output logic                   md_out_valid,
+  output logic [MD_W-1:0]        md_out_data,
+
+  input  logic                   scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  localparam int RESET_INGRESS = 0;
+  localparam int RESET_SEQUENCER = 1;
+  localparam int RESET_EGRESS = 2;
+  localparam int RESET_RECIP = 3;
+  localparam int RESET_RESIDUE = 4;
+  localparam int RESET_MARKET = 5;
+  localparam int RESET_LANE = 6;
+  localparam int RESET_COPIES = RESET_LANE + LANES;
+  localparam int ROW_W = LANES * QTY_W;
+
+  // One lane serves one record position of a beat.
+  if (LANES != RECORDS) begin : g_lanes_unsupported
+    $error("batfish_pra supports LANES = %0d only", RECORDS);
+  end
+
+  logic [RESET_COPIES-1:0] local_rst_n;
+
+  // level banks
+  logic lb_enable;
+  logic lb_write;
+  logic [7:0] lb_address;
+  logic [BEAT_W-1:0] lb_write_data;
+  logic [LANES*32-1:0] lb_read_data;
+  logic lb_read;
+  logic [7:0] lb_read_address;
+
+  // descriptors and progress
+  logic [2:0] desc_slot;
+  logic [AGG_W-1:0] desc_aggressor;
+  logic [COUNT_W-1:0] desc_count;
+  logic [QTY_W-1:0] desc_min_lot;
+  logic [QTY_W-1:0] desc_quantum;
+  logic [FRAC_W-1:0] desc_fraction;
+  logic [AGG_W-1:0] desc_total;
+  logic desc_top_found;
+  logic [7:0] desc_top_position;
+  logic [QTY_W-1:0] desc_top_quantity;
+  logic [3:0] levels_received;
+  logic [3:0] levels_done;
+  logic [3:0] levels_released;
+
+  // packet ring
+  logic ring_valid;
+  logic ring_level;
+  logic [95:0] ring_word;
+  logic ring_pop;
+
+  // level results
+  logic [2*AGG_W-1:0] result_filled;
+  logic [2*AGG_W-1:0] result_total;
+  logic [2*16-1:0] result_passes;
+  logic [2*QTY_W-1:0] result_grant;
+  logic [2*8-1:0] result_position;
+  logic [1:0] result_present;
+
+  // reciprocal unit
+  logic recip_start;
+  logic recip_busy;
+  logic [AGG_W-1:0] recip_aggressor;
+  logic [AGG_W-1:0] recip_total;
+  logic recip_top_present;
+  logic [QTY_W-1:0] recip_top_quantity;
+  logic [FRAC_W-1:0] recip_fraction;
+  logic recip_done;
+  logic recip_fill_all;
+  logic [QTY_W-1:0] recip_top_grant;
+  logic [AGG_W-1:0] recip_rem_aggressor;
+  logic [AGG_W-1:0] recip_rem_total;
+  logic [RATIO_W-1:0] recip_ratio;
+
+  // lanes
+  logic lane_active;
+  logic lane_valid;
+  logic [LANES-1:0] lane_top;
+  logic [QTY_W-1:0] lane_top_grant;
+  logic [AGG_W-1:0] lane_rem_aggressor;
+  logic [AGG_W-1:0] lane_rem_total;
+  logic [RATIO_W-1:0] lane_ratio;
+  logic [QTY_W-1:0] lane_min_lot;
+  logic lane_fill_all;
+  logic [LANES-1:0] lane_out_valid;
+  logic [ROW_W-1:0] lane_fill;
+  logic [LANES*32-1:0] lane_payload;
+
+  // residue unit
+  logic residue_start;
+  logic [AGG_W-1:0] residue_value;
+  logic [AGG_W-1:0] residue_rounds;
+  logic [QTY_W-1:0] residue_quantum;
+  logic residue_ready;
+  logic residue_row_valid;
+  logic [ROW_W-1:0] residue_row_quantity;
+  logic [ROW_W-1:0] residue_row_fill;
+  logic [63:0] residue_row_payload;
+  logic residue_out_valid;
+  logic [ROW_W-1:0] residue_out_fill;
+  logic [63:0] residue_out_payload;
+  logic [AGG_W-1:0] residue_left;
+  logic [8:0] residue_open;
+
+  // allocation and fill-output banks
+  logic [1:0] ab_enable;
+  logic [1:0] ab_write;
+  logic [2*8-1:0] ab_address;
+  logic [ROW_W-1:0] ab_write_data;
+  logic [2*ROW_W-1:0] ab_read_data;
+  logic [1:0] fb_write;
+  logic [5:0] fb_write_address;
+  logic [BEAT_W-1:0] fb_write_data;
+  logic [1:0] fb_read;
+  logic [5:0] fb_read_address;
+  logic [2*BEAT_W-1:0] fb_read_data;
+
+  // Distribute the reset
+  pra_reset_tree #(
+    .COPIES (RESET_COPIES)
+  ) u_reset_tree (
+    .clk       (clk),
+    .rst_n_pin (rst_n),
+    .rst_n_out (local_rst_n)
+  );
+
+  // Pass the market-data bus through
+  pra_md_pipe u_md_pipe (
+    .clk       (clk),
+    .rst_n     (local_rst_n[RESET_MARKET]),
+    .scan_en   (scan_en),
+    .in_valid  (md_in_valid),
+    .in_data   (md_in_data),
+    .out_valid (md_out_valid),
+    .out_data  (md_out_data)
+  );
+
+  // Take packets in
+  pra_ingress u_ingress (
+    .clk               (clk),
+    .rst_n             (local_rst_n[RESET_INGRESS]),
+    .scan_en           (scan_en),
+    .in_valid          (in_valid),
+    .in_ready          (in_ready),
+    .in_data           (in_data),
+    .lb_read           (lb_read),
+    .lb_read_address   (lb_read_address),
+    .lb_enable         (lb_enable),
+    .lb_write          (lb_write),
+    .lb_address        (lb_address),
+    .lb_write_data     (lb_write_data),
+    .desc_slot         (desc_slot),
+    .desc_aggressor    (desc_aggressor),
+    .desc_count        (desc_count),
+    .desc_min_lot      (desc_min_lot),
+    .desc_quantum      (desc_quantum),
+    .desc_fraction     (desc_fraction),
+    .desc_total        (desc_total),
+    .desc_top_found    (desc_top_found),
+    .desc_top_position (desc_top_position),
+    .desc_top_quantity (desc_top_quantity),
+    .levels_received   (levels_received),
+    .levels_released   (levels_released),
+    .ring_valid        (ring_valid),
+    .ring_level        (ring_level),
+    .ring_word         (ring_word),
+    .ring_pop          (ring_pop)
+  );
+
+  // Hold the levels, one bank per lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_level_bank
+    pra_lb_bank u_level_bank (
+      .clk   (clk),
+      .ce    (lb_enable),
+      .we    (lb_write),
+      .addr  (lb_address),
+      .wdata (lb_write_data[lane*32 +: 32]),
+      .rdata (lb_read_data[lane*32 +: 32])
+    );
+  end
+
+  // Run the passes
+  pra_sequencer #(
+    .LANES (LANES)
+  ) u_sequencer (
+    .clk                  (clk),
+    .rst_n                (local_rst_n[RESET_SEQUENCER]),
+    .desc_slot            (desc_slot),
+    .desc_aggressor       (desc_aggressor),
+    .desc_count           (desc_count),
+    .desc_min_lot         (desc_min_lot),
+    .desc_quantum         (desc_quantum),
+    .desc_fraction        (desc_fraction),
+    .desc_total           (desc_total),
+    .desc_top_found       (desc_top_found),
+    .desc_top_position    (desc_top_position),
+    .desc_top_quantity    (desc_top_quantity),
+    .levels_received      (levels_received),
+    .levels_released      (levels_released),
+    .levels_done          (levels_done),
+    .result_filled        (result_filled),
+    .result_total         (result_total),
+    .result_passes        (result_passes),
+    .result_grant         (result_grant),
+    .result_position      (result_position),
+    .result_present       (result_present),
+    .lb_read              (lb_read),
+    .lb_read_address      (lb_read_address),
+    .lb_read_data         (lb_read_data),
+    .recip_start          (recip_start),
+    .recip_aggressor      (recip_aggressor),
+    .recip_total          (recip_total),
+    .recip_top_present    (recip_top_present),
+    .recip_top_quantity   (recip_top_quantity),
+    .recip_fraction       (recip_fraction),
+    .recip_done           (recip_done),
+    .recip_fill_all       (recip_fill_all),
+    .recip_top_grant      (recip_top_grant),
+    .recip_rem_aggressor  (recip_rem_aggressor),
+    .recip_rem_total      (recip_rem_total),
+    .recip_ratio          (recip_ratio),
+    .lane_active          (lane_active),
+    .lane_valid           (lane_valid),
+    .lane_top             (lane_top),
+    .lane_top_grant       (lane_top_grant),
+    .lane_rem_aggressor   (lane_rem_aggressor),
+    .lane_rem_total       (lane_rem_total),
+    .lane_ratio           (lane_ratio),
+    .lane_min_lot         (lane_min_lot),
+    .lane_fill_all        (lane_fill_all),
+    .lane_out_valid       (lane_out_valid),
+    .lane_fill            (lane_fill),
+    .lane_payload         (lane_payload),
+    .residue_start        (residue_start),
+    .residue_value        (residue_value),
+    .residue_rounds       (residue_rounds),
+    .residue_quantum      (residue_quantum),
+    .residue_ready        (residue_ready),
+    .residue_row_valid    (residue_row_valid),
+    .residue_row_quantity (residue_row_quantity),
+    .residue_row_fill     (residue_row_fill),
+    .residue_row_payload  (residue_row_payload),
+    .residue_out_valid    (residue_out_valid),
+    .residue_out_fill     (residue_out_fill),
+    .residue_out_payload  (residue_out_payload),
+    .residue_left         (residue_left),
+    .residue_open         (residue_open),
+    .ab_enable            (ab_enable),
+    .ab_write             (ab_write),
+    .ab_address           (ab_address),
+    .ab_write_data        (ab_write_data),
+    .ab_read_data         (ab_read_data),
+    .fb_write             (fb_write),
+    .fb_address           (fb_write_address),
+    .fb_write_data        (fb_write_data)
+  );
+
+  // Form the level ratio once per level
+  pra_recip u_recip (
+    .clk           (clk),
+    .rst_n         (local_rst_n[RESET_RECIP]),
+    .scan_en       (scan_en),
+    .start         (recip_start),
+    .aggressor     (recip_aggressor),
+    .total         (recip_total),
+    .top_present   (recip_top_present),
+    .top_quantity  (recip_top_quantity),
+    .fraction      (recip_fraction),
+    .busy          (recip_busy),
+    .done          (recip_done),
+    .fill_all      (recip_fill_all),
+    .top_grant     (recip_top_grant),
+    .rem_aggressor (recip_rem_aggressor),
+    .rem_total     (recip_rem_total),
+    .ratio         (recip_ratio)
+  );
+
+  // Allocate the shares, one lane per record
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    pra_lane u_lane (
+      .clk           (clk),
+      .rst_n         (local_rst_n[RESET_LANE + lane]),
+      .scan_en       (scan_en),
+      .active        (lane_active),
+      .in_valid      (lane_valid),
+      .quantity      (lb_read_data[lane*32 +: QTY_W]),
+      .top           (lane_top[lane]),
+      .top_grant     (lane_top_grant),
+      .rem_aggressor (lane_rem_aggressor),
+      .rem_total     (lane_rem_total),
+      .ratio         (lane_ratio),
+      .min_lot       (lane_min_lot),
+      .fill_all      (lane_fill_all),
+      .payload_in    (lb_read_data[lane*32 +: 32]),
+      .out_valid     (lane_out_valid[lane]),
+      .fill          (lane_fill[lane*QTY_W +: QTY_W]),
+      .payload_out   (lane_payload[lane*32 +: 32])
+    );
+  end
+
+  // Hand out the residue
+  pra_residue u_residue (
+    .clk          (clk),
+    .rst_n        (local_rst_n[RESET_RESIDUE]),
+    .scan_en      (scan_en),
+    .start        (residue_start),
+    .residue_in   (residue_value),
+    .rounds       (residue_rounds),
+    .quantum      (residue_quantum),
+    .ready        (residue_ready),
+    .row_valid    (residue_row_valid),
+    .row_quantity (residue_row_quantity),
+    .row_fill     (residue_row_fill),
+    .row_payload  (residue_row_payload),
+    .out_valid    (residue_out_valid),
+    .out_fill     (residue_out_fill),
+    .out_payload  (residue_out_payload),
+    .residue      (residue_left),
+    .open_count   (residue_open)
+  );
+
+  // Ping-pong the fills between two allocation banks
+  for (genvar bank = 0; bank < 2; bank++) begin : g_alloc_bank
+    pra_ab_bank u_alloc_bank (
+      .clk   (clk),
+      .ce    (ab_enable[bank]),
+      .we    (ab_write[bank]),
+      .addr  (ab_address[bank*8 +: 8]),
+      .wdata (ab_write_data),
+      .rdata (ab_read_data[bank*ROW_W +: ROW_W])
+    );
+  end
+
+  // Share each fill bank between pass writes and egress reads
+  // Level n writes bank n mod 2 while egress reads level n-1 from the other,
+  // so the two requests never meet on one bank.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_fill_bank
+    pra_fb_bank u_fill_bank (
+      .clk   (clk),
+      .ce    (fb_write[bank] || fb_read[bank]),
+      .we    (fb_write[bank]),
+      .addr  (fb_write[bank] ? fb_write_address : fb_read_address),
+      .wdata (fb_write_data),
+      .rdata (fb_read_data[bank*BEAT_W +: BEAT_W])
+    );
+  end
+
+  // Return the fills
+  pra_egress u_egress (
+    .clk             (clk),
+    .rst_n           (local_rst_n[RESET_EGRESS]),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_data        (out_data),
+    .ring_valid      (ring_valid),
+    .ring_level      (ring_level),
+    .ring_word       (ring_word),
+    .ring_pop        (ring_pop),
+    .levels_done     (levels_done),
+    .levels_released (levels_released),
+    .result_filled   (result_filled),
+    .result_total    (result_total),
+    .result_passes   (result_passes),
+    .result_grant    (result_grant),
+    .result_position (result_position),
+    .result_present  (result_present),
+    .fb_read         (fb_read),
+    .fb_address      (fb_read_address),
+    .fb_read_data    (fb_read_data)
+  );
+
+  // Leave the scan chains to the netlist
+  // The chains are stitched after placement, so the ports are tied off here.
+  assign scan_out = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic scan_in_unused;
+  assign scan_in_unused = ^scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Check the reciprocal unit is idle at every start
+  always_ff @(posedge clk) begin
+    if (local_rst_n[RESET_RECIP] && recip_start) begin
+      assert (!recip_busy);
+    end
+  end
+
+endmodule

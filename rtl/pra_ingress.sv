@@ -1,0 +1,429 @@
+// Book ingress
+module pra_ingress
+  import pra_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // book stream
+  input  logic                       in_valid,
+  output logic                       in_ready,
+  input  logic [BEAT_W-1:0]          in_data,
+
+  // level-bank port
+  input  logic                       lb_read,
+  input  logic [7:0]                 lb_read_address,
+  output logic                       lb_enable,
+  output logic                       lb_write,
+  output logic [7:0]                 lb_address,
+  output logic [BEAT_W-1:0]          lb_write_data,
+
+  // level descriptors
+  input  logic [2:0]                 desc_slot,
+  output logic [AGG_W-1:0]           desc_aggressor,
+  output logic [COUNT_W-1:0]         desc_count,
+  output logic [QTY_W-1:0]           desc_min_lot,
+  output logic [QTY_W-1:0]           desc_quantum,
+  output logic [FRAC_W-1:0]          desc_fraction,
+  output logic [AGG_W-1:0]           desc_total,
+  output logic                       desc_top_found,
+  output logic [7:0]                 desc_top_position,
+  output logic [QTY_W-1:0]           desc_top_quantity,
+  output logic [3:0]                 levels_received,
+  input  logic [3:0]                 levels_released,
+
+  // packet ring
+  output logic                       ring_valid,
+  output logic                       ring_level,
+  output logic [95:0]                ring_word,
+  input  logic                       ring_pop
+);
+
+  localparam int FIFO_DEPTH = 3;
+  localparam int RING_DEPTH = 16;
+  localparam int RECORD_W = QTY_W + SLOT_W;
+  localparam int ROW_INDEX_W = $clog2(ROWS_PER_LEVEL);
+
+  // capture and skid buffer
+  logic capture_valid;
+  logic [BEAT_W-1:0] capture_data;
+  logic capture_level_ok;
+  logic [BEAT_W-1:0] fifo_data [FIFO_DEPTH];
+  logic fifo_level_ok [FIFO_DEPTH];
+  logic [1:0] fifo_count;
+  logic [1:0] fifo_fill_index;
+  logic [2:0] fifo_count_next;
+  logic pop;
+
+  // framing
+  logic in_records;
+  logic [COUNT_W-1:0] records_left;
+  logic [ROW_INDEX_W-1:0] beat_index;
+  logic [2:0] record_slot;
+  logic [BEAT_W-1:0] head;
+  logic head_level_ok;
+  logic [1:0] head_kind;
+  logic header_go;
+  logic record_go;
+  logic [RECORDS-1:0] record_mask;
+  logic [BEAT_W-1:0] masked_records;
+
+  // header stage
+  logic header_valid;
+  logic [1:0] header_kind;
+  logic header_level_ok;
+  logic [3:0] header_class;
+  logic [COUNT_W-1:0] header_count;
+  logic [AGG_W-1:0] header_aggressor;
+  logic [TAG_W-1:0] header_tag;
+  logic [QTY_W-1:0] header_min_lot;
+  logic [QTY_W-1:0] header_quantum;
+  logic [FRAC_W-1:0] header_fraction;
+  logic [2:0] header_slot;
+  logic config_ok;
+  logic table_write;
+  logic [QTY_W-1:0] table_min_lot;
+  logic [QTY_W-1:0] table_quantum;
+  logic [FRAC_W-1:0] table_fraction;
+  logic [QTY_W-1:0] answer_min_lot;
+  logic [QTY_W-1:0] answer_quantum;
+  logic [FRAC_W-1:0] answer_fraction;
+  logic [95:0] push_word;
+  logic [QTY_W-1:0] level_min_lot;
+
+  // slots and ring
+  logic [3:0] levels_accepted;
+  logic [3:0] slots_used;
+  logic [4:0] ring_write_pointer;
+  logic [4:0] ring_read_pointer;
+  logic [4:0] ring_used;
+  logic ring_space;
+  logic [95:0] ring_words [RING_DEPTH];
+  logic ring_levels [RING_DEPTH];
+
+  // prefix-tree feed and results
+  logic beat_valid;
+  logic beat_first;
+  logic beat_last;
+  logic [2:0] beat_slot;
+  logic [ROW_INDEX_W-1:0] beat_number;
+  logic tree_done;
+  logic [2:0] tree_slot;
+  logic [AGG_W-1:0] tree_total;
+  logic tree_found;
+  logic [7:0] tree_position;
+  logic [QTY_W-1:0] tree_quantity;
+
+  // descriptors
+  logic [AGG_W-1:0] slot_aggressor [LEVEL_SLOTS];
+  logic [COUNT_W-1:0] slot_count [LEVEL_SLOTS];
+  logic [QTY_W-1:0] slot_min_lot [LEVEL_SLOTS];
+  logic [QTY_W-1:0] slot_quantum [LEVEL_SLOTS];
+  logic [FRAC_W-1:0] slot_fraction [LEVEL_SLOTS];
+  logic [AGG_W-1:0] slot_total [LEVEL_SLOTS];
+  logic slot_top_found [LEVEL_SLOTS];
+  logic [7:0] slot_top_position [LEVEL_SLOTS];
+  logic [QTY_W-1:0] slot_top_quantity [LEVEL_SLOTS];
+
+  // Capture the port
+  // Data flops load every cycle straight from the pins. Only the valid flop
+  // sees the handshake, through one AND gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= in_valid && in_ready;
+    end
+    capture_data <= in_data;
+  end
+
+  // Pre-decode a level header while the beat waits
+  assign capture_level_ok = capture_data[1:0] == KIND_LEVEL
+                         && capture_data[16:8] != '0
+                         && capture_data[16:8] <= COUNT_W'(MAX_ORDERS);
+
+  // Shift the skid buffer
+  assign fifo_fill_index = fifo_count - 2'(pop);
+  assign fifo_count_next = 3'(fifo_count) + 3'(capture_valid) - 3'(pop);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      if (capture_valid && fifo_fill_index == 2'(entry)) begin
+        fifo_data[entry] <= capture_data;
+        fifo_level_ok[entry] <= capture_level_ok;
+      end else if (pop && entry + 1 < FIFO_DEPTH) begin
+        fifo_data[entry] <= fifo_data[entry + 1];
+        fifo_level_ok[entry] <= fifo_level_ok[entry + 1];
+      end
+    end
+  end
+
+  // Raise ready only with room for the beat in flight and one more
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      fifo_count <= 2'(fifo_count_next);
+      in_ready <= fifo_count_next + 3'(in_ready) < 3'(FIFO_DEPTH);
+    end
+  end
+
+  // Decide what the head beat does
+  assign head = fifo_data[0];
+  assign head_kind = head[1:0];
+  assign head_level_ok = fifo_level_ok[0];
+  assign slots_used = levels_accepted - levels_released;
+  assign ring_used = ring_write_pointer - ring_read_pointer;
+  assign ring_space = ring_used + 5'(header_valid) < 5'(RING_DEPTH);
+  assign header_go = ring_space && (!head_level_ok || slots_used < 4'(LEVEL_SLOTS));
+  assign record_go = !lb_read;
+  assign pop = fifo_count != '0 && (in_records ? record_go : header_go);
+
+  // Zero the records past the order count
+  always_comb begin
+    for (int k = 0; k < RECORDS; k++) begin
+      record_mask[k] = records_left > COUNT_W'(k);
+      masked_records[k*RECORD_W +: RECORD_W] = record_mask[k] ? head[k*RECORD_W +: RECORD_W] : '0;
+    end
+  end
+
+  // Track the framing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_records <= 1'b0;
+      levels_accepted <= '0;
+    end else if (pop) begin
+      if (in_records) begin
+        in_records <= records_left > COUNT_W'(RECORDS);
+      end else if (head_level_ok) begin
+        in_records <= 1'b1;
+        levels_accepted <= levels_accepted + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (in_records) begin
+        records_left <= records_left - COUNT_W'(RECORDS);
+        beat_index <= beat_index + 1'b1;
+      end else begin
+        records_left <= head[16:8];
+        beat_index <= '0;
+        record_slot <= levels_accepted[2:0];
+      end
+    end
+  end
+
+  // Load the level-bank port
+  // A pass read always wins the port. The record beat stays at the head
+  // until a cycle with no pass read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lb_enable <= 1'b0;
+      lb_write <= 1'b0;
+    end else begin
+      lb_enable <= lb_read || (pop && in_records);
+      lb_write <= pop && in_records;
+    end
+    if (lb_read) begin
+      lb_address <= lb_read_address;
+    end else begin
+      lb_address <= {record_slot, beat_index};
+    end
+    if (pop && in_records) begin
+      lb_write_data <= masked_records;
+    end
+  end
+
+  // Feed the prefix-sum tree from the written beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= pop && in_records;
+    end
+    if (pop && in_records) begin
+      beat_first <= beat_index == '0;
+      beat_last <= records_left <= COUNT_W'(RECORDS);
+      beat_slot <= record_slot;
+      beat_number <= beat_index;
+    end
+  end
+
+  // Register the header fields
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_valid <= 1'b0;
+    end else begin
+      header_valid <= pop && !in_records;
+    end
+    if (pop && !in_records) begin
+      header_kind <= head_kind;
+      header_level_ok <= head_level_ok;
+      header_class <= head[7:4];
+      header_count <= head[16:8];
+      header_aggressor <= head[55:32];
+      header_tag <= head[95:64];
+      header_min_lot <= head[31:16];
+      header_quantum <= head[47:32];
+      header_fraction <= head[55:48];
+      header_slot <= levels_accepted[2:0];
+    end
+  end
+
+  // Write a configuration into the class table
+  assign config_ok = header_fraction <= FRAC_W'(128) && header_quantum != '0;
+  assign table_write = header_valid && header_kind == KIND_CONFIG && config_ok;
+
+  pra_class_table u_class_table (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write          (table_write),
+    .write_class    (header_class),
+    .write_min_lot  (header_min_lot),
+    .write_quantum  (header_quantum),
+    .write_fraction (header_fraction),
+    .read_class     (header_class),
+    .read_min_lot   (table_min_lot),
+    .read_quantum   (table_quantum),
+    .read_fraction  (table_fraction)
+  );
+
+  // Form the egress word of the packet
+  assign answer_min_lot = config_ok ? header_min_lot : table_min_lot;
+  assign answer_quantum = config_ok ? header_quantum : table_quantum;
+  assign answer_fraction = config_ok ? header_fraction : table_fraction;
+
+  always_comb begin
+    push_word = '0;
+    push_word[1:0] = header_kind;
+    push_word[7:4] = header_class;
+    push_word[95:64] = header_tag;
+    case (header_kind)
+      KIND_LEVEL: begin
+        push_word[3:2] = header_level_ok ? STATUS_OK : STATUS_REJECTED;
+        push_word[16:8] = header_count;
+        push_word[55:32] = header_aggressor;
+      end
+      KIND_CONFIG: begin
+        push_word[3:2] = config_ok ? STATUS_OK : STATUS_REJECTED;
+        push_word[31:16] = answer_min_lot;
+        push_word[47:32] = answer_quantum;
+        push_word[55:48] = answer_fraction;
+      end
+      default: begin
+        push_word[3:2] = STATUS_UNKNOWN;
+      end
+    endcase
+  end
+
+  // Push the packet ring
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_write_pointer <= '0;
+    end else if (header_valid) begin
+      ring_write_pointer <= ring_write_pointer + 5'd1;
+    end
+    if (header_valid) begin
+      ring_words[ring_write_pointer[3:0]] <= push_word;
+      ring_levels[ring_write_pointer[3:0]] <= header_kind == KIND_LEVEL && header_level_ok;
+    end
+  end
+
+  // Pop the packet ring
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_read_pointer <= '0;
+    end else if (ring_pop) begin
+      ring_read_pointer <= ring_read_pointer + 5'd1;
+    end
+  end
+
+  assign ring_valid = ring_used != '0;
+  assign ring_word = ring_words[ring_read_pointer[3:0]];
+  assign ring_level = ring_levels[ring_read_pointer[3:0]];
+
+  // Copy the class entry into the descriptor
+  always_ff @(posedge clk) begin
+    if (header_valid && header_level_ok) begin
+      slot_aggressor[header_slot] <= header_aggressor;
+      slot_count[header_slot] <= header_count;
+      slot_min_lot[header_slot] <= table_min_lot;
+      slot_quantum[header_slot] <= table_quantum;
+      slot_fraction[header_slot] <= table_fraction;
+    end
+  end
+
+  // Hold the level's minimum lot for the top-order search
+  always_ff @(posedge clk) begin
+    if (header_valid && header_level_ok) begin
+      level_min_lot <= table_min_lot;
+    end
+  end
+
+  pra_prefix_tree u_prefix_tree (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .beat_valid    (beat_valid),
+    .beat_first    (beat_first),
+    .beat_last     (beat_last),
+    .beat_slot     (beat_slot),
+    .beat_index    (beat_number),
+    .beat_min_lot  (level_min_lot),
+    .beat_quantity (record_quantities(lb_write_data)),
+    .level_done    (tree_done),
+    .level_slot    (tree_slot),
+    .level_total   (tree_total),
+    .top_found     (tree_found),
+    .top_position  (tree_position),
+    .top_quantity  (tree_quantity)
+  );
+
+  // Store the level results
+  always_ff @(posedge clk) begin
+    if (tree_done) begin
+      slot_total[tree_slot] <= tree_total;
+      slot_top_found[tree_slot] <= tree_found;
+      slot_top_position[tree_slot] <= tree_position;
+      slot_top_quantity[tree_slot] <= tree_quantity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      levels_received <= '0;
+    end else if (tree_done) begin
+      levels_received <= levels_received + 4'd1;
+    end
+  end
+
+  // Read one descriptor
+  assign desc_aggressor = slot_aggressor[desc_slot];
+  assign desc_count = slot_count[desc_slot];
+  assign desc_min_lot = slot_min_lot[desc_slot];
+  assign desc_quantum = slot_quantum[desc_slot];
+  assign desc_fraction = slot_fraction[desc_slot];
+  assign desc_total = slot_total[desc_slot];
+  assign desc_top_found = slot_top_found[desc_slot];
+  assign desc_top_position = slot_top_position[desc_slot];
+  assign desc_top_quantity = slot_top_quantity[desc_slot];
+
+  // Check the skid buffer never overflows
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (fifo_count_next <= 3'(FIFO_DEPTH));
+      assert (!(lb_read && pop && in_records));
+    end
+  end
+
+  function automatic logic [RECORDS*QTY_W-1:0] record_quantities(input logic [BEAT_W-1:0] beat);
+    for (int k = 0; k < RECORDS; k++) begin
+      record_quantities[k*QTY_W +: QTY_W] = beat[k*RECORD_W +: QTY_W];
+    end
+  endfunction
+
+endmodule

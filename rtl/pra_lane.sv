@@ -1,0 +1,203 @@
+// Divider lane
+module pra_lane
+  import pra_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               active,
+  input  logic               in_valid,
+  input  logic [QTY_W-1:0]   quantity,
+  input  logic               top,
+  input  logic [QTY_W-1:0]   top_grant,
+  input  logic [AGG_W-1:0]   rem_aggressor,
+  input  logic [AGG_W-1:0]   rem_total,
+  input  logic [RATIO_W-1:0] ratio,
+  input  logic [QTY_W-1:0]   min_lot,
+  input  logic               fill_all,
+  input  logic [31:0]        payload_in,
+  output logic               out_valid,
+  output logic [QTY_W-1:0]   fill,
+  output logic [31:0]        payload_out
+);
+
+  localparam int STAGES = 9;
+  localparam int PAYLOAD_W = 32;
+  localparam int PRODUCT_W = 27;
+  localparam int GUARD = 4;
+
+  logic lane_clk;
+
+  pra_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // Shift the valid bits on the free clock
+  logic [STAGES:1] valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-1:1], in_valid};
+    end
+  end
+
+  assign out_valid = valid[STAGES];
+
+  // Copy the level-wide operands
+  logic [QTY_W-1:0]   grant_local;
+  logic [AGG_W-1:0]   aggressor_local;
+  logic [AGG_W-1:0]   total_local;
+  logic [RATIO_W-1:0] ratio_local;
+  logic [QTY_W-1:0]   min_lot_local;
+  logic               fill_all_local;
+
+  always_ff @(posedge lane_clk) begin
+    grant_local <= top_grant;
+    aggressor_local <= rem_aggressor;
+    total_local <= rem_total;
+    ratio_local <= ratio;
+    min_lot_local <= min_lot;
+    fill_all_local <= fill_all;
+  end
+
+  // Carry the record fields beside the arithmetic
+  logic [STAGES-1:1]  top_delay;
+  logic [PAYLOAD_W-1:0] payload_delay [1:STAGES];
+
+  always_ff @(posedge lane_clk) begin
+    top_delay <= {top_delay[STAGES-2:1], top};
+    payload_delay[1] <= payload_in;
+    for (int k = 2; k <= STAGES; k++) begin
+      payload_delay[k] <= payload_delay[k-1];
+    end
+  end
+
+  assign payload_out = payload_delay[STAGES];
+
+  // Capture the bank output
+  logic [QTY_W-1:0] quantity1;
+
+  always_ff @(posedge lane_clk) begin
+    quantity1 <= quantity;
+  end
+
+  // Take the grant off the top order
+  logic [QTY_W-1:0] remaining2;
+  logic [QTY_W-1:0] remaining3;
+  logic [QTY_W-1:0] remaining4;
+
+  always_ff @(posedge lane_clk) begin
+    remaining2 <= top_delay[1] ? quantity1 - grant_local : quantity1;
+    remaining3 <= remaining2;
+    remaining4 <= remaining3;
+  end
+
+  // Form the exact product and the quotient estimate
+  logic [PRODUCT_W-1:0] product4;
+  logic [QTY_W-1:0]     estimate4;
+
+  pra_mul_low #(
+    .A_W     (AGG_W),
+    .B_W     (QTY_W),
+    .OUT_W   (PRODUCT_W),
+    .GROUP_W (6)
+  ) u_product (
+    .clk     (lane_clk),
+    .a       (aggressor_local),
+    .b       (remaining2),
+    .product (product4)
+  );
+
+  pra_mul_fixed #(
+    .R_W            (QTY_W),
+    .F_W            (RATIO_W),
+    .GUARD          (GUARD),
+    .ROWS_PER_GROUP (5)
+  ) u_estimate (
+    .clk      (lane_clk),
+    .r        (remaining2),
+    .ratio    (ratio_local),
+    .estimate (estimate4)
+  );
+
+  // Multiply the estimate back by T', low bits only
+  logic [PRODUCT_W-1:0] back6;
+  logic [PRODUCT_W-1:0] product5;
+  logic [PRODUCT_W-1:0] product6;
+  logic [QTY_W-1:0]     quotient5;
+  logic [QTY_W-1:0]     quotient6;
+
+  pra_mul_low #(
+    .A_W     (QTY_W),
+    .B_W     (AGG_W),
+    .OUT_W   (PRODUCT_W),
+    .GROUP_W (6)
+  ) u_back (
+    .clk     (lane_clk),
+    .a       (estimate4),
+    .b       (total_local),
+    .product (back6)
+  );
+
+  // Pass the whole quantity through as the quotient when the level fills completely
+  always_ff @(posedge lane_clk) begin
+    product5 <= product4;
+    product6 <= product5;
+    quotient5 <= fill_all_local ? remaining4 : estimate4;
+    quotient6 <= quotient5;
+  end
+
+  // Test the remainder against 0 and T'
+  logic [PRODUCT_W-1:0] low_difference;
+  logic [PRODUCT_W-1:0] high_difference;
+  logic                 decrement7;
+  logic                 increment7;
+  logic [QTY_W-1:0]     quotient7;
+
+  assign low_difference = product6 - back6;
+  assign high_difference = product6 - back6 - PRODUCT_W'(total_local);
+
+  always_ff @(posedge lane_clk) begin
+    decrement7 <= low_difference[PRODUCT_W-1] & ~fill_all_local;
+    increment7 <= ~high_difference[PRODUCT_W-1] & ~fill_all_local;
+    quotient7 <= quotient6;
+  end
+
+  // Correct the estimate
+  logic [QTY_W-1:0] share8;
+
+  always_ff @(posedge lane_clk) begin
+    share8 <= quotient7 + QTY_W'(increment7) - QTY_W'(decrement7);
+  end
+
+  // Zero small shares and add the grant
+  logic             below_lot;
+  logic [QTY_W-1:0] kept_share;
+  logic [QTY_W-1:0] added_grant;
+
+  assign below_lot = ~fill_all_local & (share8 < min_lot_local);
+  assign kept_share = below_lot ? '0 : share8;
+  assign added_grant = top_delay[8] ? grant_local : '0;
+
+  always_ff @(posedge lane_clk) begin
+    fill <= kept_share + added_grant;
+  end
+
+  // Check the latency against the package once the lane has been out of reset that long
+  // The reset copy is unknown for the first edges after power-up, so only a known high counts.
+  latency_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, LANE_DEPTH) !== 1'b1 || out_valid === $past(in_valid, LANE_DEPTH));
+
+  latency_payload : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || payload_out === $past(payload_in, LANE_DEPTH));
+
+  latency_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || fill <= $past(quantity, LANE_DEPTH));
+
+endmodule
