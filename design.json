@@ -22,22 +22,65 @@
     "rtl/batfish_pra.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.7758, "target_ns": 0.7758}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7758,
+      "target_ns": 0.7758
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "batfish_pra_tb",
-    "files": ["tb/pra_tb_pkg.sv", "tb/batfish_pra_tb.sv"],
+    "files": [
+      "tb/pra_tb_pkg.sv",
+      "tb/batfish_pra_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=directed", "+test=random +seed=1", "+test=backpressure +seed=2", "+test=mdbus +seed=3",
-                 "+test=reset +seed=4", "+test=passes", "+test=cases", "+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=7",
+      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=8",
+      "+test=mdbus +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset +seed=9",
+      "+test=passes",
+      "+test=cases",
+      "+test=workload +seed=6"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/batfish_pra.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/batfish_pra_func.sdc"]},
-  "goal": {"figure": "bench_level_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/batfish_pra_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_level_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

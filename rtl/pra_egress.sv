@@ -132,12 +132,12 @@ module pra_egress
     beat = '0;
     beat[95:0] = packet_word;
     if (state == EGRESS_HEADER) begin
-      beat[119:96] = result_filled[parity*AGG_W +: AGG_W];
-      beat[143:120] = result_total[parity*AGG_W +: AGG_W];
-      beat[159:144] = result_passes[parity*16 +: 16];
-      beat[175:160] = result_grant[parity*QTY_W +: QTY_W];
-      beat[183:176] = result_position[parity*8 +: 8];
-      beat[184] = result_present[parity];
+      beat[119:96] = parity ? result_filled[AGG_W +: AGG_W] : result_filled[0 +: AGG_W];
+      beat[143:120] = parity ? result_total[AGG_W +: AGG_W] : result_total[0 +: AGG_W];
+      beat[159:144] = parity ? result_passes[16 +: 16] : result_passes[0 +: 16];
+      beat[175:160] = parity ? result_grant[QTY_W +: QTY_W] : result_grant[0 +: QTY_W];
+      beat[183:176] = parity ? result_position[8 +: 8] : result_position[0 +: 8];
+      beat[184] = parity ? result_present[1] : result_present[0];
     end
   end
 

@@ -549,14 +549,16 @@ module pra_sequencer
   end
 
   // Store the results of the finished level
-  always_ff @(posedge clk) begin
-    if (level_finish) begin
-      result_filled[current_level[0]*AGG_W +: AGG_W] <= pass_sum;
-      result_total[current_level[0]*AGG_W +: AGG_W] <= total;
-      result_passes[current_level[0]*16 +: 16] <= passes;
-      result_grant[current_level[0]*QTY_W +: QTY_W] <= lane_top_grant;
-      result_position[current_level[0]*8 +: 8] <= top_present ? top_position : '0;
-      result_present[current_level[0]] <= top_present;
+  for (genvar parity = 0; parity < 2; parity++) begin : g_result
+    always_ff @(posedge clk) begin
+      if (level_finish && current_level[0] == 1'(parity)) begin
+        result_filled[parity*AGG_W +: AGG_W] <= pass_sum;
+        result_total[parity*AGG_W +: AGG_W] <= total;
+        result_passes[parity*16 +: 16] <= passes;
+        result_grant[parity*QTY_W +: QTY_W] <= lane_top_grant;
+        result_position[parity*8 +: 8] <= top_present ? top_position : '0;
+        result_present[parity] <= top_present;
+      end
     end
   end
 

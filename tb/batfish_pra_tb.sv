@@ -1146,6 +1146,8 @@ module batfish_pra_tb;
   initial begin
     test_name = "directed";
     seed = 1;
+    period_ns = 0.7758;
+    void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
