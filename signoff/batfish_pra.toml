@@ -2,9 +2,9 @@ include = "signoff/batfish_pra.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/batfish_pra/synth.v"
-def = "build/batfish_pra/final.def"
-gds = "build/batfish_pra/final.gds"
+synth = "build/batfish_pra/1_synth.v"
+def = "build/batfish_pra/6_final.def"
+gds = "build/batfish_pra/6_final.gds"
 
 # Modes
 [[mode]]

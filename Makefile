@@ -1,0 +1,111 @@
+# batfish_pra build
+
+DESIGN := batfish_pra
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+export FLOW_BUILD := $(BUILD)
+
+include tools/flow.mk
+
+# RTL sources from design.json, else every file in rtl/ after the package
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/pra_pkg.sv $(filter-out rtl/pra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+SDC := constraints/batfish_pra.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(SDC)
+
+.PHONY: all synth floorplan place cts route gds check picture unit FORCE
+all: gds
+
+# Simulator runs of the testbench
+-include tools/sim.mk
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+gds: $(BUILD)/6_final.gds
+
+# Stamp the content of a stage's inputs, touching the stamp only when it changes
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,tools/synth.tcl tools/flow.mk $(SDC) $(RTL_FILES))
+
+$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FLOW_COMMON))
+
+$(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON))
+
+$(STAMPS)/cts.sum: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/report.tcl $(FLOW_COMMON))
+
+$(STAMPS)/route.sum: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/report.tcl $(FLOW_COMMON))
+
+$(STAMPS)/finish.sum: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/merge_gds.py flow/report.tcl $(FLOW_COMMON))
+
+# Synthesis
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
+	@echo "synth: $(DESIGN) from $(words $(RTL_FILES)) files"
+	@mkdir -p $(BUILD)
+	$(call synthesize,$(DESIGN),$(BUILD),$(SDC),,$(RTL_FILES))
+	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/1_synth.log
+
+# Floorplan, scan swap and power grid
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@echo "floorplan: $(DESIGN)"
+	$(call layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+	@grep -E "^(floorplan|scan):" $(BUILD)/2_floorplan.log
+
+# Global placement, chain stitching, repair and legalization
+$(BUILD)/3_place.odb: $(STAMPS)/place.sum
+	@echo "place: $(DESIGN)"
+	$(call layout,flow/place.tcl,$(BUILD)/3_place.log)
+	@grep -E "^(scan|report):" $(BUILD)/3_place.log
+
+# Clock tree, port budgets against it, setup and hold repair
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
+	@echo "cts: $(DESIGN)"
+	$(call layout,flow/cts.tcl,$(BUILD)/4_cts.log)
+	@grep -E "^report: [a-z_]+ " $(BUILD)/4_cts.log
+
+# Global routing, repair on its wires, detailed routing
+$(BUILD)/5_route.odb: $(STAMPS)/route.sum
+	@echo "route: $(DESIGN)"
+	$(call layout,flow/route.tcl,$(BUILD)/5_route.log)
+	@grep -E "^report: [a-z_]+ " $(BUILD)/5_route.log
+
+# Fill, final views and the GDS merge
+$(BUILD)/6_final.gds: $(STAMPS)/finish.sum
+	@echo "finish: $(DESIGN)"
+	$(call layout,flow/finish.tcl,$(BUILD)/6_final.log)
+	@grep -E "^report: [a-z_]+ " $(BUILD)/6_final.log
+	python3 flow/merge_gds.py $(BUILD)/6_final.def $@
+
+# Floorplan, scan and Vt checks on the placed design
+check: $(BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --floorplan $(BUILD)/2_1_floorplan.def --settings flow/settings.tcl
+	python3 scripts/vt_mix.py $(BUILD)/3_place.def
+
+# Picture of the placed design, committed under runs/
+picture: $(BUILD)/3_place.odb
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=runs/batfish_pra_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@echo "picture: runs/batfish_pra_placed.png"
+
+# One unit alone at the clock period, for its own timing
+UNIT ?= pra_lane
+unit:
+	@mkdir -p build/flow/$(UNIT)
+	$(call synthesize,$(UNIT),build/flow/$(UNIT),,775.8,$(RTL_FILES))
+	@grep -E "^(cells|registers|area|Note: \[FLOW-04[06]\])" build/flow/$(UNIT)/1_synth.log

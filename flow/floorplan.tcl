@@ -1,0 +1,242 @@
+# Floorplan
+
+source flow/setup.tcl
+source flow/scan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum cell area by top-level unit and macro area by master
+set unit_area [dict create]
+set logic_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set logic_area [expr {$logic_area + $area}]
+  set unit [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
+  set before [expr {[dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0}]
+  dict set unit_area $unit [expr {$before + $area}]
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $logic_area $macro_area]
+
+# Size the core at the starting utilization and aspect ratio
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_area [expr {($logic_area + $macro_area) / $core_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set core_width [expr {$core_height * $core_aspect}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+puts [format "floorplan: core %.2f x %.2f um at %.1f%%" $core_width $core_height \
+  [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
+
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Find the macros by master and instance name, in index order
+proc find_macros {master_name pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp $pattern $name -> index]} {
+      error "floorplan: $name of $master_name does not match $pattern"
+    }
+    lappend found [list $index $inst]
+  }
+  lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
+}
+
+set level_banks [find_macros fakeram7_256x32 {g_level_bank\[(\d+)\]}]
+set alloc_banks [find_macros fakeram_256x128 {g_alloc_bank\[(\d+)\]}]
+set fill_banks [find_macros fakeram7_64x256 {g_fill_bank\[(\d+)\]}]
+if {[llength $level_banks] != 8 || [llength $alloc_banks] != 2 || [llength $fill_banks] != 2} {
+  error "floorplan: expected 8 level banks, 2 allocation banks and 2 fill banks"
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+lassign [macro_size [lindex $level_banks 0]] lb_width lb_height
+lassign [macro_size [lindex $alloc_banks 0]] ab_width ab_height
+lassign [macro_size [lindex $fill_banks 0]] fb_width fb_height
+
+# Size a pin channel for the hold buffers of the macro inputs that face it, plus any logic placed
+# there, and for pin access: every signal pin leaves on M3 or M5, so half a vertical track each.
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_area [expr {[$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
+set track_pitch [expr {[[[[ord::get_db] getTech] findLayer M5] getPitch] / double($dbu)}]
+
+proc channel_width {insts length {logic 0.0}} {
+  set inputs 0
+  set pins 0
+  foreach inst $insts {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      incr pins
+      if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    }
+  }
+  set area [expr {$inputs * $::hold_buffers_per_pin * $::hold_area + $logic}]
+  set width [expr {max($area / ($length * $::channel_density), $pins * $::track_pitch / 2)}]
+  set width [expr {ceil(($width + 2 * $::macro_halo) / $::site_width) * $::site_width}]
+  puts [format "floorplan: channel for %d macro pins (%d inputs) and %.0f um2 of logic, %.2f um" $pins $inputs $logic $width]
+  return $width
+}
+
+proc unit_total {pattern} {
+  set total 0.0
+  dict for {unit area} $::unit_area {
+    if {[string match $pattern $unit]} { set total [expr {$total + $area}] }
+  }
+  return $total
+}
+
+set ab_channel [channel_width $alloc_banks $ab_height [unit_total u_residue]]
+set fb_channel [channel_width [lrange $fill_banks 0 0] $fb_height]
+set lb_channel [channel_width [lrange $level_banks 0 1] $lb_height]
+
+# Place macros on the site grid of the core, R0 or MY only
+proc place_bank {inst x y orientation} {
+  set x [expr {$::die_margin + round($x / $::site_width) * $::site_width}]
+  set y [expr {$::die_margin + round($y / $::row_height) * $::row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Centre column: allocation banks facing one shared channel
+set centre [expr {$core_width / 2}]
+set column_left [expr {$centre - $ab_channel / 2 - $ab_width}]
+set column_right [expr {$centre + $ab_channel / 2 + $ab_width}]
+
+# Share the height above and below the pair between ingress and egress by their area
+set ingress_area [unit_total u_ingress]
+set egress_area [unit_total u_egress]
+set free_height [expr {$core_height - $ab_height}]
+set ab_y [expr {$free_height * $egress_area / ($ingress_area + $egress_area)}]
+puts [format "floorplan: ingress strip %.1f um for %.0f um2, egress strip %.1f um for %.0f um2" \
+  [expr {$free_height - $ab_y}] $ingress_area $ab_y $egress_area]
+place_bank [lindex $alloc_banks 0] $column_left $ab_y MY
+place_bank [lindex $alloc_banks 1] [expr {$centre + $ab_channel / 2}] $ab_y R0
+
+# South edge: fill banks beside the column, pins facing the egress logic between them
+set fb0_x [expr {$column_left - $fb_channel - $fb_width}]
+set fb1_x [expr {$column_right + $fb_channel}]
+place_bank [lindex $fill_banks 0] $fb0_x 0 MY
+place_bank [lindex $fill_banks 1] $fb1_x 0 R0
+
+# North band: level banks in pairs above their lane columns, each pair facing one shared channel
+set lb_y [expr {$core_height - $lb_height}]
+
+# Leave a strip at each edge of the band for one market-data stage, sized for its scan flops
+set scan_growth [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] / double([[[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] getWidth])}]
+set stage_area [expr {[unit_total u_md_pipe] * $scan_growth / 2}]
+set market_strip [expr {ceil(($stage_area / ($lb_height * $channel_density) + $macro_halo) / $site_width) * $site_width}]
+puts [format "floorplan: market-data strips %.2f um wide for %.0f um2 each" $market_strip $stage_area]
+
+set west_width [expr {$column_left - $market_strip}]
+set east_width [expr {$core_width - $market_strip - $column_right}]
+foreach pair {0 1 2 3} {
+  if {$pair < 2} {
+    set pair_centre [expr {$market_strip + $west_width * (2 * $pair + 1) / 4.0}]
+  } else {
+    set pair_centre [expr {$column_right + $east_width * (2 * ($pair - 2) + 1) / 4.0}]
+  }
+  set west [lindex $level_banks [expr {2 * $pair}]]
+  set east [lindex $level_banks [expr {2 * $pair + 1}]]
+  place_bank $west [expr {$pair_centre - $lb_channel / 2 - $lb_width}] $lb_y MY
+  place_bank $east [expr {$pair_centre + $lb_channel / 2}] $lb_y R0
+}
+
+# Check the column height: ingress spreads between the inner bank pairs, egress between the fill banks
+set ingress_width [expr {[lindex [[lindex $level_banks 4] getLocation] 0] - [[[lindex $level_banks 3] getBBox] xMax]}]
+set ingress_width [expr {$ingress_width / double($dbu)}]
+set egress_width [expr {$fb1_x - $fb0_x - $fb_width}]
+set needed_height [expr {$ab_height + $ingress_area / ($ingress_width * $core_utilization) + $egress_area / ($egress_width * $core_utilization)}]
+puts [format "floorplan: centre column needs %.1f um of the %.1f um core height" $needed_height $core_height]
+if {$core_height < $needed_height} {
+  error "floorplan: core too low for the centre column"
+}
+
+# Pins by edge: ingress, clock and reset north; egress south; market data west in and east out
+proc port_names {pattern} {
+  lmap port [get_ports $pattern] { get_name $port }
+}
+
+set north_left [expr {$die_margin + $column_left}]
+set north_right [expr {$die_margin + $column_right}]
+place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+set_io_pin_constraint -region top:$north_left-$north_right \
+  -pin_names [concat rst_n scan_en in_valid in_ready [port_names in_data*]]
+set_io_pin_constraint -region bottom:[expr {$die_margin + $fb0_x + $fb_width}]-[expr {$die_margin + $fb1_x}] \
+  -pin_names [concat out_valid out_ready [port_names out_data*]]
+set band_bottom [expr {$die_margin + $lb_y}]
+set band_top [expr {$die_margin + $core_height}]
+set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names [concat md_in_valid [port_names md_in_data*]]
+set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names [concat md_out_valid [port_names md_out_data*]]
+
+# Spread the scan ports so that chain i runs down column i of the die
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set x [expr {$die_margin + $core_width * ($chain + 0.5) / $scan_chains}]
+  place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list $x $die_height] -force_to_die_boundary
+  place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# Cut rows around the macros and insert taps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $build/2_1_floorplan.odb
+write_def $build/2_1_floorplan.def
+report_design_area
+
+# Swap every flop for its scan twin
+swap_scan_flops
+
+# Hold each market-data stage in its strip at the height of the bus band
+# The flops are rebuilt by the swap, so the regions come after it.
+proc edge_region {name x_low x_high patterns} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($::die_margin + $x_low) * $::dbu)}] \
+    [expr {round(($::die_margin + $::lb_y) * $::dbu)}] \
+    [expr {round(($::die_margin + $x_high) * $::dbu)}] \
+    [expr {round(($::die_margin + $::core_height) * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$::block getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name holds $members cells"
+}
+
+edge_region market_in 0 $market_strip {u_md_pipe.data1* u_md_pipe.valid1* u_md_pipe.u_gate1.*}
+edge_region market_out [expr {$core_width - $market_strip}] $core_width {u_md_pipe.out_data* u_md_pipe.out_valid* u_md_pipe.u_gate2.*}
+write_db $build/2_2_scan.odb
+
+# Build the power grid
+source flow/pdn.tcl
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

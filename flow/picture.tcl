@@ -1,0 +1,18 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Show cells and macros without wires
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.27 {*}$hidden -display_option {Nets/Signal false} $::env(PICTURE_PNG)

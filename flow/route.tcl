@@ -1,0 +1,33 @@
+# Routing
+
+set from_stage 4_cts
+set clock_tree_built 1
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+set extraction_rules $platform/rcx_patterns.rules
+
+# Route globally and repair on the routed wires
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+detailed_placement
+global_route -end_incremental
+write_db $build/5_1_global.odb
+
+# Route in detail, then repair on extracted wires and route again where cells changed
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+repair_routed_timing -hold_margin [expr {$hold_margin / 2}] -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -output_drc $build/reports/5_3_repair_drc.rpt]
+write_db $build/5_route.odb
+write_def $build/5_route.def
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set parasitics_ready 1
+set report_stage 5_route
+source flow/report.tcl

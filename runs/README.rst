@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow at full size (``LANES`` = 8). Slacks are in
+ps, from the flow's own reports: setup at SS and hold at FF, with 5% OCV,
+the 10% SRAM derate and 23 ps (setup) or 8 ps (hold) of uncertainty. Before
+the clock tree, hold is timed with an ideal clock and is not repaired.
+Overflow is that of global routing, and DRC counts the router's violations.
+Area is standard-cell area without taps and fill.
+
+=====  ==========  ========  ======  =======  =========  =====  ==========  ======
+Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cells
+=====  ==========  ========  ======  =======  =========  =====  ==========  ======
+01     synthesis   -36 [1]   --      --       --         --     9,351       65,009
+02a    placement   +13.7     0       -10.5    --         --     --          72,338
+02b    placement   +19.8     0       -10.1    --         --     --          73,029
+03a    routing     -162.8    -445.8  +10.2    not kept   0      --          81,211
+03b    routing     +2.3      0       +9.6     1,366 [2]  0      11,871      80,362
+=====  ==========  ========  ======  =======  =========  =====  ==========  ======
+
+[1] By the synthesis tool's layout estimate, not by a placed design.
+
+[2] Overflow left by incremental global routing after repair, about 8% of the
+die over capacity. Detailed routing closed it.
+
+Run 03b is the latest RTL through GDS: core 216.49 x 135.54 um, 62% at the
+floorplan and 70.2% routed, 9.1% SLVT. It was timed by sign-off as well (+8.9
+ps setup at SS, +5.7 ps hold at FF), see ``03_routing.rst``.
+
+Records:
+
+- ``01_synthesis.rst``: cell count and the lane decision.
+- ``02_placement.rst``: floorplan sizes, market-data regions, port buffers,
+  and the floorplan check with its shown failure.
+- ``03_routing.rst``: the setup miss on the ingress inputs after routing and
+  its fix.
+
+``batfish_pra_placed.png`` shows run 03b after placement (``make picture``):
+the level banks in pairs along the north edge, the allocation-bank pair in
+the centre column, the fill banks on the south edge, and the two market-data
+regions in the north-west and north-east corners.
