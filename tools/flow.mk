@@ -1,6 +1,7 @@
 # Synthesis and place-and-route command lines
 
 THREADS ?= 8
+export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
 
 # Synthesis: top, output folder, constraints (or a bare period), sources
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_PERIOD=$(4) SYNTH_FILES="$(5)" \
