@@ -6,6 +6,7 @@ STAMPS := $(BUILD)/stamps
 export FLOW_BUILD := $(BUILD)
 
 include tools/flow.mk
+include tools/equiv.mk
 
 # RTL sources from design.json, else every file in rtl/ after the package
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
@@ -49,7 +50,7 @@ $(STAMPS)/cts.sum: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/report.tcl $(FLOW_COMMON))
 
 $(STAMPS)/route.sum: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/report.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/route.tcl tools/route_repair.tcl flow/report.tcl $(FLOW_COMMON))
 
 $(STAMPS)/finish.sum: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py flow/report.tcl $(FLOW_COMMON))
@@ -109,3 +110,26 @@ unit:
 	@mkdir -p build/flow/$(UNIT)
 	$(call synthesize,$(UNIT),build/flow/$(UNIT),,775.8,$(RTL_FILES))
 	@grep -E "^(cells|registers|area|Note: \[FLOW-04[06]\])" build/flow/$(UNIT)/1_synth.log
+
+# Continuous integration: function, the flow through detailed routing, and its checks
+SIGNOFF_CONFIG := signoff/batfish_pra.toml
+.PHONY: ci model-check function early route-check signoff
+ci: model-check function gds early check route-check equiv
+	@echo "ci: PASS"
+
+model-check:
+	python3 tests/test_model.py
+	python3 model/lane_arith.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+route-check: $(BUILD)/6_final.gds
+	python3 scripts/check_route.py --build $(BUILD)
+
+# Full sign-off from a clean checkout, with the project's own checks
+signoff: gds check route-check equiv sim-xcheck
+	signoff run $(SIGNOFF_CONFIG)

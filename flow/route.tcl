@@ -21,8 +21,8 @@ write_db $build/5_1_global.odb
 
 # Route in detail, then repair on extracted wires and route again where cells changed
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
-repair_routed_timing -hold_margin [expr {$hold_margin / 2}] -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -output_drc $build/reports/5_3_repair_drc.rpt]
+set repair_drc_report $build/reports/5_3_repair_drc.rpt
+source $::env(ROUTE_REPAIR_HOOK)
 write_db $build/5_route.odb
 write_def $build/5_route.def
 
