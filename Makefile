@@ -134,3 +134,14 @@ route-check: $(BUILD)/6_final.gds
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: gds check route-check equiv scan-sim sim-xcheck
 	signoff run $(SIGNOFF_CONFIG)
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+.PHONY: handoff
+handoff: $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/handoff
+	for corner in ss tt ff; do \
+	  HANDOFF_CORNER=$$corner $(call layout,flow/handoff.tcl,$(BUILD)/handoff/$$corner.log) || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/handoff/batfish_pra.gds
+	cp constraints/batfish_pra_func.sdc constraints/batfish_pra_shift.sdc $(BUILD)/handoff/
+	@ls $(BUILD)/handoff

@@ -77,7 +77,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed database into
-``build/handoff/``.
+``build/batfish_pra/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -99,20 +99,24 @@ Hand-off views
      - ``batfish_pra_func.sdc``, ``batfish_pra_shift.sdc``
 
 Each Liberty view is written with its own corner alone, so that the fast view
-carries the fast clock-to-output. The LEF obstructs M1 to M7 over the whole
-outline, and the chip must route no signal over the block.
+carries the fast clock-to-output. The views are written with the functional
+constraints, whose input driver also drives ``clk``, so every arc carries
+that driver's delay (about 25 ps at SS). Subtract it, or time the chip flat,
+before you read hold at the chip level from these views.
 
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's M9 straps, at a pitch of 25 um or less on
-each rail. The IR figures assume that each rail is fed from bump pads about
-16 um square, placed over M9 straps of that rail and no more than 50 um
-apart. The block holds its own static drop to 3% of each rail at the typical
-corner, and any drop above the M9 straps must come out of the chip's share.
-The estimated power is 60 to 75 mW, about 2 W/mm2, of which the SRAMs take up
-to 24.6 mW at their full access rate.
+``VDD`` and ``VSS`` are the block's M9 straps. The IR figures assume that
+each rail is fed from bump pads 16 um square, on a square grid of 43.2 um
+for each rail centred on the die, with the two rails offset by half a pitch,
+each pad over an M9 strap of its rail. The limit on the block's own static
+drop is 3% of each rail at the typical corner, and any drop above the M9
+straps must come out of the chip's share. The workload draws about 103 mW
+at the typical corner (3.3 W/mm2), of which the SRAMs take up to 24.6 mW at
+their full access rate. The block does not meet the 3% yet (see the
+repository's README).
 
 
 Scan

@@ -533,6 +533,10 @@ their first vias off the rows and keeps the die at 1.6:1 as well,
 230.26 x 143.91 um for the estimate. The trial synthesis replaces the
 estimate, and the outline joins the sign-off limits at RTL freeze.
 
+The first full-size synthesis gave 9,430 um2 of standard cells, so the core
+is 216.49 x 135.54 um (62.0% at the floorplan) and the die 220.81 x 139.86 um.
+These are the outline figures at RTL freeze.
+
 Centre column and minimum height
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -890,3 +894,11 @@ about 110,000 synthesized cells in one level. If the first synthesis gives
 more, ``LANES`` goes down, below 4 if need be, and the goal is restated by the
 rule above. The locked ceiling of 164,000 cells, twice the estimate, stays,
 because it bounds a blow-up in synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b868851``, after the first full pass from RTL to
+GDS and the whole sign-off run on it, which called for no further RTL change.
+From then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.

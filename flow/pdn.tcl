@@ -11,15 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$mesh_pitch / 2}] -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$mesh_pitch / 4}] -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$mesh_pitch / 2}] -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch [expr {$mesh_pitch / 2}] -offset 2.0 -extend_to_boundary
 
 # Join the layers with via arrays
 # Stacked cuts through M6 and M7 and the cuts under M9 need these pitches to meet via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid: dense M5 straps over each macro to reach its M4 supply pins
@@ -28,6 +28,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros \
   -orient {R0 MY} -halo [lrepeat 4 [expr {$macro_halo / 2}]]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 pdngen

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Bump feed points for the static IR-drop check, as [power] sources lines.
 
-Each rail is fed from 16 um square bumps on a square grid of 43.2 um, the two
-rails offset by half a pitch, each bump centred over an M9 strap of its rail. A bump feeds its strap at five points
+Each rail is fed from 16 um square bumps on a square grid of 43.2 um centred
+on the die, the two rails offset by half a pitch. A bump sits over the M9
+strap of its rail nearest to its grid point. A bump feeds its strap at five points
 spread over its height. Prints TOML for signoff/batfish_pra.toml.
 """
 import re
@@ -40,32 +41,49 @@ def m9_straps(def_path):
     return straps
 
 
+def die_size(def_path):
+    units = 1000.0
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            if match:
+                x1, y1, x2, y2 = (int(value) / units for value in match.groups())
+                return x2 - x1, y2 - y1
+    sys.exit(f"bump_sources: no DIEAREA in {def_path}")
+
+
+def grid(length, index):
+    count = int(length // BUMP_PITCH_UM)
+    start = (length - count * BUMP_PITCH_UM) / 2 + index * BUMP_PITCH_UM / 2
+    positions = []
+    position = start
+    while position <= length:
+        positions.append(position)
+        position += BUMP_PITCH_UM
+    return positions
+
+
 def main():
     def_path = sys.argv[1]
     straps = m9_straps(def_path)
     for net in ("VDD", "VSS"):
         if not straps.get(net):
             sys.exit(f"bump_sources: no vertical M9 strap of {net} in {def_path}")
-    width = max(x for values in straps.values() for x, _, _ in values)
-    height = max(top for values in straps.values() for _, _, top in values)
-    print(f"bump_sources: {def_path}, {width:.1f} x {height:.1f} um", file=sys.stderr)
+    width, height = die_size(def_path)
+    print(f"bump_sources: {def_path}, die {width:.1f} x {height:.1f} um", file=sys.stderr)
 
-    # Place each rail on a square grid, the second offset by half a pitch
+    # Centre each rail's square grid on the die, the second offset by half a pitch
     for index, net in enumerate(("VDD", "VSS")):
-        shift = index * BUMP_PITCH_UM / 2
         points = []
-        y = BUMP_PITCH_UM / 4 + shift
-        while y < height:
-            x = BUMP_PITCH_UM / 4 + shift
-            while x < width:
+        for y in grid(height, index):
+            for x in grid(width, index):
                 strap = min(straps[net], key=lambda item: abs(item[0] - x))
-                if abs(strap[0] - x) <= BUMP_PITCH_UM / 4:
-                    for k in range(POINTS):
-                        offset = -BUMP_SIZE_UM / 2 + k * BUMP_SIZE_UM / (POINTS - 1)
-                        point_y = min(max(y + offset, strap[1]), strap[2])
-                        points.append((strap[0], point_y))
-                x += BUMP_PITCH_UM
-            y += BUMP_PITCH_UM
+                for k in range(POINTS):
+                    offset = -BUMP_SIZE_UM / 2 + k * BUMP_SIZE_UM / (POINTS - 1)
+                    point_y = min(max(y + offset, strap[1]), strap[2])
+                    points.append((strap[0], point_y))
         print(f"bump_sources: {net} {len(points) // POINTS} bumps", file=sys.stderr)
         body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         print(f"sources.{net} = [{body}]")
