@@ -23,7 +23,7 @@ kept in ``runs/``.
      - Both valid flops on the free clock with a reset. Only the 512 data
        bits of a stage are gated, by the valid that feeds the stage.
      - Run mdbus (single beats, bursts, gaps, exactly two cycles). Four-state
-       simulation after reset.
+       simulation after reset (``make sim-xcheck``).
    * - R2
      - Synchronous reset blocked by a closed clock gate. Without traffic the
        class-table defaults are never loaded, and a level of an unwritten
@@ -31,8 +31,9 @@ kept in ``runs/``.
      - high
      - The enable of every gate includes its local reset. Valid and state
        flops stay on the free clock.
-     - Four-state simulation after reset (table defaults, control outputs).
-       Run reset (a level of an unwritten class right after reset).
+     - Four-state simulation after reset (``make sim-xcheck``: table
+       defaults, control outputs). Run directed (a level of an unwritten
+       class right after reset).
    * - R3
      - Unbounded leftover passes. Minimum lot 65535, quantum 1, 256 orders of
        65535 and A = T - 1 need 65,535 single passes, about 2.6 million
@@ -71,16 +72,19 @@ kept in ``runs/``.
      - FBs on the south edge beside the column, facing the egress logic. The
        minimum core height (125 um) is derived and checked against the
        trial synthesis.
-     - Floorplan stage at the trial synthesis and its run record, layout
-       picture, floorplan check in CI.
+     - Floorplan at the first synthesis (126.6 um of column in a 135.5 um
+       core), ``runs/02_placement.rst``, layout picture, ``make check`` in
+       CI.
    * - R7
      - AB pins facing away from half of the lanes. 320 to 450 nets cross the
        pair on M6 beside the 513-bit bus, 65 to 73% of the tracks.
      - medium
      - AB0 and AB1 face one shared channel with the residue unit and fill
        update. The bus gets an M6 band over the LB rows.
-     - Global route at the trial placement, congestion over the AB pair and
-       the band, in its run record.
+     - Global route of the routed runs (``runs/03_routing.rst``). Overflow
+       of about 8% remained next to the AB column after repair and was
+       closed by detailed routing. The bus is not yet held to its M6 band by
+       the flow.
    * - R8
      - Cell ceiling of 164,000 above the about 110,000 synthesized cells that
        sign-off fits in one level.
@@ -94,8 +98,9 @@ kept in ``runs/``.
      - medium
      - Pad-sized source patches at a bump pitch of 50 um or less, M9 pitch
        of 25 um or less, multi-cut via arrays, wide-pitch M5 straps.
-     - IR analysis at the trial placement with estimated power, then the
-       sign-off IR check, in run records.
+     - Sign-off ir on the routed layout, 1.80% after a denser mesh
+       (``runs/05_ir_drop.rst``). No estimate was run at the trial
+       placement.
    * - R10
      - SRAM hold understated. 50 ps becomes 55 ps with the derate and 63 ps
        with uncertainty, about 35 ps short on each of 1,140 inputs at FF,
@@ -103,8 +108,10 @@ kept in ``runs/``.
      - medium
      - Hold budget of 63 ps plus clock OCV, taken by an early SRAM clock tap
        and hold cells, counted in the cell budget, channels sized for them.
-     - Hold at FF and SS after the clock tree, with the hold-cell count, in
-       a run record.
+     - Hold at FF and SS after the clock tree and on the routed layout
+       (+5.7 ps at FF by sign-off) with about 5,700 hold cells
+       (``runs/03_routing.rst``). The early SRAM clock tap is not built, so
+       hold cells take the whole budget.
    * - R11
      - Leftover passes cannot run back to back on a single-port AB, so a
        pass costs about 40 cycles and not 32.

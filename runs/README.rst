@@ -16,12 +16,24 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 02b    placement   +19.8     0       -10.1    --         --     --          73,029
 03a    routing     -162.8    -445.8  +10.2    not kept   0      --          81,211
 03b    routing     +2.3      0       +9.6     1,366 [2]  0      11,871      80,362
+04     sign-off    +8.9 [3]  0       +5.7     --         99 [4] 11,870      80,362
+05     routing     +12.2     0       +10.0    --         0      --          82,152
+06     routing     +1.2      0       +9.1     --         0      --          80,143
 =====  ==========  ========  ======  =======  =========  =====  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
 
 [2] Overflow left by incremental global routing after repair, about 8% of the
 die over capacity. Detailed routing closed it.
+
+[3] Sign-off's own timing on extracted parasitics of run 03b.
+
+[4] Sign-off DRC markers outside the stock rules, on the grid's stacked vias
+(``04_signoff.rst``). Runs 05 and 06 have none.
+
+Run 05 is run 03b with four-cut M5 to M8 stacks, and run 06 adds the denser
+power mesh that meets the IR-drop limit (``05_ir_drop.rst``). Run 06 is the
+layout of the latest sign-off.
 
 Run 03b is the latest RTL through GDS: core 216.49 x 135.54 um, 62% at the
 floorplan and 70.2% routed, 9.1% SLVT. It was timed by sign-off as well (+8.9
@@ -34,6 +46,10 @@ Records:
   and the floorplan check with its shown failure.
 - ``03_routing.rst``: the setup miss on the ingress inputs after routing and
   its fix.
+- ``04_signoff.rst``: the first whole sign-off, the DRC markers on the grid's
+  via stacks and their fix, and the mutant survivors.
+- ``05_ir_drop.rst``: the bump grid and the power mesh against the IR-drop
+  limit.
 
 ``batfish_pra_placed.png`` shows run 03b after placement (``make picture``):
 the level banks in pairs along the north edge, the allocation-bank pair in
