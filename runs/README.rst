@@ -19,6 +19,7 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 04     sign-off    +8.9 [3]  0       +5.7     --         99 [4] 11,870      80,362
 05     routing     +12.2     0       +10.0    --         0      --          82,152
 06     routing     +1.2      0       +9.1     --         0      --          80,143
+06s    sign-off    +7.5 [3]  0       +8.1     --         0      11,829      80,143
 =====  ==========  ========  ======  =======  =========  =====  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -26,7 +27,7 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 [2] Overflow left by incremental global routing after repair, about 8% of the
 die over capacity. Detailed routing closed it.
 
-[3] Sign-off's own timing on extracted parasitics of run 03b.
+[3] Sign-off's own timing on extracted parasitics of runs 03b and 06.
 
 [4] Sign-off DRC markers outside the stock rules, on the grid's stacked vias
 (``04_signoff.rst``). Runs 05 and 06 have none.
@@ -50,6 +51,7 @@ Records:
   via stacks and their fix, and the mutant survivors.
 - ``05_ir_drop.rst``: the bump grid and the power mesh against the IR-drop
   limit.
+- ``06_signoff.rst``: the whole sign-off on run 06, SIGNOFF PASS.
 
 ``batfish_pra_placed.png`` shows run 03b after placement (``make picture``):
 the level banks in pairs along the north edge, the allocation-bank pair in
