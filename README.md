@@ -60,6 +60,13 @@ otherwise. Run records are in `runs/`.
   windows.
 - The hand-off Liberty views carry the clock driver's delay in every arc
   (`doc/integration.rst`).
+- The skid-buffer assertion in `rtl/pra_ingress.sv` fires at time 0 when the
+  simulation starts from all ones, before the reset has reached it. The
+  sign-off runs, which start reset first, do not show it.
+- Six mutants survive the testbench. Each was shown to change no port
+  (`runs/04_signoff.rst`).
+- There is no script of the project's own for port-register skew and
+  insertion delay. Sign-off's clocks check measures them (28 ps, 343 ps).
 
 ## RTL freeze
 
