@@ -12,11 +12,13 @@ cycles. It is hardened as one flat ASAP7 block, `batfish_pra`, at 775.8 ps
 
 ![Placed layout](runs/batfish_pra_placed.png)
 
-The block is **signed off**: the whole sign-off run on the routed layout of
-commit `6aae798` (RTL of `b868851`) ended in SIGNOFF PASS, with 28 checks
-passed and none pending, and the project's own checks (`make check`,
-`route-check`, `equiv`, `scan-sim`, `sim-xcheck`) pass on the same layout.
-`signoff/pending` is empty. `runs/06_signoff.rst` has the report lines.
+The block is **signed off**: the whole sign-off run on the routed layout that
+`make THREADS=4` built from commit `6aae798` (RTL of `b868851`) ended in
+SIGNOFF PASS, with 28 checks passed and none pending, and the project's own
+checks (`make check`, `route-check`, `equiv`, `scan-sim`, `sim-xcheck`) pass
+on the same layout. `signoff/pending` is empty. `runs/06_signoff.rst` has the
+report lines. These steps were run one by one on that build, not as one
+`make signoff` from a fresh checkout.
 
 ## Targets and results
 
