@@ -48,7 +48,7 @@ $(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON))
 
 $(STAMPS)/cts.sum: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/report.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON))
 
 $(STAMPS)/route.sum: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl tools/route_repair.tcl flow/report.tcl $(FLOW_COMMON))

@@ -123,3 +123,96 @@ proc stitch_scan_chains {chains band} {
     puts "scan: chain $chain has [llength $ordered] flops"
   }
 }
+
+# Find the next scan input behind a net, through buffers and inverters that repair put in
+proc scan_successor {net} {
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match scan_out_buffer_* [$inst getName]]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend front [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Order each chain by clock leaf, keeping its flops, ends and direction
+# Neighbours on one leaf net share their whole clock path, so the shift needs no hold cells between them.
+# Leaf groups follow each other in the order of their mean place on the chain.
+proc restitch_by_clock_leaf {chains} {
+  set block [ord::get_db_block]
+  set traced 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set head [[$block findBTerm scan_in\[$chain\]] getNet]
+    set first_input [scan_successor $head]
+    set first_net [$first_input getNet]
+    set flops {}
+    set input $first_input
+    while {$input ne "" && [[$input getMTerm] getName] eq "SI"} {
+      set flop [$input getInst]
+      lappend flops $flop
+      set input [scan_successor [[$flop findITerm QN] getNet]]
+    }
+    if {$input eq "" || [[$input getInst] getName] ne "scan_out_buffer_$chain"} {
+      error "scan: chain $chain breaks after [llength $flops] flops"
+    }
+    incr traced [llength $flops]
+
+    # Group by the net at the clock pin, in order of mean chain position
+    set groups [dict create]
+    set index 0
+    foreach flop $flops {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+      incr index
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach member $members { incr sum [lindex $member 0] }
+      lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set ordered {}
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach member [lindex $group 1] { lappend ordered [lindex $member 1] }
+    }
+
+    # Rewire the scan inputs, then drop buffers left without loads
+    set old_nets {}
+    set previous $first_net
+    foreach flop $ordered {
+      set input [$flop findITerm SI]
+      lappend old_nets [$input getNet]
+      $input disconnect
+      $input connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    set tail [[$block findInst scan_out_buffer_$chain] findITerm A]
+    lappend old_nets [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    foreach net [lsort -unique $old_nets] {
+      remove_dead_driver $net
+    }
+    puts "scan: chain $chain reordered over [dict size $groups] clock leaves, [llength $ordered] flops"
+  }
+
+  # Check that the chains hold every scan flop
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
+  }
+  if {$traced != $total} {
+    error "scan: chains hold $traced of $total scan flops"
+  }
+}

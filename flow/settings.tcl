@@ -25,6 +25,9 @@ set place_density 0.7
 
 # Clock tree
 set clock_skew 25
+set clock_taps 3
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set macro_clock_lead 2
 set hold_margin 10
 
 # Routing
