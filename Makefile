@@ -8,6 +8,7 @@ export FLOW_BUILD := $(BUILD)
 include tools/flow.mk
 include tools/equiv.mk
 include mk/scan.mk
+include mk/clock.mk
 
 # RTL sources from design.json, else every file in rtl/ after the package
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
@@ -115,7 +116,7 @@ unit:
 # Continuous integration: function, the flow through detailed routing, and its checks
 SIGNOFF_CONFIG := signoff/batfish_pra.toml
 .PHONY: ci model-check function early route-check signoff
-ci: model-check function gds early check route-check equiv scan-sim
+ci: model-check function gds early check route-check clock-check clock-check-bad equiv scan-sim
 	@echo "ci: PASS"
 
 model-check:
@@ -132,7 +133,7 @@ route-check: $(BUILD)/6_final.gds
 	python3 scripts/check_route.py --build $(BUILD)
 
 # Full sign-off from a clean checkout, with the project's own checks
-signoff: gds check route-check equiv scan-sim sim-xcheck
+signoff: gds check route-check clock-check clock-check-bad equiv scan-sim sim-xcheck
 	signoff run $(SIGNOFF_CONFIG)
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
