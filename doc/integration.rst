@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``batfish_pra`` is a flat hard block of about 230 x 144 um in ASAP7 (the LEF
+``batfish_pra`` is a flat hard block of 220.81 x 139.86 um in ASAP7 (the LEF
 gives the final outline). It sits between the book partition on its north
 edge and the egress receiver on its south edge, and it carries the feed
 encoder's market-data bus from its west edge to the gateway on its east edge.
@@ -99,10 +99,13 @@ Hand-off views
      - ``batfish_pra_func.sdc``, ``batfish_pra_shift.sdc``
 
 Each Liberty view is written with its own corner alone, so that the fast view
-carries the fast clock-to-output. The views are written with the functional
-constraints, whose input driver also drives ``clk``, so every arc carries
-that driver's delay (about 25 ps at SS). Subtract it, or time the chip flat,
-before you read hold at the chip level from these views.
+carries the fast clock-to-output. The views are timed on the extracted wires
+with a copy of the functional constraints that leaves out the input drivers
+(``batfish_pra_func_views.sdc``, written beside the views), so no arc carries
+the delay of a driver on ``clk``. Your own clock tree and port drivers then
+add theirs at the chip level. The clock-to-output of ``out_valid`` at the
+smallest load is 496 ps at SS, 344 ps at TT and 258 ps at FF, of which the
+block's own clock insertion is about 340, 240 and 185 ps.
 
 
 Power

@@ -23,11 +23,26 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# Time the routed wires with the functional constraints
+# Copy the functional constraints without their input drivers
+# A view's arcs would otherwise carry the delay of the driver on clk, which the top's own tree replaces.
+proc strip_drivers {source target} {
+  set file [open $source]
+  set text [read $file]
+  close $file
+  regsub -all -line {^set_driving_cell .*$} $text {} text
+  regsub -all {constraints/batfish_pra\.sdc} $text [file dirname $target]/batfish_pra_views.sdc text
+  set file [open $target w]
+  puts -nonewline $file $text
+  close $file
+}
+strip_drivers constraints/batfish_pra.sdc $views/batfish_pra_views.sdc
+strip_drivers constraints/batfish_pra_func.sdc $views/batfish_pra_func_views.sdc
+
+# Time the routed wires with those constraints
 set clock_tree_built 1
-read_sdc constraints/batfish_pra_func.sdc
+read_sdc $views/batfish_pra_func_views.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # Write the timing view of this corner
 write_timing_model -library_name batfish_pra_$corner $views/batfish_pra_$corner.lib
