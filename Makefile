@@ -132,8 +132,13 @@ early: $(BUILD)/3_place.odb
 route-check: $(BUILD)/6_final.gds
 	python3 scripts/check_route.py --build $(BUILD)
 
+# Routed track usage over the allocation banks and the market-data band
+.PHONY: route-usage
+route-usage: $(BUILD)/6_final.gds
+	python3 scripts/route_usage.py $(BUILD)/6_final.def --csv $(BUILD)/reports/route_usage.csv
+
 # Full sign-off from a clean checkout, with the project's own checks
-signoff: gds check route-check clock-check clock-check-bad equiv scan-sim sim-xcheck
+signoff: gds check route-check route-usage clock-check clock-check-bad equiv scan-sim sim-xcheck
 	signoff run $(SIGNOFF_CONFIG)
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
