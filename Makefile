@@ -131,6 +131,7 @@ early: $(BUILD)/3_place.odb
 
 route-check: $(BUILD)/6_final.gds
 	python3 scripts/check_route.py --build $(BUILD)
+	python3 scripts/vt_mix.py $(BUILD)/6_final.def
 
 # Routed track usage over the allocation banks and the market-data band
 .PHONY: route-usage

@@ -83,8 +83,12 @@ kept in ``runs/``.
        update. The bus gets an M6 band over the LB rows.
      - Global route of the routed runs (``runs/03_routing.rst``). Overflow
        of about 8% remained next to the AB column after repair and was
-       closed by detailed routing. The bus is not yet held to its M6 band by
-       the flow.
+       closed by detailed routing. Routed usage over the AB pair and the
+       band (``make route-usage``, ``runs/07_clock_tree.rst``): M6 at 43.8%
+       over the pair and 53.6% in the band, 80% of the bus's horizontal wire
+       inside the band. A rule holding the bus to M6 alone overfilled M6
+       and was dropped. The banks' M1 to M4 blockage keeps the bus on M6
+       over them.
    * - R8
      - Cell ceiling of 164,000 above the about 110,000 synthesized cells that
        sign-off fits in one level.
@@ -108,10 +112,12 @@ kept in ``runs/``.
      - medium
      - Hold budget of 63 ps plus clock OCV, taken by an early SRAM clock tap
        and hold cells, counted in the cell budget, channels sized for them.
-     - Hold at FF and SS after the clock tree and on the routed layout
-       (+5.7 ps at FF by sign-off) with about 5,700 hold cells
-       (``runs/03_routing.rst``). The early SRAM clock tap is not built, so
-       hold cells take the whole budget.
+     - Hold at FF and SS after the clock tree and on the routed layout,
+       with the hold cells counted by the load they serve
+       (``runs/07_clock_tree.rst``). The early SRAM clock tap (32 to 62 ps
+       at FF) leaves 31 hold cells at the SRAM inputs, which keep at least
+       16.8 ps of hold at FF. Of the 2,686 hold cells in all, 648 serve the
+       scan chains and 1,766 the inputs at 0 ps minimum delay.
    * - R11
      - Leftover passes cannot run back to back on a single-port AB, so a
        pass costs about 40 cycles and not 32.

@@ -391,12 +391,28 @@ Clock tree and clock gating
 ---------------------------
 
 One clock tree is built from the ``clk`` pin at the north centre, with a trunk
-down the centre column and branches out to the lane columns. The SRAM clock
-pins hang on the register tree and not on a separate macro tree, so that a
-macro and the flops around it share most of their clock path. The port
-registers (ingress on the north edge, the market-data stages on the west and
-east edges, egress on the south edge) are balanced to within the sign-off
-port-skew bar.
+down the centre column and branches out to the lane columns. A root buffer
+under the pin drives the trunk, which feeds three tap buffers in the centre
+column, one at the middle of each third of the core height. Every register,
+clock gate and SRAM joins the tap of its third, and the tree builder grows the
+branches from each tap across the full width under a skew bound of 25 ps.
+Branches behind clock gates are balanced against the free ones.
+
+The SRAM clock pins hang on the register tree and not on a separate macro
+tree, so that a macro and the flops around it share most of their clock path.
+Each SRAM keeps a leaf buffer of its own beside its clock pin. That buffer is
+fed from a copy of the tree buffer three levels above it, placed beside the
+original on the same input net, so the SRAM clock arrives two buffer levels
+before the flops around it (32 to 62 ps at FF). This early tap takes most of
+the SRAM input hold (see Timing budgets). A copy adds a single pin to a tree
+net, which leaves the other branches under that net at their own delay.
+
+The port registers (ingress on the north edge, the market-data stages on the
+west and east edges, egress on the south edge) are balanced to within the
+sign-off port-skew bar, 5% of the period (38.8 ps) from the mean clock arrival
+at the registers. The insertion delay at SS, with the late derate, must stay
+under 400 ps, so that the 5% derate on a whole clock path stays under 20 ps.
+``make clock-check`` measures both at every corner on the routed layout.
 
 Clock gates are ``ICGx*_ASAP7_75t_R`` cells inside ``pra_clock_gate``, with
 the test enable on ``scan_en``. The effective enable of every gate is its
@@ -452,6 +468,12 @@ its test enable, and ``clk`` runs at 10 ns. The ASAP7 scan flop has only an
 inverted output, so a chain can invert between its ports. Its polarity
 follows from the stitch, and the scan shift simulation checks it on every
 chain.
+
+After the clock tree is built, each chain is put in order by clock leaf. The
+flops on one leaf net follow each other, and the leaf groups follow in the
+order of their mean place on the chain. Neighbours in a chain then share
+their whole clock path, so a shift needs hold cells only where the chain
+moves to another leaf. A chain keeps its flops, its ports and its direction.
 
 
 Floorplan
@@ -697,8 +719,17 @@ below. The band has 42 / 0.064 = 656 M6 tracks, so the bus takes 78% of them.
 To keep the rest free, the power grid puts no via stack from M5 to M8 inside
 the band, and the M5 straps over the level banks carry their current south to
 via arrays below it. Lane wires to the far allocation bank cross the AB pair
-on M5 to M7, below the band. The congestion map at the trial placement must
-confirm the band.
+on M5 to M7, below the band. ``make route-usage`` gives the routed usage over
+the band and the allocation-bank pair, and the bus's share of each layer.
+
+The bus is held in the band by placement: the two stages sit in the strips at
+the ends of the band, with their pins at its height. No routing rule holds it
+to M6. Such a rule was tried, and with the other nets of the band M6 then
+needed more than its 656 tracks, so detailed routing started with 81,643
+shorts on M6. Over the level banks the blockage of M1 to M4 leaves M6 as the
+only horizontal signal layer, and between the bank pairs the router may drop
+the bus to M4. On the routed layout 42.7% of the bus wire lies on M6 and
+23.9% on M4, and 80% of its horizontal wire lies in the band.
 
 
 Power grid and IR drop
@@ -764,6 +795,11 @@ Timing budgets
    * - Vt mix
      - SLVT cells (``*_ASAP7_75t_SL``) at most 35% of all cells, counted on
        the final netlist by a project script
+   * - Port skew
+     - every register on a port path within 5% of the period (38.8 ps) of
+       the mean clock arrival, at every corner
+   * - Insertion delay
+     - at most 400 ps to the latest flop at SS, with the late derate
 
 Port delays count from the mean clock arrival at the registers. The
 requirements give one delay for each interface, and it applies to the
@@ -838,7 +874,8 @@ timing reports of both loops are part of the hand-off.
      - About 35 ps short on each of the 1,140 SRAM inputs at FF
        (8 x 42 + 2 x 138 + 2 x 264), 3.5 to 5 cells an input. With the 789
        inputs at 0 ps minimum delay that makes 4,000 to 6,000 hold cells,
-       counted in the 82,000
+       counted in the 82,000. With the early tap the routed layout needs 31
+       cells at the SRAM inputs and 1,766 at the inputs
 
 The pin channels are sized for these hold cells (see Floorplan).
 

@@ -20,6 +20,8 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 05     routing     +12.2     0       +10.0    --         0      --          82,152
 06     routing     +1.2      0       +9.1     --         0      --          80,143
 06s    sign-off    +7.5 [3]  0       +8.1     --         0      11,829      80,143
+07     routing     +2.2      0       +10.2    --         0      11,722      77,814
+07s    sign-off    +7.0 [3]  0       +10.1    --         0      11,722      77,814
 =====  ==========  ========  ======  =======  =========  =====  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -27,13 +29,15 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 [2] Overflow left by incremental global routing after repair, about 8% of the
 die over capacity. Detailed routing closed it.
 
-[3] Sign-off's own timing on extracted parasitics of runs 03b and 06.
+[3] Sign-off's own timing on extracted parasitics of runs 03b, 06 and 07.
 
 [4] Sign-off DRC markers outside the stock rules, on the grid's stacked vias
 (``04_signoff.rst``). Runs 05 and 06 have none.
 
 Run 05 is run 03b with four-cut M5 to M8 stacks, and run 06 adds the denser
-power mesh that meets the IR-drop limit (``05_ir_drop.rst``). Run 06 is the
+power mesh that meets the IR-drop limit (``05_ir_drop.rst``). Run 07 keeps
+the placement of run 06 and builds the planned clock tree, the early SRAM
+clock and the chains in clock-leaf order (``07_clock_tree.rst``). It is the
 layout of the latest sign-off.
 
 Run 03b is the latest RTL through GDS: core 216.49 x 135.54 um, 62% at the
@@ -52,6 +56,9 @@ Records:
 - ``05_ir_drop.rst``: the bump grid and the power mesh against the IR-drop
   limit.
 - ``06_signoff.rst``: the whole sign-off on run 06, SIGNOFF PASS.
+- ``07_clock_tree.rst``: the trunk and tap tree, the early SRAM clock, the
+  chains in clock-leaf order, the hold cells by load, and the routed usage
+  over the allocation banks and the market-data band.
 
 ``batfish_pra_placed.png`` shows run 03b after placement (``make picture``):
 the level banks in pairs along the north edge, the allocation-bank pair in
