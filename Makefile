@@ -136,7 +136,7 @@ route-check: $(BUILD)/6_final.gds
 # Routed track usage over the allocation banks and the market-data band
 .PHONY: route-usage
 route-usage: $(BUILD)/6_final.gds
-	python3 scripts/route_usage.py $(BUILD)/6_final.def --csv $(BUILD)/reports/route_usage.csv
+	python3 scripts/route_usage.py $(BUILD)/6_final.def --map M4 M6 --csv $(BUILD)/reports/route_usage.csv
 
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: gds check route-check route-usage clock-check clock-check-bad equiv scan-sim sim-xcheck

@@ -98,7 +98,24 @@ M6       43.8%        53.6%        42.7%
 M7       8.6%         14.2%        9.3%
 =======  ===========  ===========  ============
 
-80.0% of the bus's horizontal wire lies inside the band. Usage counts wire
+80.0% of the bus's horizontal wire lies inside the band. The M6 map below
+(``make route-usage``) has 12 x 8 tiles of 18.0 x 16.9 um, north at the top,
+in percent of the tracks, with each row labelled by its lower edge in um.
+The top two rows are the band, and columns 5 to 8 from the west span the
+allocation-bank pair, which runs from y = 14 um up to the band::
+
+    y 120.8   50  67  51  79  60  49  49  56  69  46  61  54
+    y 103.8   41  56  48  79  56  39  33  45  66  48  61  42
+    y  86.9    8  36  48  65  64  48  42  49  53  35  37  14
+    y  69.9    2   7  13  16  24  30  31  30  15  16  10   3
+    y  53.0    2   5   7  10  17  20  19  17   9   8  10   3
+    y  36.0    1   4  10  11  24  24  40  36  12   9   5   1
+    y  19.1    3   5  13  27  69  69  73  71  23  11   5   1
+    y   2.2    1   5  24  28  59  62  65  60  10   9   3   0
+
+The busiest M6 tiles outside the band lie over the south end of the
+allocation banks and the egress strip between the fill banks (up to 73%),
+where the lane and fill wires meet the pair. No tile is full. Usage counts wire
 against the tracks in the region and does not subtract the power straps or
 the macros' blockages. The script fails on a missing file, an unparsed
 routed statement, a cut NETS section or a bus it cannot find, and it was seen

@@ -304,6 +304,8 @@ def main():
     parser.add_argument("--stage1", default=STAGE1, help="pattern of the first market-data stage's registers")
     parser.add_argument("--stage2", default=STAGE2, help="pattern of the second stage's registers")
     parser.add_argument("--csv", help="write the table to this file")
+    parser.add_argument("--map", nargs="+", default=[], metavar="LAYER", help="print a usage map of these layers")
+    parser.add_argument("--tiles", nargs=2, type=int, default=(12, 8), metavar=("X", "Y"), help="tiles across and up the core")
     args = parser.parse_args()
 
     try:
@@ -384,6 +386,40 @@ def main():
     band_share = 100.0 * in_band / horizontal if horizontal else math.nan
     print(f"route_usage: bus horizontal wire {horizontal / units:.1f} um, {in_band / units:.1f} um ({band_share:.1f}%) inside the band")
     rows.append(("bus_horizontal_in_band", "all", in_band / units, horizontal / units, band_share))
+
+    # Print a map of each asked layer, north at the top
+    columns, tile_rows = args.tiles
+    left, bottom, right, top = core
+    width = (right - left) / columns
+    height = (top - bottom) / tile_rows
+    for layer in args.map:
+        if layer not in SIGNAL_LAYERS:
+            print(f"route_usage: FAIL no signal layer {layer}")
+            return 1
+        wire = defaultdict(float)
+        for _, segments in design["nets"].values():
+            for segment in segments:
+                if segment[0] != layer:
+                    continue
+                _, x0, y0, x1, y1 = segment
+                first = max(0, int((min(x0, x1) - left) // width))
+                last = min(columns - 1, int((max(x0, x1) - left) // width))
+                low = max(0, int((min(y0, y1) - bottom) // height))
+                high = min(tile_rows - 1, int((max(y0, y1) - bottom) // height))
+                for column in range(first, last + 1):
+                    for row in range(low, high + 1):
+                        tile = (left + column * width, bottom + row * height, left + (column + 1) * width, bottom + (row + 1) * height)
+                        wire[(column, row)] += clipped(segment, tile)
+        print(f"route_usage: {layer} usage in {columns} x {tile_rows} tiles of {width / units:.1f} x {height / units:.1f} um, north at the top")
+        for row in reversed(range(tile_rows)):
+            cells = []
+            for column in range(columns):
+                tile = (left + column * width, bottom + row * height, left + (column + 1) * width, bottom + (row + 1) * height)
+                _, _, length = capacity(design, layers, layer, tile)
+                percent = 100.0 * wire[(column, row)] / length if length else math.nan
+                cells.append(f"{percent:4.0f}")
+                rows.append((f"map_{column}_{row}", layer, wire[(column, row)] / units, length / units, percent))
+            print(f"route_usage: {layer} y {(bottom + row * height) / units:6.1f} " + " ".join(cells))
 
     if args.csv:
         with open(args.csv, "w", newline="") as file:
