@@ -135,8 +135,11 @@ Cell area                  11,828.7 um2      11,721.9 um2
 Router markers             0                 0
 =========================  ================  ================
 
-Global routing after repair left an overflow of 1,399 on 8% of the die, as in
-earlier runs, and detailed routing closed it with no marker.
+The first global route had no overflow. The incremental route after repair
+started from an overflow of 1,399 and rerouted it, and ended with no gcell
+edge short of tracks, though 8% of the die asks for over 115% of its tracks
+(up to 138% near (57.0, 107.2) um, in the level-bank band), as in earlier
+runs. Detailed routing closed it with no marker.
 
 Sign-off
 --------
