@@ -10,9 +10,20 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells and macros without wires
-set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  lappend hidden -display_option [list Layers/$layer false]
+# Show cells and macros without wires, or the clock wires alone on a routed layout
+set options {}
+if {[info exists ::env(PICTURE_CLOCK)]} {
+  foreach layer {M1 M2 M3 M8 M9} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  foreach kind {Signal Power Ground} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+  lappend options -display_option {Instances/StdCells/* false}
+} else {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  lappend options -display_option {Nets/Signal false}
 }
-save_image -resolution 0.27 {*}$hidden -display_option {Nets/Signal false} $::env(PICTURE_PNG)
+save_image -resolution 0.27 {*}$options $::env(PICTURE_PNG)

@@ -20,6 +20,10 @@ placement and timed after the tree. Four taps took 1,042 clock buffers and two
 took 1,006, against 759 for three, because each band's branches span the
 full width and more bands repeat that span.
 
+``batfish_pra_clock.png`` (``make picture``) shows the routed clock wires on
+M4 to M7 over the macros: the trunk from the pin down the centre column, and
+the branches of the three taps across the width.
+
 The first early tap moved each SRAM's leaf buffer onto the tree net two
 levels higher. Three level banks then loaded one ``BUFx6f`` net, whose edge
 slowed to 69 ps, and the ingress flops below it came up to 30 ps late. That

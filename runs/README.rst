@@ -60,6 +60,7 @@ Records:
   chains in clock-leaf order, the hold cells by load, and the routed usage
   over the allocation banks and the market-data band.
 
+``batfish_pra_clock.png`` shows the routed clock wires of run 07.
 ``batfish_pra_placed.png`` shows run 03b after placement (``make picture``):
 the level banks in pairs along the north edge, the allocation-bank pair in
 the centre column, the fill banks on the south edge, and the two market-data
