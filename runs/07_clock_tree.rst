@@ -178,8 +178,10 @@ Verdict                     PASS            PASS
 
 The worst drop on each rail now sits at a clock buffer of the north band
 (VDD at ``clkbuf_leaf_39_clock_tap_2``, VSS at one of the early copies).
-The DRC deck ran on 65 of the die's 322 windows, and its markers are all of
-the stock class ``GATE.S.1``. The project's own checks passed on the same
+The DRC deck ran on 65 of the die's 322 windows, and its markers are all in
+rules that stock blocks break too. It was run again alone with ``--seed 1``,
+``2`` and ``3`` (``signoff run --only drc``), each on 65 windows of its own
+draw, and passed each time. The project's own checks passed on the same
 layout: ``make scan-sim`` (16 chains of 1,102 or 1,103 flops, each shifted
 through after the reorder), ``make clock-check`` and ``clock-check-bad``,
 ``make route-check`` and ``make route-usage``.

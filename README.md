@@ -46,7 +46,7 @@ otherwise. Run records are in `runs/`.
 | Layers | M1 to M7 signal, M8 and M9 power | met | sign-off routing, `make check` |
 | Vt mix | SLVT at most 35% of cells | 10.4% of the routed netlist | `scripts/vt_mix.py` in `make route-check` |
 | Static IR drop | 3% per rail | 1.66% (11.6 mV) at 103.1 mW | sign-off ir |
-| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules (65 of 322 windows); LVS passes | sign-off drc, lvs |
+| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules (65 of 322 windows, and three more draws of 65 by `--seed`); LVS passes | sign-off drc, lvs |
 | Scan | full scan, 16 chains | 16 chains of 1,102 or 1,103 flops, in clock-leaf order, all shift | `make scan-sim` |
 | Equivalence | routed netlist equal to the RTL | proved with scan_en at 0 | `make equiv`, sign-off equiv, rtl |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.0% branches | sign-off coverage |
@@ -62,8 +62,9 @@ otherwise. Run records are in `runs/`.
   (`runs/07_clock_tree.rst`), so the bus drops to M4 between the bank pairs.
 - The SRAMs have typical views only, so every path through them and the power
   and IR figures are estimates (10% derate on their timing).
-- DRC is judged by the sign-off deck on a sample of 65 of the die's 322
-  windows.
+- DRC is judged by the sign-off deck on samples of 65 of the die's 322
+  windows: the sign-off draw and three more (`--seed` 1 to 3), which may
+  overlap. Windows outside them were not checked.
 - The skid-buffer assertion in `rtl/pra_ingress.sv` fires at time 0 when the
   simulation starts from all ones, before the reset has reached it. The
   sign-off runs, which start reset first, do not show it.
