@@ -102,7 +102,9 @@ M6       43.8%        53.6%        42.7%
 M7       8.6%         14.2%        9.3%
 =======  ===========  ===========  ============
 
-80.0% of the bus's horizontal wire lies inside the band. The M6 map below
+80.0% of the bus's horizontal wire lies inside the band, and nearly all of
+the rest runs within 16 um below it (y = 80 to 95.6 um). 1.2% of the bus
+wire lies over the allocation-bank pair, at its top edge. The M6 map below
 (``make route-usage``) has 12 x 8 tiles of 18.0 x 16.9 um, north at the top,
 in percent of the tracks, with each row labelled by its lower edge in um.
 The top two rows are the band, and columns 5 to 8 from the west span the
