@@ -57,8 +57,7 @@ set copies [dict create]
 foreach inst $macros {
   set pin [$inst findITerm clk]
   if {[llength [[$pin getNet] getITerms]] > 2} {
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name==clk"] \
-      -buffer_name clock_macro_buffer -net_name clock_macro_net
+    error "clock: [$inst getName] shares its leaf buffer with other sinks"
   }
   set leaf [[[$pin getNet] getFirstOutput] getInst]
   set driver $leaf
