@@ -86,3 +86,8 @@ macro_mw = { fakeram7_256x32 = 1.2, fakeram_256x128 = 3.5, fakeram7_64x256 = 4.0
 [[goal]]
 figure = "bench_level_cycles"
 max = 104
+
+# Outline at 62% starting utilization of the frozen netlist, 1.6:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 31000
