@@ -2,6 +2,7 @@
 
 THREADS ?= 8
 export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
+export EXTRACT_HOOK := tools/extract.tcl
 
 # Synthesis: top, output folder, constraints (or a bare period), sources
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_PERIOD=$(4) SYNTH_FILES="$(5)" \
