@@ -124,6 +124,7 @@ ci: model-check function gds early check route-check clock-check clock-check-bad
 model-check:
 	python3 tests/test_model.py
 	python3 model/lane_arith.py
+	python3 tests/floorplan/test_die.py
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function

@@ -31,15 +31,30 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_area [expr {($logic_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_height * $core_aspect}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# The die, core plus the ring margin on each side, is the outline at the aspect ratio:
+# die_aspect * (h + 2m) - 2m is the core width for a core height h.
+set spread [expr {2 * $die_margin * ($die_aspect - 1)}]
+set core_height [expr {(-$spread + sqrt($spread * $spread + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+# Of the row counts either side, keep the one whose core comes nearest the utilization.
+set best_error inf
+foreach rows [list [expr {floor($core_height / $row_height)}] [expr {ceil($core_height / $row_height)}]] {
+  set height [expr {$rows * $row_height}]
+  set width [expr {$die_aspect * ($height + 2 * $die_margin) - 2 * $die_margin}]
+  set width [expr {round($width / $site_width) * $site_width}]
+  set error [expr {abs($width * $height - $core_area)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set core_height $height
+    set core_width $width
+  }
+}
 puts [format "floorplan: core %.2f x %.2f um at %.1f%%" $core_width $core_height \
   [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
+puts [format "floorplan: die %.3f x %.3f um, %.1f um2, aspect %.4f" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]

@@ -2,7 +2,7 @@
 
 # Floorplan
 set core_utilization 0.62
-set core_aspect 1.6
+set die_aspect 1.6
 set die_margin 2.16
 set macro_halo 1.08
 set channel_density 0.5

@@ -17,7 +17,10 @@ PIN_SIDES = [
 ]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 0.5
+# The outline is the die, which the LEF gives to chip integration
+DIE_ASPECT_TOLERANCE = 0.002
+DIE_AREA_GOAL_UM2 = 31000.0
 
 
 class Design:
@@ -232,6 +235,17 @@ def trace_chains(design, chains):
     return lengths, inversions, None
 
 
+def die_items(width, height, aspect):
+    """Checks of the die outline: aspect ratio within 0.2% and area within the goal."""
+    ratio = width / height
+    area = width * height
+    return [
+        (abs(ratio - aspect) <= DIE_ASPECT_TOLERANCE * aspect,
+         f"die {width:.3f} x {height:.3f} um, aspect {ratio:.4f} against {aspect} +- {100 * DIE_ASPECT_TOLERANCE:.1f}%"),
+        (area <= DIE_AREA_GOAL_UM2, f"die area {area:.0f} um2 against at most {DIE_AREA_GOAL_UM2:.0f} um2"),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed DEF")
@@ -258,8 +272,11 @@ def main():
                 f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) against {target:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
     width = (core[2] - core[0]) / placed.units
     height = (core[3] - core[1]) / placed.units
-    aspect = float(settings["core_aspect"])
-    report.item(abs(width / height - aspect) <= 0.02 * aspect, f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} against {aspect}")
+    print(f"check_floorplan: core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
+    die_width = (placed.die[2] - placed.die[0]) / placed.units
+    die_height = (placed.die[3] - placed.die[1]) / placed.units
+    for ok, text in die_items(die_width, die_height, float(settings["die_aspect"])):
+        report.item(ok, text)
 
     # Macros: count, orientation, inside the core, keep-outs
     boxes = macro_boxes(placed, sizes)
