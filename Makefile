@@ -19,7 +19,7 @@ endif
 SDC := constraints/batfish_pra.sdc
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(SDC)
 
-.PHONY: all synth floorplan place cts route gds check picture unit FORCE
+.PHONY: all synth floorplan place cts route eco gds check picture unit FORCE
 all: gds
 
 # Simulator runs of the testbench
@@ -30,6 +30,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 gds: $(BUILD)/6_final.gds
 
 # Stamp the content of a stage's inputs, touching the stamp only when it changes
@@ -54,7 +55,10 @@ $(STAMPS)/cts.sum: $(BUILD)/3_place.odb FORCE
 $(STAMPS)/route.sum: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl tools/route_repair.tcl flow/report.tcl $(FLOW_COMMON))
 
-$(STAMPS)/finish.sum: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/eco.sum: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(BUILD)/reports/5_3_repair_drc.rpt flow/eco.tcl flow/report.tcl $(FLOW_COMMON))
+
+$(STAMPS)/finish.sum: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py flow/report.tcl $(FLOW_COMMON))
 
 # Synthesis
@@ -87,6 +91,12 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sum
 	@echo "route: $(DESIGN)"
 	$(call layout,flow/route.tcl,$(BUILD)/5_route.log)
 	@grep -E "^report: [a-z_]+ " $(BUILD)/5_route.log
+
+# Move the cells that the router's markers name, and route their nets again
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
+	@echo "eco: $(DESIGN)"
+	$(call layout,flow/eco.tcl,$(BUILD)/5_eco.log)
+	@grep -E "^(eco:|report: [a-z_]+ )" $(BUILD)/5_eco.log
 
 # Fill, final views and the GDS merge
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sum

@@ -1,6 +1,6 @@
 # Finishing
 
-set from_stage 5_route
+set from_stage 5_eco
 set clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
@@ -15,7 +15,8 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # Report on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(EXTRACT_HOOK)
 set parasitics_ready 1
 set report_stage 6_final
 source flow/report.tcl

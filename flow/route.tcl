@@ -27,7 +27,7 @@ write_db $build/5_route.odb
 write_def $build/5_route.def
 
 # Report on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+source $::env(EXTRACT_HOOK)
 set parasitics_ready 1
 set report_stage 5_route
 source flow/report.tcl

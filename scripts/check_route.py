@@ -34,7 +34,7 @@ def main():
     failures = 0
 
     # Count the router's markers in its last report
-    drc = build / "reports" / "5_3_repair_drc.rpt"
+    drc = build / "reports" / "5_4_eco_drc.rpt"
     if not drc.exists():
         print(f"check_route: FAIL no router report {drc}")
         return 1
