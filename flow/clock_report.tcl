@@ -26,7 +26,8 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
 set clock_tree_built 1
 read_sdc constraints/batfish_pra_func.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(EXTRACT_HOOK)
 
 # Find the macros by their masters in the database
 set macro_masters {}
@@ -42,20 +43,16 @@ foreach master [dict keys $macro_masters] {
   }
 }
 
-# Collect the registers on port paths, leaving out the clock and scan ports
+# Collect the registers on port paths, scan data ports included
+# scan_en is left out: case analysis holds it in every mode, and its fanout is every flop.
 # A clock gate whose enable comes from a port is kept apart as a port gate.
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_full_name $port]]} {
+  if {[get_full_name $port] ne "scan_en"} {
     lappend data_inputs $port
   }
 }
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend data_outputs $port
-  }
-}
+set data_outputs [all_outputs]
 set port_pins [concat \
   [get_fanout -from $data_inputs -endpoints_only -flat] \
   [get_fanin -to $data_outputs -startpoints_only -flat]]
