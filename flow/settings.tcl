@@ -31,5 +31,9 @@ set macro_clock_lead 2
 set hold_margin 10
 
 # Routing
+# The flow times both corners in one session. Its reference register for the port
+# budgets then sits up to 2 ps off the fast corner's own mean, which sign-off takes,
+# so the last repair on routed wires aims above the 10 ps margin.
+set routed_hold_margin 13
 set signal_layers M2-M7
 set clock_layers M4-M7
