@@ -536,28 +536,36 @@ Outline
      - 12
      - 8,730.12
 
-The core is a rectangle 1.6 wide to 1 high, sized so that the synthesized
-cell area plus the macros fill 62% of it at the floorplan, before scan, the
-clock tree and repair. Its height is rounded up to whole rows of 0.27 um. The
-width is then exactly 8 sites of 0.054 um for each row, which keeps the ratio
-at 1.6. With the estimate of 11,000 um2 of cells:
+The die is a rectangle 1.6 wide to 1 high, because the die is the outline
+that the LEF gives to chip integration. The core is inset in it by 2.16 um
+(40 sites, 8 rows) on every side, which keeps the pin shapes and their first
+vias off the rows. The core is sized so that the synthesized cell area plus
+the macros fill 62% of it at the floorplan, before scan, the clock tree and
+repair. For a core height h the die ratio fixes the core width at
+1.6 (h + 4.32) - 4.32 um, so the height solves
+
+.. code-block:: text
+
+   (1.6 h + 2.592) h = (cells + macros) / 0.62
+
+The height is rounded to whole rows of 0.27 um and the width to whole sites
+of 0.054 um. Of the two row counts on either side of the root, the floorplan
+keeps the one whose core area comes nearer the 62%. The site rounding moves
+the die ratio by less than 0.03%. With the estimate of 11,000 um2 of cells:
 
 .. code-block:: text
 
    core area   = (11,000 + 8,730) / 0.62 = 31,823 um2
-   height      = sqrt(31,823 / 1.6) = 141.03 um, rounded up to 523 rows = 141.21 um
-   width       = 8 x 523 = 4,184 sites = 225.94 um
-   utilization = 19,730 / 31,905 = 61.8%
-
-The core is inset in the die by 40 sites (2.16 um) on the west and east and
-by 5 rows (1.35 um) on the north and south. That keeps the pin shapes and
-their first vias off the rows and keeps the die at 1.6:1 as well,
-230.26 x 143.91 um for the estimate. The trial synthesis replaces the
-estimate, and the outline joins the sign-off limits at RTL freeze.
+   height      = 140.22 um, 519 rows = 140.13 um
+   width       = 1.6 x 144.45 - 4.32 = 226.80 um = 4,200 sites
+   die         = 231.12 x 144.45 um, 1.600:1
 
 The first full-size synthesis gave 9,430 um2 of standard cells, so the core
-is 216.49 x 135.54 um (62.0% at the floorplan) and the die 220.81 x 139.86 um.
-These are the outline figures at RTL freeze.
+is 217.73 x 134.46 um (498 rows, 4,032 sites, 62.0% at the floorplan) and the
+die 222.048 x 138.78 um, 1.6000:1 and 30,816 um2. The locked limits hold the
+die area to at most 31,000 um2. Up to run 07 the core, not the die, was at
+1.6:1 (core 216.49 x 135.54 um, die 220.81 x 139.86 um, 1.579:1), and the
+floorplan check now fails on that outline.
 
 Centre column and minimum height
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +580,8 @@ reaches with
 
    1.6 x 125^2 x 0.62 - 8,730 = 6,770 um2
 
-of cells or more. The estimate gives 141.2 um, 17 um above the stack. The
+of cells or more. The estimate gives 140.1 um, 15 um above the stack, and the
+frozen netlist 134.5 um. The
 floorplan script checks the height against the area of the trial synthesis.
 Below 6,770 um2 the column would not fit at 62%, and you would have to take
 that up before placement.
