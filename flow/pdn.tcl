@@ -12,8 +12,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$mesh_pitch / 4}] -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$mesh_pitch / 2}] -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch [expr {$mesh_pitch / 2}] -offset 2.0 -extend_to_boundary
+
+# Centre the mesh on the core
+# From a fixed offset the last VDD strap on M8 can fall past the core's top edge,
+# which left the top rows 10 um from VDD on M8. Each strap pair is 3 um from centre to centre.
+set mesh_step [expr {$mesh_pitch / 2}]
+foreach {layer length} [list M8 $core_height M9 $core_width] {
+  set pairs [expr {floor(($length - 3.0) / $mesh_step) + 1}]
+  set offset [expr {($length - 3.0 - ($pairs - 1) * $mesh_step) / 2}]
+  puts [format "floorplan: %s mesh of %d strap pairs from %.3f um" $layer [expr {int($pairs)}] $offset]
+  add_pdn_stripe -grid core -layer $layer -width 2.0 -spacing 1.0 -pitch $mesh_step -offset $offset -extend_to_boundary
+}
 
 # Join the layers with via arrays
 # Stacked cuts through M6 and M7 and the cuts under M9 need these pitches to meet via spacing.
