@@ -401,11 +401,33 @@ module batfish_pra
   assign scan_in_unused = ^scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Arm the check at the first reset
+  // A random start state can break the rule before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n[RESET_RECIP]) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the reciprocal unit is idle at every start
   always_ff @(posedge clk) begin
-    if (local_rst_n[RESET_RECIP] && recip_start) begin
+    if (local_rst_n[RESET_RECIP] && checks_armed && recip_start) begin
       assert (!recip_busy);
     end
+  end
+
+  // Check each lane clock runs only around the records of an allocation pass
+  // The gate may open two cycles before the first record enters and must close
+  // LANE_DEPTH + 2 cycles after the last, so an open cycle two edges back needs
+  // a record within the 14 cycles up to now.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
+    gate_window : assert property (@(posedge clk)
+      disable iff (local_rst_n[RESET_LANE + lane] !== 1'b1 || !checks_armed)
+      $past(local_rst_n[RESET_LANE + lane] === 1'b1 && g_lane[lane].u_lane.u_gate.gate_enable, 2)
+        |-> lane_valid || (|g_lane[lane].u_lane.valid) || (|$past(g_lane[lane].u_lane.valid, 4)));
   end
 
 endmodule

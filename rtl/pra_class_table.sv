@@ -49,6 +49,21 @@ module pra_class_table
     end
   end
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check the table clock runs only for a write
+  gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !write |-> !u_gate.gate_enable);
+
   // Read one entry
   assign read_min_lot = min_lot[read_class];
   assign read_quantum = quantum[read_class];

@@ -200,9 +200,20 @@ module pra_egress
     end
   end
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the queue never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (fifo_count <= 3'(FIFO_DEPTH));
       assert (!(beat_go && bank_return));
     end

@@ -412,13 +412,37 @@ module pra_ingress
   assign desc_top_position = slot_top_position[desc_slot];
   assign desc_top_quantity = slot_top_quantity[desc_slot];
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the skid buffer never overflows
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (fifo_count_next <= 3'(FIFO_DEPTH));
       assert (!(lb_read && pop && in_records));
     end
   end
+
+  // Check the header fields load only with a popped header
+  header_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n === 1'b1 && !(pop && !in_records)) |->
+      $stable(header_kind) && $stable(header_level_ok) && $stable(header_class) && $stable(header_count)
+      && $stable(header_aggressor) && $stable(header_tag) && $stable(header_min_lot)
+      && $stable(header_quantum) && $stable(header_fraction) && $stable(header_slot));
+
+  // Check the write data and the beat fields load only with a written record beat
+  beat_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n === 1'b1 && !(pop && in_records)) |->
+      $stable(lb_write_data) && $stable(beat_first) && $stable(beat_last) && $stable(beat_slot)
+      && $stable(beat_number));
 
   function automatic logic [RECORDS*QTY_W-1:0] record_quantities(input logic [BEAT_W-1:0] beat);
     for (int k = 0; k < RECORDS; k++) begin

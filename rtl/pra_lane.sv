@@ -189,15 +189,26 @@ module pra_lane
     fill <= kept_share + added_grant;
   end
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the latency against the package once the lane has been out of reset that long
   // The reset copy is unknown for the first edges after power-up, so only a known high counts.
-  latency_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  latency_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || out_valid === $past(in_valid, LANE_DEPTH));
 
-  latency_payload : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  latency_payload : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || payload_out === $past(payload_in, LANE_DEPTH));
 
-  latency_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  latency_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || fill <= $past(quantity, LANE_DEPTH));
 
 endmodule

@@ -106,4 +106,21 @@ module pra_prefix_tree
     end
   end
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check the chunk fields load only with a beat
+  chunk_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n === 1'b1 && !beat_valid) |->
+      $stable(chunk_first) && $stable(chunk_last) && $stable(chunk_slot) && $stable(chunk_index)
+      && $stable(chunk_sum) && $stable(chunk_found) && $stable(chunk_record) && $stable(chunk_quantity));
+
 endmodule

@@ -126,4 +126,25 @@ module pra_recip
 
   assign ratio = fill_all ? '0 : quotient[RATIO_W-1:0];
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check busy falls after done and the unit clock stops until the next start
+  busy_clears : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && done && !start |=> !busy);
+
+  busy_needs_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !busy && !start |=> !busy);
+
+  gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !start && !busy |-> !u_gate.gate_enable);
+
 endmodule

@@ -233,4 +233,20 @@ module pra_residue
   // Check the depth against the package
   depth_matches : assert property (@(posedge clk) STAGES == RESIDUE_DEPTH);
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check the unit clock runs only for the set-up and the rows of a pass
+  gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !start && setup == '0 && !row_valid && valid[STAGES-1:1] == '0
+      |-> !u_gate.gate_enable);
+
 endmodule

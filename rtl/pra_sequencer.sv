@@ -562,21 +562,55 @@ module pra_sequencer
     end
   end
 
+  // Arm the checks at the first reset
+  // A random start state can break these rules before the reset reaches the
+  // unit, so nothing is checked until the local reset has been low once.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the level conserves the aggressor quantity
   always_ff @(posedge clk) begin
-    if (rst_n && level_finish) begin
+    if (rst_n && checks_armed && level_finish) begin
       assert (pass_sum == filled_target);
     end
-    if (rst_n && allocating) begin
+    if (rst_n && checks_armed && allocating) begin
       assert (lane_out_valid == '0 || lane_out_valid == '1);
     end
-    if (rst_n && divide_start) begin
+    if (rst_n && checks_armed && divide_start) begin
       assert (!divide_busy);
     end
-    if (rst_n && divide_done) begin
+    if (rst_n && checks_armed && divide_done) begin
       assert (divide_remainder < round_size);
       assert (!divide_quotient[AGG_W]);
     end
   end
+
+  // Check a pass issues all its rows before its drain
+  drain_after_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && pass_state == PASS_DRAIN |-> !issue);
+
+  // Check the launch registers and the descriptor behind them hold from the reciprocal start to the capture
+  // The descriptor check is what makes an open load enable on these registers harmless.
+  launch_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n === 1'b1 && launch_state != LAUNCH_EMPTY) |->
+      $stable(recip_aggressor) && $stable(recip_total) && $stable(recip_top_present)
+      && $stable(recip_top_quantity) && $stable(recip_fraction) && $stable(launch_rows_last)
+      && $stable(launch_min_lot) && $stable(launch_quantum) && $stable(launch_top_position));
+
+  launch_source_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n === 1'b1 && launch_state != LAUNCH_EMPTY) && launch_state != LAUNCH_EMPTY |->
+      $stable(desc_aggressor) && $stable(desc_total) && $stable(desc_top_found)
+      && $stable(desc_top_quantity) && $stable(desc_fraction) && $stable(desc_count)
+      && $stable(desc_min_lot) && $stable(desc_quantum) && $stable(desc_top_position));
+
+  // Check the leftover row registers load only with a leftover row
+  row_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n === 1'b1 && !residue_fetch) |->
+      $stable(row_quantity) && $stable(row_slot) && $stable(row_fill));
 
 endmodule
