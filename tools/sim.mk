@@ -41,17 +41,63 @@ sim-bench:
 	done; \
 	exit $$status
 
-# Four-state run from power-up; fails on any unknown control output or answer field
+# Reset check from four start states: unknown, all ones, all zeros and random
+# The last three run the design in two states from that start, so they test
+# that the reset clears every control register, while the first tests that no
+# control output stays unknown.
+XCHECK_STARTS ?= four-state ones zeros random
+XCHECK_RANDOM_SEED ?= 11
+XCHECK_TWO_STATE := --two-state-module batfish_pra
+
 sim-xcheck:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_RTL_FILES) $(XCHECK_FILES) > $(SIM_DIR)/xcheck.f
-	@echo "sim-xcheck: $(XCHECK_TOP)"
-	@$(SIM) sim -f $(SIM_DIR)/xcheck.f --top $(XCHECK_TOP) $(SIM_OPTIONS) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1; \
-	code=$$?; \
-	if [ $$code -eq 0 ] && grep -qx 'XCHECK PASS' $(SIM_DIR)/xcheck.log; then \
-	  echo "sim-xcheck: passed"; \
-	else \
-	  grep -E 'XCHECK|rror' $(SIM_DIR)/xcheck.log | head -n 10; \
-	  echo "sim-xcheck: FAILED, exit $$code, log $(SIM_DIR)/xcheck.log"; \
-	  exit 1; \
-	fi
+	@status=0; \
+	for start in $(XCHECK_STARTS); do \
+	  log=$(SIM_DIR)/xcheck.$$start.log; \
+	  case $$start in \
+	    four-state) options="" ;; \
+	    ones) options="--two-state=1 $(XCHECK_TWO_STATE)" ;; \
+	    zeros) options="--two-state=0 $(XCHECK_TWO_STATE)" ;; \
+	    random) options="--two-state=random:$(XCHECK_RANDOM_SEED) $(XCHECK_TWO_STATE)" ;; \
+	    *) echo "sim-xcheck: unknown start state $$start"; status=1; continue ;; \
+	  esac; \
+	  echo "sim-xcheck: $(XCHECK_TOP) from $$start $$options"; \
+	  $(SIM) sim -f $(SIM_DIR)/xcheck.f --top $(XCHECK_TOP) $(SIM_OPTIONS) $$options +start=$$start \
+	    +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx 'XCHECK PASS' $$log && ! grep -qi 'error' $$log; then \
+	    echo "sim-xcheck: $$start passed"; \
+	  else \
+	    grep -iE 'xcheck|error|scope' $$log | head -n 12; \
+	    echo "sim-xcheck: $$start FAILED, exit $$code, log $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Unit benches; the fixed-width product is compared with the lane model's vectors
+UNIT_BENCHES ?= pra_lane_tb pra_md_pipe_tb pra_recip_tb pra_residue_tb pra_serial_div_tb pra_mul_fixed_tb
+UNIT_VECTORS_SEED ?= 1
+
+.PHONY: sim-unit
+sim-unit:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_RTL_FILES) > $(SIM_DIR)/unit.f
+	@python3 model/mul_fixed_vectors.py --seed $(UNIT_VECTORS_SEED) --out $(SIM_DIR)/mul_fixed.hex
+	@status=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  log=$(SIM_DIR)/$$bench.log; \
+	  echo "sim-unit: $$bench"; \
+	  $(SIM) sim -f $(SIM_DIR)/unit.f tests/unit/$$bench.sv --top $$bench $(SIM_OPTIONS) \
+	    +vectors=$(SIM_DIR)/mul_fixed.hex > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && tail -n 1 $$log | grep -qw PASS && ! grep -qE '^ERROR|FAIL' $$log; then \
+	    echo "sim-unit: $$bench passed"; \
+	  else \
+	    grep -E '^ERROR|FAIL' $$log | head -n 5; \
+	    echo "sim-unit: $$bench FAILED, exit $$code, log $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
