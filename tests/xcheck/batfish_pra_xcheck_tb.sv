@@ -5,7 +5,8 @@ module batfish_pra_xcheck_tb;
 
   localparam int RESET_CYCLES = 16;
   localparam int RESET_DEPTH = 3;
-  localparam int TAIL_CYCLES = 120;
+  localparam int TAIL_CYCLES = 160;
+  localparam int CLASSES = 16;
 
   logic clk;
   logic rst_n;
@@ -45,6 +46,7 @@ module batfish_pra_xcheck_tb;
   int edge_count;
   int failures;
   int answers;
+  string start_state;
   bit in_fire;
   logic [255:0] offered[$];
 
@@ -89,16 +91,17 @@ module batfish_pra_xcheck_tb;
     md_in_data = {16{edge_count[31:0]}};
   endtask
 
-  // The read-back answer shows the default entry (L = 1, Q = 1, P = 0)
+  // Each read-back answer shows the default entry (L = 1, Q = 1, P = 0)
   function automatic void check_answer(logic [255:0] beat);
-    if (answers != 1)
+    logic [3:0] product_class = 4'(answers - 1);
+    if (answers > CLASSES)
       return;
-    if (beat[1:0] !== 2'd2 || beat[3:2] !== 2'd1 || beat[7:4] !== 4'd7)
-      report($sformatf("read-back answer has kind %b status %b class %h, expected 2, 1, 7", beat[1:0],
-                       beat[3:2], beat[7:4]));
+    if (beat[1:0] !== 2'd2 || beat[3:2] !== 2'd1 || beat[7:4] !== product_class)
+      report($sformatf("read-back answer %0d has kind %b status %b class %h, expected 2, 1, %h", answers,
+                       beat[1:0], beat[3:2], beat[7:4], product_class));
     if (beat[31:16] !== 16'd1 || beat[47:32] !== 16'd1 || beat[55:48] !== 8'd0)
-      report($sformatf("class 7 reads back L=%h Q=%h P=%h, expected the default 1, 1, 0", beat[31:16],
-                       beat[47:32], beat[55:48]));
+      report($sformatf("class %h reads back L=%h Q=%h P=%h, expected the default 1, 1, 0", product_class,
+                       beat[31:16], beat[47:32], beat[55:48]));
   endfunction
 
   initial begin
@@ -117,8 +120,11 @@ module batfish_pra_xcheck_tb;
     md_in_data = '0;
     scan_en = 1'b0;
     scan_in = '0;
+    start_state = "four-state";
+    void'($value$plusargs("start=%s", start_state));
 
     // reset from power-up
+    $display("xcheck: start state %s", start_state);
     $display("xcheck: rst_n low for %0d cycles", RESET_CYCLES);
     repeat (RESET_CYCLES)
       step();
@@ -126,14 +132,16 @@ module batfish_pra_xcheck_tb;
     repeat (RESET_DEPTH + 1)
       step();
 
-    // read back class 7 with a rejected write, then a level on it
-    $display("xcheck: read-back of class 7 and a level on its default entry");
-    header = '0;
-    header[1:0] = 2'd2;
-    header[7:4] = 4'd7;
-    header[31:16] = 16'd500;
-    header[95:64] = 32'h0BAD_CAFE;
-    offered.push_back(header);
+    // read back every class with a rejected write, then a level on class 7
+    $display("xcheck: read-back of all %0d classes and a level on the default entry of class 7", CLASSES);
+    for (int product_class = 0; product_class < CLASSES; product_class++) begin
+      header = '0;
+      header[1:0] = 2'd2;
+      header[7:4] = 4'(product_class);
+      header[31:16] = 16'd500;
+      header[95:64] = 32'h0BAD_CA00 + 32'(product_class);
+      offered.push_back(header);
+    end
     header = '0;
     header[1:0] = 2'd1;
     header[7:4] = 4'd7;
@@ -150,9 +158,9 @@ module batfish_pra_xcheck_tb;
     repeat (TAIL_CYCLES)
       step();
 
-    if (answers != 3)
-      report($sformatf("%0d egress beats seen, expected 3 (one answer, one fill header, one record beat)",
-                       answers));
+    if (answers != CLASSES + 2)
+      report($sformatf("%0d egress beats seen, expected %0d (%0d answers, one fill header, one record beat)",
+                       answers, CLASSES + 2, CLASSES));
     if (failures == 0)
       $display("XCHECK PASS");
     else
