@@ -451,6 +451,66 @@ flop.
      - the 512 data bits of stage 2
 
 
+When gates and load enables close
+---------------------------------
+
+The clock gates above and the load enables of many data registers are there
+to save power. Because a data register is read only beside its valid bit or
+while its level runs, a gate or an enable that opens too often changes no
+value at the ports, and only the rules below tell such a fault apart. Every
+gate is open while its unit's local reset is low. The rules apply from the
+first cycle after the reset window, and in every cycle that the table does not
+list as open, the gate or enable must be closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Gate or enable
+     - Open only
+   * - Lane k clock gate
+     - from two cycles before the first record of an allocation pass enters
+       the lane (``lane_valid``) to LANE_DEPTH + 2 cycles after the last one.
+       The lane gates stay closed for the whole of every leftover pass and
+       between levels
+   * - Residue unit clock gate
+     - in the cycle of the start pulse and the two after it, and from the
+       cycle in which a row enters the unit to RESIDUE_DEPTH - 1 cycles after
+       it
+   * - Reciprocal unit clock gate and ``busy``
+     - from ``start`` to ``done``. ``busy`` must be low in the cycle after
+       ``done`` and must not rise without ``start``
+   * - Class table clock gate
+     - in the cycle of an accepted configuration write
+   * - Market-data stage 1 and stage 2 clock gates
+     - in a cycle with ``md_in_valid`` (stage 1) or with the stage-1 valid
+       flop set (stage 2)
+   * - Launch registers (the reciprocal operands, row count, L, Q and top
+       position of the next level)
+     - while no level waits in the launch stage, so that they hold from the
+       reciprocal start until the level is captured for its allocation pass
+   * - Leftover row registers (the quantities, slots and fills read for the
+       residue unit)
+     - in the cycle in which a row of a leftover pass arrives from the banks,
+       so never during an allocation pass
+   * - Ingress header fields
+     - in the cycle in which a header leaves the skid buffer
+   * - Level-bank write data and the beat fields of the prefix-sum tree
+     - in the cycle in which a record beat leaves the skid buffer
+   * - Prefix-sum tree chunk fields
+     - in a cycle with a beat for the tree
+
+A pass moves to its drain only after its last row has been issued, and no row
+is issued during the drain. The drain ends with the lane gates closing after
+an allocation pass.
+
+An assertion in the RTL checks each of these rules in every simulation of the
+testbench. The launch registers are checked by value, together with the
+descriptor slot that feeds them, which must hold from the reciprocal start
+until the level is captured. An enable on them that opens while the slot holds
+still therefore loads the value that they already hold and is not seen.
+
+
 Scan
 ----
 
