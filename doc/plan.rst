@@ -133,9 +133,9 @@ LANE_DEPTH cycles from its input, and when 1 + LANE_DEPTH exceeds 12.
 
 A leftover pass does not use the lanes. It reads a row from the level banks
 and the fills so far from the input allocation bank in the same cycle, passes
-them through the residue unit (RESIDUE_DEPTH = 4) and writes the new fills to
+them through the residue unit (RESIDUE_DEPTH = 5) and writes the new fills to
 the output allocation bank and the fill-output bank RESIDUE_DEPTH + 1 cycles
-after the read, in cycle 5.
+after the read, in cycle 6.
 
 
 Memories
