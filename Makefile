@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include mk/scan.mk
 include mk/clock.mk
+include mk/loops.mk
 
 # RTL sources from design.json, else every file in rtl/ after the package
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
@@ -127,8 +128,9 @@ unit:
 
 # Continuous integration: function, the flow through detailed routing, and its checks
 SIGNOFF_CONFIG := signoff/batfish_pra.toml
+SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
-ci: model-check function gds early check route-check clock-check clock-check-bad equiv scan-sim
+ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim
 	@echo "ci: PASS"
 
 model-check:
