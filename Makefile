@@ -154,16 +154,32 @@ route-usage: $(BUILD)/6_final.gds
 	python3 scripts/route_usage.py $(BUILD)/6_final.def --map M4 M6 --csv $(BUILD)/reports/route_usage.csv
 
 # Full sign-off from a clean checkout, with the project's own checks
-signoff: gds check route-check route-usage clock-check clock-check-bad equiv scan-sim sim-xcheck
-	signoff run $(SIGNOFF_CONFIG)
+signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# The SDC of each mode and corner is resolved and compared in OpenROAD, the timer that sign-off runs.
 .PHONY: handoff
-handoff: $(BUILD)/6_final.gds
-	@mkdir -p $(BUILD)/handoff
-	for corner in ss tt ff; do \
-	  HANDOFF_CORNER=$$corner $(call layout,flow/handoff.tcl,$(BUILD)/handoff/$$corner.log) || exit 1; \
-	done
+handoff: $(BUILD)/6_final.gds loop-report
+	@mkdir -p $(BUILD)/handoff/work
+	HANDOFF_STEP=abstract HANDOFF_CORNER=tt $(call layout,flow/handoff.tcl,$(BUILD)/handoff/work/abstract.log)
 	cp $(BUILD)/6_final.gds $(BUILD)/handoff/batfish_pra.gds
-	cp constraints/batfish_pra_func.sdc constraints/batfish_pra_shift.sdc $(BUILD)/handoff/
-	@ls $(BUILD)/handoff
+	@for corner in ss tt ff; do \
+	  for mode in func shift; do \
+	    work=$(BUILD)/handoff/work/$${mode}_$$corner; \
+	    echo "handoff: $$mode at $$corner, logs $${work}_*.log"; \
+	    HANDOFF_CORNER=$$corner PORT_SDC=constraints/batfish_pra_$$mode.sdc PORT_SLACKS=$${work}_original.txt \
+	      PORT_FIGURES=$${work}_reference.txt openroad -exit -no_splash -threads $(THREADS) \
+	      -log $${work}_original.log scripts/port_timing.tcl > /dev/null || exit 1; \
+	    python3 scripts/handoff_sdc.py resolve --sdc constraints/batfish_pra_$$mode.sdc --mode $$mode \
+	      --figures $${work}_reference.txt --out $(BUILD)/handoff/batfish_pra_$${mode}_$$corner.sdc || exit 1; \
+	    HANDOFF_CORNER=$$corner PORT_SDC=$(BUILD)/handoff/batfish_pra_$${mode}_$$corner.sdc PORT_SLACKS=$${work}_resolved.txt \
+	      openroad -exit -no_splash -threads $(THREADS) -log $${work}_resolved.log scripts/port_timing.tcl > /dev/null || exit 1; \
+	    python3 scripts/handoff_sdc.py compare $${work}_original.txt $${work}_resolved.txt || exit 1; \
+	  done; \
+	  echo "handoff: Liberty at $$corner"; \
+	  HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(call layout,flow/handoff.tcl,$(BUILD)/handoff/work/liberty_$$corner.log) || exit 1; \
+	done
+	python3 scripts/check_lef.py $(BUILD)/handoff/batfish_pra.lef --netlist $(BUILD)/handoff/batfish_pra.v
+	python3 scripts/liberty_summary.py $(BUILD)/handoff/batfish_pra_ss.lib $(BUILD)/handoff/batfish_pra_tt.lib $(BUILD)/handoff/batfish_pra_ff.lib
+	@ls -l $(BUILD)/handoff

@@ -5,7 +5,7 @@ set corner $::env(HANDOFF_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set views $build/handoff
-file mkdir $views
+file mkdir $views/work
 
 # Load the final database and one corner alone
 # Each corner is written in its own session, because with several corners loaded
@@ -23,35 +23,32 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# Copy the functional constraints without their input drivers
-# A view's arcs would otherwise carry the delay of the driver on clk, which the top's own tree replaces.
-proc strip_drivers {source target} {
-  set file [open $source]
-  set text [read $file]
-  close $file
-  regsub -all -line {^set_driving_cell .*$} $text {} text
-  regsub -all {constraints/batfish_pra\.sdc} $text [file dirname $target]/batfish_pra_views.sdc text
-  set file [open $target w]
-  puts -nonewline $file $text
-  close $file
-}
-strip_drivers constraints/batfish_pra.sdc $views/batfish_pra_views.sdc
-strip_drivers constraints/batfish_pra_func.sdc $views/batfish_pra_func_views.sdc
+# Extract the routed wires
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(EXTRACT_HOOK)
 
-# Time the routed wires with those constraints
-set clock_tree_built 1
-read_sdc $views/batfish_pra_func_views.sdc
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-
-# Write the timing view of this corner
-write_timing_model -library_name batfish_pra_$corner $views/batfish_pra_$corner.lib
-puts "handoff: $views/batfish_pra_$corner.lib"
-
-# Write the abstract, parasitics and netlist once, from the typical session
-if {$corner == "tt"} {
+# Write the abstract, parasitics and netlist, which are the same at every corner
+if {$::env(HANDOFF_STEP) eq "abstract"} {
   write_abstract_lef $views/batfish_pra.lef
   write_spef $views/batfish_pra.spef
   write_verilog $views/batfish_pra.v
   puts "handoff: $views/batfish_pra.lef, .spef and .v"
+  exit
 }
+
+# Copy this corner's resolved functional constraints without their input drivers
+# A view's arcs would otherwise carry the delay of the driver on clk, which the top's own tree replaces.
+set file [open $views/batfish_pra_func_$corner.sdc]
+set text [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set view_sdc $views/work/batfish_pra_func_${corner}_views.sdc
+set file [open $view_sdc w]
+puts -nonewline $file $text
+close $file
+
+# Write the timing view of this corner
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name batfish_pra_$corner $views/batfish_pra_$corner.lib
+puts "handoff: $views/batfish_pra_$corner.lib"
