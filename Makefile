@@ -111,12 +111,12 @@ check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --floorplan $(BUILD)/2_1_floorplan.def --settings flow/settings.tcl
 	python3 scripts/vt_mix.py $(BUILD)/3_place.def
 
-# Pictures of the placed design and of the routed clock, committed under runs/
+# Pictures of the placed design and of the routed layout with its clock, committed under runs/
 picture: $(BUILD)/3_place.odb $(BUILD)/6_final.gds
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=runs/batfish_pra_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/batfish_pra_clock.png PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture_clock.log 2>&1
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/batfish_pra_clock.png PICTURE_CLOCK=1 PICTURE_RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture_clock.log 2>&1
 	@echo "picture: runs/batfish_pra_placed.png, runs/batfish_pra_clock.png"
 
 # One unit alone at the clock period, for its own timing

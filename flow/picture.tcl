@@ -10,7 +10,7 @@ foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells and macros without wires, or the clock wires alone on a routed layout
+# Show cells and macros without wires, or the macros and clock wires of a routed layout
 set options {}
 if {[info exists ::env(PICTURE_CLOCK)]} {
   foreach layer {M1 M2 M3 M8 M9} {
@@ -19,11 +19,12 @@ if {[info exists ::env(PICTURE_CLOCK)]} {
   foreach kind {Signal Power Ground} {
     lappend options -display_option [list Nets/$kind false]
   }
-  lappend options -display_option {Instances/StdCells/* false}
+  lappend options -display_option {Instances/Physical/* false}
 } else {
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     lappend options -display_option [list Layers/$layer false]
   }
   lappend options -display_option {Nets/Signal false}
 }
-save_image -resolution 0.27 {*}$options $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.27}]
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
