@@ -22,6 +22,10 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 06s    sign-off    +7.5 [3]  0       +8.1     --         0      11,829      80,143
 07     routing     +2.2      0       +10.2    --         0      11,722      77,814
 07s    sign-off    +7.0 [3]  0       +10.1    --         0      11,722      77,814
+08a    routing     +15.4     0       +10.6    --         4 [5]  --          77,691
+08b    routing     +15.4     0       +13.1    --         0      --          77,723
+08     routing     +7.5      0       +13.0    --         0      --          78,632
+08s    sign-off    +11.2 [3] 0       +12.6    --         0      11,779      78,632
 =====  ==========  ========  ======  =======  =========  =====  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -29,20 +33,23 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 [2] Overflow left by incremental global routing after repair, about 8% of the
 die over capacity. Detailed routing closed it.
 
-[3] Sign-off's own timing on extracted parasitics of runs 03b, 06 and 07.
+[3] Sign-off's own timing on extracted parasitics of runs 03b, 06, 07 and 08.
 
 [4] Sign-off DRC markers outside the stock rules, on the grid's stacked vias
 (``04_signoff.rst``). Runs 05 and 06 have none.
 
+[5] Router markers before the ECO stage, which cleared them (``08_outline.rst``).
+
 Run 05 is run 03b with four-cut M5 to M8 stacks, and run 06 adds the denser
 power mesh that meets the IR-drop limit (``05_ir_drop.rst``). Run 07 keeps
 the placement of run 06 and builds the planned clock tree, the early SRAM
-clock and the chains in clock-leaf order (``07_clock_tree.rst``). It is the
-layout of the latest sign-off.
-
-Run 03b is the latest RTL through GDS: core 216.49 x 135.54 um, 62% at the
-floorplan and 70.2% routed, 9.1% SLVT. It was timed by sign-off as well (+8.9
-ps setup at SS, +5.7 ps hold at FF), see ``03_routing.rst``.
+clock and the chains in clock-leaf order (``07_clock_tree.rst``). Run 08
+puts the die at 1.6:1, adds the routing ECO stage, aims the routed hold
+repair at 13 ps and centres the power mesh on the core
+(``08_outline.rst``). Run 08 is the layout of the latest sign-off, built and
+signed off by one ``make signoff`` from a fresh clone of commit ``a24888a``:
+die 222.048 x 138.78 um, core 217.73 x 134.46 um, 62.0% at the floorplan and
+70.7% routed, 10.3% SLVT.
 
 Records:
 
@@ -59,9 +66,16 @@ Records:
 - ``07_clock_tree.rst``: the trunk and tap tree, the early SRAM clock, the
   chains in clock-leaf order, the hold cells by load, and the routed usage
   over the allocation banks and the market-data band.
+- ``08_verification.rst``: the reset check from four start states, the gate
+  and load-enable assertions and the mutant survivors.
+- ``08_outline.rst``: the die at 1.6:1, the routing ECO, the hold margin on
+  routed wires, the centred mesh, and the clean ``make signoff``.
+- ``09_handoff.rst``: the hand-off views, the resolved constraints and the
+  loop timing reports.
 
-``batfish_pra_clock.png`` shows the routed clock wires of run 07.
-``batfish_pra_placed.png`` shows run 03b after placement (``make picture``):
+``batfish_pra_clock.png`` shows the routed layout of run 08 with its macros
+and clock wires on M4 to M7. ``batfish_pra_placed.png`` shows run 08 after
+placement (``make picture``):
 the level banks in pairs along the north edge, the allocation-bank pair in
 the centre column, the fill banks on the south edge, and the two market-data
 regions in the north-west and north-east corners.
