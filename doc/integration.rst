@@ -7,20 +7,22 @@ receiver on its south edge, and it carries the feed encoder's market-data bus
 from its west edge to the gateway on its east edge. The ports and their
 behavior are specified in interface.rst, and the block itself in plan.rst.
 
-Every figure below comes from the routed layout of run 07 and from the views
-that ``make handoff`` built from it, unless a run is named. The layout of run
-08 has a new outline (die 222.048 x 138.78 um), so the views must be built
-again from it and these figures updated.
+Every figure below comes from run 08, the layout of commit ``a24888a``, unless
+another run is named. It was built from a fresh clone by one ``make signoff``,
+which passed sign-off with 11.2 ps of setup slack at SS and 12.6 ps of hold
+slack at FF, and the views are those that ``make handoff`` built from the same
+routed database.
 
 
 Outline and pins
 ----------------
 
-The LEF gives a ``CLASS BLOCK`` macro of 220.806 x 139.860 um with 1,577
-signal pins, each on the edge that interface.rst names.
-``scripts/check_lef.py`` read the pins below from the LEF of run 07.
+The LEF gives a ``CLASS BLOCK`` macro of 222.048 x 138.780 um (1.6:1, core
+217.73 x 134.46 um) with 1,577 signal pins, each on the edge that
+interface.rst names. ``scripts/check_lef.py`` read the pins below from the LEF
+of run 08.
 
-.. list-table:: Pins in the LEF (run 07)
+.. list-table:: Pins in the LEF (run 08)
    :header-rows: 1
    :widths: 10 36 18 36
 
@@ -31,38 +33,39 @@ signal pins, each on the edge that interface.rst names.
    * - North
      - ``clk``
      - M7
-     - x 110.40 to 110.43
+     - x 111.04 to 111.07
    * - North
      - ``in_data[255:0]``, ``in_valid``, ``in_ready``, ``rst_n``,
        ``scan_en``
      - M5, M7
-     - x 84.96 to 135.86
+     - x 85.63 to 136.48
    * - North
      - ``scan_in[15:0]``
      - M5
-     - x 8.93 to 211.90, one over each chain
+     - x 8.98 to 213.10, one over each chain
    * - South
      - ``out_data[255:0]``, ``out_valid``, ``out_ready``
      - M5, M7
-     - x 70.78 to 146.23
+     - x 71.42 to 146.90
    * - South
      - ``scan_out[15:0]``
      - M5
-     - x 8.93 to 211.90
+     - x 8.98 to 213.10
    * - West
      - ``md_in_data[511:0]``, ``md_in_valid``
      - M4, M6
-     - y 95.71 to 137.69
+     - y 94.66 to 136.63
    * - East
      - ``md_out_data[511:0]``, ``md_out_valid``
      - M4, M6
-     - y 95.71 to 137.69
+     - y 94.66 to 136.61
 
 ``VDD`` and ``VSS`` each have 20 vertical M9 straps, 2.0 um wide at a pitch of
 10.8 um for each rail, over the full height. The M8 shapes of the two supply
-pins are the ends of the horizontal M8 straps at the edges. The obstructions
-cover M1 to M9 shape by shape (74,937 rectangles), so you can route over the
-block only where its own M8 and M9 mesh leaves room.
+pins are the ends of the 13 horizontal M8 straps of each rail at the edges.
+The obstructions cover M1 to M9 shape by shape (18,473 rectangles), so you can
+route over the block only where its own M8 and M9 mesh leaves room. Another
+56,691 obstruction rectangles lie on the threshold-voltage implant layers.
 
 
 Clock
@@ -70,11 +73,11 @@ Clock
 
 ``clk`` enters on M7 at the centre of the north edge. The block's tree runs
 from a root buffer under the pin down a trunk in the centre column to three
-taps, and every register, clock gate and SRAM hangs on it. The SRAMs are
-clocked 32 to 62 ps before the flops around them at FF (an early tap), so the
-earliest clock pin in the block is an SRAM.
+taps, and every register, clock gate and SRAM hangs on it. The SRAMs are on
+an early tap. At FF their clock pins arrive 22 to 44 ps before the mean of the
+flops, so the earliest sink in the block is an SRAM.
 
-.. list-table:: Clock insertion from the ``clk`` pin (run 07)
+.. list-table:: Clock insertion from the ``clk`` pin (run 08)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -83,21 +86,21 @@ earliest clock pin in the block is an SRAM.
      - TT
      - FF
    * - Liberty view, all sinks, no derate, 40 ps edge at ``clk``
-     - 203.6 to 343.4 ps
-     - 150.1 to 245.2 ps
-     - 118.2 to 191.4 ps
+     - 253.7 to 358.4 ps
+     - 184.2 to 262.5 ps
+     - 143.4 to 206.7 ps
    * - Flops with the 5% late derate (``make clock-check``)
-     - 325.4 to 358.7 ps
-     - 227.1 to 252.5 ps
-     - 172.9 to 196.3 ps
+     - 344.1 to 373.8 ps
+     - 244.0 to 270.3 ps
+     - 187.6 to 212.1 ps
    * - Mean arrival at the registers (sign-off)
-     - 314.5 ps
-     - 223.5 ps
-     - 172.6 ps
+     - 330.2 ps
+     - 235.0 ps
+     - 181.8 ps
    * - Worst port register from that mean (sign-off)
-     - 16.2 ps
-     - 10.2 ps
-     - 10.7 ps
+     - 16.5 ps
+     - 17.1 ps
+     - 17.4 ps
 
 The port-register skew limit is 38.8 ps (5% of the period). If you balance
 your tree to the block, use the Liberty view's clock-tree arcs of the same
@@ -144,18 +147,20 @@ sign-off tool, which you do not have. ``make handoff`` therefore writes
 resolved constraints, with numbers in place of that call, for each mode and
 corner: ``batfish_pra_func_ss.sdc`` to ``batfish_pra_shift_ff.sdc``. Use the
 file of the corner that you time, with the Liberty view of the same corner.
-The mean moves by 142 ps from SS to FF, and the FF file read at SS moves the
-port slacks by up to 157 ps (to -40.6 ps of setup and -93.8 ps of hold).
+The mean moves by 149 ps from SS to FF. Because the resolved delays are plain
+offsets, the FF file read at SS moves the port slacks by the difference of
+the reference arrivals, 164.3 ps on setup and 134.3 ps on hold, which leaves
+-37.9 ps of setup (``out_data``) and -75.3 ps of hold (``out_ready``).
 
 Sign-off measures the port delays from the register whose clock arrives
 nearest the mean, and OpenSTA takes that register's late arrival on setup
 paths and its early arrival on hold paths. The resolved files do the same in
 numbers: each -max delay of an input adds the late arrival, each -min delay of
 an input adds the early arrival, and outputs subtract them. At SS the book
-ingress inputs, for example, get ``-max 653.819`` (310 + 343.819) and
-``-min 285.128``.
+ingress inputs, for example, get ``-max 670.385`` (310 + 360.385) and
+``-min 300.226``.
 
-.. list-table:: Figures of the resolved SDC (run 07, both modes)
+.. list-table:: Figures of the resolved SDC (run 08, both modes)
    :header-rows: 1
    :widths: 16 40 14 15 15
 
@@ -165,35 +170,35 @@ ingress inputs, for example, get ``-max 653.819`` (310 + 343.819) and
      - Late
      - Early
    * - SS
-     - ``g_lane[4].u_lane.payload_delay[2][4]$_DFF_P_/CLK``
-     - 314.473 ps
-     - 343.819 ps
-     - 285.128 ps
+     - ``g_lane[1].u_lane.remaining4[12]$_DFF_P_/CLK``
+     - 330.306 ps
+     - 360.385 ps
+     - 300.226 ps
    * - TT
-     - ``g_lane[5].u_lane.u_estimate.g_group[1].partial[1]$_DFF_P_/CLK``
-     - 223.126 ps
-     - 242.591 ps
-     - 203.659 ps
+     - ``g_lane[1].u_lane.payload_delay[7][0]$_DFF_P_/CLK``
+     - 234.569 ps
+     - 254.903 ps
+     - 214.234 ps
    * - FF
-     - ``g_lane[0].u_lane.u_estimate.estimate[13]$_DFF_P_/CLK``
-     - 172.084 ps
-     - 186.600 ps
-     - 157.566 ps
+     - ``g_lane[2].u_lane.aggressor_local[9]$_DFF_P_/CLK``
+     - 181.030 ps
+     - 196.110 ps
+     - 165.950 ps
 
 The means come from the extraction that the hand-off SPEF holds, and lie
-within 0.6 ps of sign-off's own (314.5, 223.5 and 172.6 ps). Note that the
+within 0.8 ps of sign-off's own (330.2, 235.0 and 181.8 ps). Note that the
 output budgets count from the late arrival, as sign-off timed them, which at
-SS lies 29.3 ps after the mean. Counted from the early arrival instead, the
-worst output setup slack at SS would be 57.9 ps (``md_out_data``) and the
-worst output hold slack 69.1 ps (``scan_out``), so every output meets its
-budget either way.
+SS lies 30.1 ps after the mean. Counted from the other arrival instead (early
+for setup, late for hold), the worst output setup slack at SS would be
+66.2 ps (``out_data``) and the worst output hold slack 74.1 ps
+(``scan_out``), so every output meets its budget either way.
 
 ``make handoff`` times the hand-off netlist and SPEF in OpenROAD once with the
 original constraints and once with each resolved file, and fails if any port
-slack differs by more than 0.01 ps. All six pairs agreed within 0.002 ps.
+slack differs by more than 0.01 ps. All six pairs agreed within 0.001 ps.
 Times the block leaves to you under the resolved SDCs:
 
-.. list-table:: Worst port slack in ``func`` (run 07), setup / hold in ps
+.. list-table:: Worst port slack in ``func`` (run 08), setup / hold in ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -202,36 +207,39 @@ Times the block leaves to you under the resolved SDCs:
      - TT
      - FF
    * - Book ingress in
-     - 80.6 / 33.8
-     - 188.7 / 29.0
-     - 241.5 / 20.6
+     - 12.3 / 73.1
+     - 169.2 / 47.3
+     - 253.0 / 30.3
    * - ``in_ready``
-     - 134.6 / 252.0
-     - 222.1 / 184.0
-     - 271.1 / 144.8
+     - 149.3 / 235.3
+     - 247.8 / 161.2
+     - 303.1 / 116.4
    * - Fill egress out
-     - 144.4 / 161.1
-     - 231.6 / 103.9
-     - 281.8 / 71.2
+     - 126.4 / 155.9
+     - 224.1 / 99.6
+     - 280.5 / 68.2
    * - ``out_ready``
-     - 31.3 / 67.0
-     - 149.9 / 43.6
-     - 209.3 / 28.8
+     - 24.3 / 59.0
+     - 136.0 / 43.0
+     - 194.5 / 32.2
    * - Market data in
-     - 24.3 / 79.3
-     - 140.0 / 47.3
-     - 195.1 / 27.0
+     - 6.1 / 85.9
+     - 133.8 / 49.0
+     - 199.7 / 26.7
    * - Market data out
-     - 116.6 / 140.2
-     - 201.3 / 91.2
-     - 249.1 / 63.7
+     - 133.3 / 137.9
+     - 211.3 / 90.5
+     - 255.4 / 62.4
    * - ``scan_out``
-     - 177.0 / 127.8
-     - 253.8 / 83.2
-     - 297.3 / 58.7
+     - 183.9 / 134.2
+     - 253.9 / 83.9
+     - 294.0 / 56.5
 
-In ``shift`` every port has more than 7.6 ns of setup slack, and the hold
-slacks are those above.
+These slacks rest on the hand-off SPEF. Sign-off, on its own extraction and
+with its own reference register, read 11.2 ps for the worst market-data input
+at SS (``md_in_data[218]``), where the table has 6.1 ps (``md_in_data[495]``).
+In ``shift`` every port but the constant ``scan_en`` has more than 7.5 ns of
+setup slack, and the hold slacks are those above.
 
 
 Timing views
@@ -248,56 +256,55 @@ less the input drivers. It carries:
   the early one under ``sdf_cond``.
 
 The setup and hold checks include the block's own 5% derate (10% on the
-SRAMs), which adds about 16 ps to each check of an ingress input at TT. The clock-tree and
-clock-to-output arcs carry no derate, and the minimum period includes the
-23 ps setup uncertainty. ``scan_en`` has no arc, because the functional mode
-holds it at 0, and no view covers the shift mode. Its budgets are in the
-``shift`` SDCs.
+SRAMs). The clock-tree and clock-to-output arcs carry no derate, and the
+minimum period includes the 23 ps setup uncertainty. ``scan_en`` has no arc,
+because the functional mode holds it at 0, and no view covers the shift mode.
+Its budgets are in the ``shift`` SDCs.
 
 ``scripts/liberty_summary.py`` prints what the three views carry at a 40 ps
 edge on ``clk``, 20 ps edges on the inputs and 10 fF on each output. For each
 interface it gives the median pin (typ) and the worst pin, in ps. For the
 outputs, the last column is the earliest clock-to-output of the early arcs,
-which your hold checks need. The printout for run 07::
+which your hold checks need. The printout for run 08::
 
     corner  insertion min max  minimum period
-    ss        203.6   343.4    773.6
-    tt        150.1   245.2    553.7
-    ff        118.2   191.4    438.6
+    ss        253.7   358.4    755.4
+    tt        184.2   262.5    542.2
+    ff        143.4   206.7    429.3
     inputs            corner  pins  setup typ worst  hold typ worst
-    book ingress      ss       258    -65.5    14.2    174.5   245.4
-    book ingress      tt       258    -60.5     7.8    128.8   172.8
-    book ingress      ff       258    -52.1    12.6    103.8   136.6
-    out_ready         ss         1     26.7    26.7    211.6   211.6
-    out_ready         tt         1      7.5     7.5    154.5   154.5
-    out_ready         ff         1      5.0     5.0    124.4   124.4
-    market data in    ss       513    -56.7   -14.3    170.7   210.5
-    market data in    tt       513    -57.3   -27.9    132.4   156.3
-    market data in    ff       513    -51.9   -28.0    110.2   127.1
+    book ingress      ss       258    -21.7    66.3    149.8   225.0
+    book ingress      tt       258    -35.6    15.0    115.2   163.2
+    book ingress      ff       258    -38.3    -8.4     96.8   129.8
+    out_ready         ss         1     13.1    13.1    238.7   238.7
+    out_ready         tt         1      7.0     7.0    170.4   170.4
+    out_ready         ff         1      8.7     8.7    132.4   132.4
+    market data in    ss       513    -44.7   -13.4    163.5   220.6
+    market data in    tt       513    -52.1   -32.8    129.3   166.8
+    market data in    ff       513    -49.9   -36.9    111.1   137.6
     scan_en           ss         1  none             none  (0 pins checked)
     scan_en           tt         1  none             none  (0 pins checked)
     scan_en           ff         1  none             none  (0 pins checked)
-    scan_in           ss        16    -75.0   -23.6    181.4   211.1
-    scan_in           tt        16    -66.6   -33.0    136.1   153.4
-    scan_in           ff        16    -56.2   -35.0    111.5   121.3
+    scan_in           ss        16    -28.9    28.6    155.2   203.9
+    scan_in           tt        16    -38.7    -7.3    120.4   152.8
+    scan_in           ff        16    -38.9   -22.1     99.3   126.1
     outputs           corner  pins  clock to output typ worst  earliest
-    in_ready          ss         1    547.3   547.3              506.0
-    in_ready          tt         1    376.4   376.4              354.7
-    in_ready          ff         1    279.5   279.5              266.4
-    fill egress       ss       257    534.5   574.7              481.0
-    fill egress       tt       257    370.5   398.3              337.5
-    fill egress       ff       257    276.9   297.2              253.9
-    market data out   ss       513    508.7   557.1              449.5
-    market data out   tt       513    354.3   385.2              319.4
-    market data out   ff       513    266.1   287.6              242.7
-    scan_out          ss        16    496.4   532.8              432.5
-    scan_out          tt        16    349.6   370.5              305.3
-    scan_out          ff        16    264.5   277.5              232.7
+    in_ready          ss         1    605.2   605.2              560.7
+    in_ready          tt         1    420.4   420.4              398.5
+    in_ready          ff         1    314.9   314.9              302.2
+    fill egress       ss       257    550.7   608.4              492.1
+    fill egress       tt       257    379.6   417.9              344.6
+    fill egress       ff       257    283.0   307.8              260.1
+    market data out   ss       513    523.9   557.2              462.7
+    market data out   tt       513    365.7   387.5              327.5
+    market data out   ff       513    274.9   290.2              248.7
+    scan_out          ss        16    511.2   550.9              468.4
+    scan_out          tt        16    357.8   387.8              327.6
+    scan_out          ff        16    269.8   294.0              247.4
 
 The inputs need a large hold time against the edge at ``clk``, because the
-block's registers are clocked 200 to 340 ps after it. Your tree must deliver
-``clk`` to the block early by about its insertion delay, as for any hard
-block, or the neighbours' registers must be clocked late to match.
+block's registers are clocked about 250 to 360 ps after it at SS. Your tree
+must deliver ``clk`` to the block early by about its insertion delay, as for
+any hard block, or the neighbours' registers must be clocked late to match.
 
 
 Reset
@@ -337,7 +344,7 @@ mode. In the shift mode ``scan_en`` is held at 1, every clock gate opens
 through its test enable, and ``clk`` runs at 10 ns (100 MHz). The SRAMs are
 not in the chains.
 
-.. list-table:: Chains (run 07, ``make scan-sim``)
+.. list-table:: Chains (run 08, ``make scan-sim``)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -365,16 +372,18 @@ two rails offset by half a pitch in both directions and each bump over the
 nearest M9 strap of its rail (24 VDD and 15 VSS bumps on this die). Your bump
 pitch for each rail must not exceed 50 um.
 
-.. list-table:: Power and IR drop (sign-off, run 07)
+.. list-table:: Power and IR drop (sign-off, run 08)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power, sustained workload, TT
-     - 103.1 mW, of which the SRAMs take up to 24.6 mW
-   * - Worst static drop
-     - 1.66% (11.6 mV), on VSS
+     - 103.7 mW, of which sign-off counts 68.3 mW in the SRAMs
+   * - Worst static drop, VDD
+     - 1.50% (10.5 mV)
+   * - Worst static drop, VSS
+     - 1.62% (11.3 mV)
    * - Limit
      - 3% of each rail
 
@@ -386,8 +395,8 @@ The 12 SRAMs (eight ``fakeram7_256x32``, two ``fakeram_256x128``, two
 ``fakeram7_64x256``) have typical timing views only. Every path through them
 is timed at SS and FF from that one view under a 10% derate, so those
 figures are estimates, and so are the SRAM powers (1.2, 3.5 and 4.0 mW a
-macro at the full access rate) and the power and IR figures above. In run 07
-setup into the SRAMs keeps at least 43.0 ps at SS and hold at least 16.8 ps
+macro at the full access rate) and the power and IR figures above. In run 08
+setup into the SRAMs keeps at least 82.6 ps at SS and hold at least 19.3 ps
 at FF.
 
 
@@ -395,12 +404,13 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/batfish_pra/handoff/`` from
-the routed database, without rebuilding the layout. It takes 8 to 9 minutes
-on 4 threads and fails if a resolved SDC changes a port slack, or if the LEF
-or a Liberty view misses a pin, an edge, the obstructions, a supply or an
-interface group. Its logs and the compared slack lists are in ``work/``.
+the routed database, without rebuilding the layout. It took about 12 minutes
+on 4 threads for run 08. It fails if a loop check fails, if a resolved SDC
+changes a port slack, or if the LEF or a Liberty view misses a pin, an edge,
+the obstructions, a supply or an interface group. Its logs and the compared
+slack lists are in ``work/``.
 
-.. list-table:: Views (run 07)
+.. list-table:: Views (run 08)
    :header-rows: 1
    :widths: 22 38 28 12
 
@@ -411,7 +421,7 @@ interface group. Its logs and the compared slack lists are in ``work/``.
    * - Layout
      - ``batfish_pra.gds``
      - ``make gds``, copied
-     - 116.2 MB
+     - 117.0 MB
    * - Abstract
      - ``batfish_pra.lef``
      - ``flow/handoff.tcl``
@@ -419,20 +429,25 @@ interface group. Its logs and the compared slack lists are in ``work/``.
    * - Netlist
      - ``batfish_pra.v``, routed, chains stitched
      - ``flow/handoff.tcl``
-     - 20.5 MB
+     - 20.4 MB
    * - Parasitics
      - ``batfish_pra.spef``
      - ``flow/handoff.tcl``
-     - 61.5 MB
+     - 61.6 MB
    * - Timing
      - ``batfish_pra_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``flow/handoff.tcl``, one session a corner
-     - 4.2 MB each
+     - 4.1 to 4.2 MB each
    * - Constraints
      - ``batfish_pra_func_ss.sdc`` to ``batfish_pra_shift_ff.sdc``, six
        files
      - ``scripts/handoff_sdc.py``
      - 1.6 to 2.7 kB
+   * - Loop timing
+     - ``loops/residue_ss.rpt``, ``residue_ff.rpt``, ``total_ss.rpt``,
+       ``total_ff.rpt``
+     - ``flow/loop_report.tcl``
+     - 0.35 MB each
 
 The netlist and the SPEF are the same at every corner, because the kit has
 one set of extraction rules. To time the block on its own, read the netlist,
@@ -442,19 +457,115 @@ the SPEF and the resolved SDC of your corner, and propagate the clock.
 Loop timing
 -----------
 
-The residue loop (R <= max(R - S, 0)) and the total loop (T <= T + chunk sum)
-are single-cycle with no timing exception. ``make loop-report`` writes their
-SS and FF timing reports into ``build/batfish_pra/handoff/loops/``.
+Two loops must close in one cycle with no timing exception. The residue loop
+(R <= max(R - S, 0)) runs through ``u_residue.remaining`` and the total loop
+(T <= T + chunk sum) through ``u_ingress.u_prefix_tree.level_total``, each a
+24-bit register. ``make loop-report``, which ``make handoff`` runs first,
+times them on the routed database in the ``func`` mode at SS and FF, with
+the router's own extraction. For every bit it writes the worst setup and hold
+path in full, with the derates in force: 5% early and late on cells and nets,
+and 10% on the SRAM cells.
 
-.. Loop timing excerpts from make loop-report go here: the residue and total
-   loops at SS and FF, each with its run.
+``scripts/check_loops.py`` passed all eight checks on run 08. No path
+exception is in force, and no disabled arc touches the 603 pins of the
+residue loop or the 467 pins of the total loop. The launch and capture of
+every reported path are bits of the same register.
+
+.. list-table:: Worst loop paths (run 08, commit ``a24888a``)
+   :header-rows: 1
+   :widths: 12 10 10 14 12 21 21
+
+   * - Loop
+     - Corner
+     - Check
+     - Slack (ps)
+     - Cell arcs
+     - Launch bit
+     - Capture bit
+   * - Residue
+     - SS
+     - setup
+     - 86.59
+     - 15
+     - ``remaining[1]``
+     - ``remaining[15]``
+   * - Residue
+     - SS
+     - hold
+     - 85.59
+     - 2
+     - ``remaining[3]``
+     - ``remaining[3]``
+   * - Residue
+     - FF
+     - setup
+     - 394.91
+     - 16
+     - ``remaining[1]``
+     - ``remaining[23]``
+   * - Residue
+     - FF
+     - hold
+     - 40.54
+     - 2
+     - ``remaining[3]``
+     - ``remaining[3]``
+   * - Total
+     - SS
+     - setup
+     - 91.21
+     - 15
+     - ``level_total[13]``
+     - ``level_total[23]``
+   * - Total
+     - SS
+     - hold
+     - 116.24
+     - 2
+     - ``level_total[0]``
+     - ``level_total[0]``
+   * - Total
+     - FF
+     - setup
+     - 415.26
+     - 15
+     - ``level_total[0]``
+     - ``level_total[23]``
+   * - Total
+     - FF
+     - hold
+     - 51.07
+     - 2
+     - ``level_total[0]``
+     - ``level_total[0]``
+
+Cell arcs are counted on the worst path from the launch clock pin to the data
+pin, clock to output included. The worst setup path of the total loop at SS,
+from ``total_ss.rpt`` with the clock tree and most of the logic left out::
+
+    Startpoint: u_ingress.u_prefix_tree.level_total[13]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_ingress.u_prefix_tree.level_total[23]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+    Path Type: max
+    Fanout     Cap    Slew   Delay    Time   Description
+                     33.80    0.86  353.32 ^ u_ingress.u_prefix_tree.level_total[13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        13   10.35  108.97  114.84  468.17 v u_ingress.u_prefix_tree.level_total[13]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    ...
+                     71.28    0.07  958.33 ^ u_ingress.u_prefix_tree.level_total[23]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                    958.33   data arrival time
+                            775.80  775.80   clock clk (rise edge)
+    ...
+                     27.73    0.60 1077.10 ^ u_ingress.u_prefix_tree.level_total[23]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                            -23.00 1054.10   clock uncertainty
+                             38.20 1092.30   clock reconvergence pessimism
+                            -42.76 1049.54   library setup time
+                                   1049.54   data required time
+                                   -958.33   data arrival time
+                                     91.21   slack (MET)
 
 
 Open items
 ----------
 
-- These figures are of run 07. The views must be rebuilt and the figures
-  updated on the layout of run 08, whose outline is new.
 - Every SRAM figure, and the power and IR figures, rest on typical-only views
   and the locked SRAM powers, so they are estimates.
 - No Liberty view covers the shift mode, and ``scan_en`` carries no arc.

@@ -56,7 +56,10 @@ another.
 - `LANES` below 8 is specified (`doc/plan.rst`) but not built. The RTL stops
   elaboration at any other value.
 - The SRAMs have typical views only, so every path through them and the power
-  and IR figures are estimates (10% derate on their timing).
+  and IR figures are estimates (10% derate on their timing). Of the 103.7 mW,
+  sign-off counts 68.3 mW in the SRAMs: the 43.7 mW of their views plus the
+  24.6 mW of the locked `power.macro_mw`. Whether both belong in the total was
+  not settled, so the power figure may be high by up to 43.7 mW.
 - DRC is judged by the sign-off deck on a sample of 65 of the die's 322
   windows. Windows outside it were not checked on this layout. Run 07's
   layout was also checked on three more draws (`--seed` 1 to 3).
