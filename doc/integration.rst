@@ -142,7 +142,7 @@ and every output comes straight from a register.
      - N, S
      - 2.0 ns
 
-The block's own constraints find the mean at run time, with a helper of the
+The block's own constraints find the mean at run time, with a procedure of the
 sign-off tool, which you do not have. ``make handoff`` therefore writes
 resolved constraints, with numbers in place of that call, for each mode and
 corner: ``batfish_pra_func_ss.sdc`` to ``batfish_pra_shift_ff.sdc``. Use the
