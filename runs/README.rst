@@ -72,6 +72,7 @@ Records:
   routed wires, the centred mesh, and the clean ``make signoff``.
 - ``09_handoff.rst``: the hand-off views, the resolved constraints and the
   loop timing reports.
+- ``10_release.rst``: the release run of 1.0.
 
 ``batfish_pra_clock.png`` shows the routed layout of run 08 with its macros
 and clock wires on M4 to M7. ``batfish_pra_placed.png`` shows run 08 after

@@ -12,6 +12,15 @@ cycles. It is hardened as one flat ASAP7 block, `batfish_pra`, at 775.8 ps
 
 ![Routed layout with macros and clock](runs/batfish_pra_clock.png)
 
+**Release 1.0** is commit `99eef03`. A fresh clone of it ran `make signoff
+SIGNOFF_FLAGS=--release`, which rebuilt the layout and ended in SIGNOFF PASS
+under the release bars, with 29 checks passed and nothing open in sign-off
+(`runs/10_release.rst`). Closed: every target in the table below, the
+residue and total loops in one cycle, the hand-off views (`make handoff`,
+`doc/integration.rst`). Open: `LANES` below 8 is specified but not built, the
+SRAM figures are estimates from typical-only views, and DRC is drawn on
+samples of windows. The rest of the open items are listed below.
+
 The block is **signed off**. One `make signoff SIGNOFF_FLAGS=--record` in a
 fresh clone of commit `a24888a` (RTL frozen at `b868851`, its assertions
 changed in `d452044`), with an empty build folder, rebuilt the layout from
