@@ -36,6 +36,16 @@ The record check compared the run's figures with ``runs/signoff.csv`` of
 the recorded run and found them equal. ``make handoff`` on the recorded run's
 layout built the views that ``doc/integration.rst`` describes.
 
+The DRC check was also run alone on the release layout with three other
+draws of 65 windows (``signoff run --only drc --seed N``). Each passed with no
+marker outside the rules that stock blocks break::
+
+    --seed 1: PASS  drc  3 of 3 items passed, 214 s (33360 stock markers, not judged)
+    --seed 2: PASS  drc  3 of 3 items passed, 231 s (35768 stock markers, not judged)
+    --seed 3: PASS  drc  3 of 3 items passed, 264 s (32011 stock markers, not judged)
+
+The draws may overlap, so the four cover at most 260 of the 322 windows.
+
 What stays open at this release:
 
 - ``LANES`` below 8 is specified but not built.

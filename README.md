@@ -53,7 +53,7 @@ another.
 | Layers | M1 to M7 signal, M8 and M9 power | met | sign-off routing, `make check` |
 | Vt mix | SLVT at most 35% of cells | 10.3% of the routed netlist | `scripts/vt_mix.py` in `make route-check` |
 | Static IR drop | 3% per rail | 1.62% (VSS, 11.3 mV), 1.50% (VDD) at 103.7 mW | sign-off ir |
-| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules (65 of 322 windows); LVS passes | sign-off drc, lvs |
+| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules (65 of 322 windows, and three more draws of 65 by `--seed` 1 to 3 on the release layout); LVS passes | sign-off drc, lvs, `runs/10_release.rst` |
 | Scan | full scan, 16 chains | 16 chains of 1,102 or 1,103 flops, in clock-leaf order, all shift | `make scan-sim` |
 | Equivalence | routed netlist equal to the RTL | proved with scan_en at 0 | `make equiv`, sign-off equiv, rtl |
 | Reset | no unknown control output, class table at its defaults | passes from four-state, all-ones, all-zeros and random starts | `make sim-xcheck` |
@@ -69,9 +69,9 @@ another.
   sign-off counts 68.3 mW in the SRAMs: the 43.7 mW of their views plus the
   24.6 mW of the locked `power.macro_mw`. Whether both belong in the total was
   not settled, so the power figure may be high by up to 43.7 mW.
-- DRC is judged by the sign-off deck on a sample of 65 of the die's 322
-  windows. Windows outside it were not checked on this layout. Run 07's
-  layout was also checked on three more draws (`--seed` 1 to 3).
+- DRC is judged by the sign-off deck on samples of 65 of the die's 322
+  windows: the sign-off draw and three more (`--seed` 1 to 3), which may
+  overlap. Windows outside them were not checked.
 - The sign-off mutants check still lists six survivors (15, 26, 90, 96, 98,
   99). It removes the RTL assertions and reads only the ports, and none of the
   six changes a port. Five of them are caught by the project's own checks in
