@@ -22,6 +22,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(SDC)
 
 .PHONY: all synth floorplan place cts route eco gds check picture unit FORCE
 all: gds
+.DEFAULT_GOAL := all
 
 # Simulator runs of the testbench
 -include tools/sim.mk
