@@ -10,6 +10,7 @@ include tools/equiv.mk
 include mk/scan.mk
 include mk/clock.mk
 include mk/loops.mk
+include mk/eco.mk
 
 # RTL sources from design.json, else every file in rtl/ after the package
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
@@ -131,7 +132,8 @@ unit:
 SIGNOFF_CONFIG := signoff/batfish_pra.toml
 SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
-ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim
+ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim \
+  eco-model-check eco-function eco-gds eco-route-check eco-equiv
 	@echo "ci: PASS"
 
 model-check:
@@ -157,6 +159,7 @@ route-usage: $(BUILD)/6_final.gds
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-signoff
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # The SDC of each mode and corner is resolved and compared in OpenROAD, the timer that sign-off runs.
