@@ -120,11 +120,20 @@ Bits       Field
 175:160    Top-order grant g
 183:176    Position of the top order in the level, 0 to 255
 184        Top order present
+215:192    Pro-rata residue R (release 1.1)
 others     Zero
 =========  ======================================================
 
 A rejected level carries status 1, its class, count, aggressor and tag, and
 zero in every result field.
+
+The residue R is A' less the sum of the shares after the minimum-lot rule,
+which is the quantity that the leftover passes hand out (step 5 of the
+allocation rule below). It is 0 when A >= T and in a rejected level's
+header. Release 1.0 gives 0 in bits 215:192 of every fill header, and
+release 1.1 (ECO 1) gives R there. The largest R of the plan's cases is
+16,776,959, for minimum lot 65535, quantum 1, fraction 0, 256 orders of
+65535 and A = T - 1.
 
 The top order is the oldest order with q >= L of the level's class. It is
 reported present only when A < T and the fraction P is not zero. When it is

@@ -42,6 +42,265 @@ start = "build/batfish_pra/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 # The list is written by scripts/eco_except.py from the ECO stage's reports (make eco-except).
 except = [
+  # new cells of the patch
+  "eco1_*",
+  # new registers, which are new clock sinks on existing leaves
+  "u_sequencer.result_residue*",
+  # registers whose data cone the patch replaces
+  "u_egress.fifo_data[0][192]",
+  "u_egress.fifo_data[0][193]",
+  "u_egress.fifo_data[0][194]",
+  "u_egress.fifo_data[0][195]",
+  "u_egress.fifo_data[0][196]",
+  "u_egress.fifo_data[0][197]",
+  "u_egress.fifo_data[0][198]",
+  "u_egress.fifo_data[0][199]",
+  "u_egress.fifo_data[0][200]",
+  "u_egress.fifo_data[0][201]",
+  "u_egress.fifo_data[0][202]",
+  "u_egress.fifo_data[0][203]",
+  "u_egress.fifo_data[0][204]",
+  "u_egress.fifo_data[0][205]",
+  "u_egress.fifo_data[0][206]",
+  "u_egress.fifo_data[0][207]",
+  "u_egress.fifo_data[0][208]",
+  "u_egress.fifo_data[0][209]",
+  "u_egress.fifo_data[0][210]",
+  "u_egress.fifo_data[0][211]",
+  "u_egress.fifo_data[0][212]",
+  "u_egress.fifo_data[0][213]",
+  "u_egress.fifo_data[0][214]",
+  "u_egress.fifo_data[0][215]",
+  "u_egress.fifo_data[1][192]",
+  "u_egress.fifo_data[1][193]",
+  "u_egress.fifo_data[1][194]",
+  "u_egress.fifo_data[1][195]",
+  "u_egress.fifo_data[1][196]",
+  "u_egress.fifo_data[1][197]",
+  "u_egress.fifo_data[1][198]",
+  "u_egress.fifo_data[1][199]",
+  "u_egress.fifo_data[1][200]",
+  "u_egress.fifo_data[1][201]",
+  "u_egress.fifo_data[1][202]",
+  "u_egress.fifo_data[1][203]",
+  "u_egress.fifo_data[1][204]",
+  "u_egress.fifo_data[1][205]",
+  "u_egress.fifo_data[1][206]",
+  "u_egress.fifo_data[1][207]",
+  "u_egress.fifo_data[1][208]",
+  "u_egress.fifo_data[1][209]",
+  "u_egress.fifo_data[1][210]",
+  "u_egress.fifo_data[1][211]",
+  "u_egress.fifo_data[1][212]",
+  "u_egress.fifo_data[1][213]",
+  "u_egress.fifo_data[1][214]",
+  "u_egress.fifo_data[1][215]",
+  "u_egress.fifo_data[2][192]",
+  "u_egress.fifo_data[2][193]",
+  "u_egress.fifo_data[2][194]",
+  "u_egress.fifo_data[2][195]",
+  "u_egress.fifo_data[2][196]",
+  "u_egress.fifo_data[2][197]",
+  "u_egress.fifo_data[2][198]",
+  "u_egress.fifo_data[2][199]",
+  "u_egress.fifo_data[2][200]",
+  "u_egress.fifo_data[2][201]",
+  "u_egress.fifo_data[2][202]",
+  "u_egress.fifo_data[2][203]",
+  "u_egress.fifo_data[2][204]",
+  "u_egress.fifo_data[2][205]",
+  "u_egress.fifo_data[2][206]",
+  "u_egress.fifo_data[2][207]",
+  "u_egress.fifo_data[2][208]",
+  "u_egress.fifo_data[2][209]",
+  "u_egress.fifo_data[2][210]",
+  "u_egress.fifo_data[2][211]",
+  "u_egress.fifo_data[2][212]",
+  "u_egress.fifo_data[2][213]",
+  "u_egress.fifo_data[2][214]",
+  "u_egress.fifo_data[2][215]",
+  "u_egress.fifo_data[3][192]",
+  "u_egress.fifo_data[3][193]",
+  "u_egress.fifo_data[3][194]",
+  "u_egress.fifo_data[3][195]",
+  "u_egress.fifo_data[3][196]",
+  "u_egress.fifo_data[3][197]",
+  "u_egress.fifo_data[3][198]",
+  "u_egress.fifo_data[3][199]",
+  "u_egress.fifo_data[3][200]",
+  "u_egress.fifo_data[3][201]",
+  "u_egress.fifo_data[3][202]",
+  "u_egress.fifo_data[3][203]",
+  "u_egress.fifo_data[3][204]",
+  "u_egress.fifo_data[3][205]",
+  "u_egress.fifo_data[3][206]",
+  "u_egress.fifo_data[3][207]",
+  "u_egress.fifo_data[3][208]",
+  "u_egress.fifo_data[3][209]",
+  "u_egress.fifo_data[3][210]",
+  "u_egress.fifo_data[3][211]",
+  "u_egress.fifo_data[3][212]",
+  "u_egress.fifo_data[3][213]",
+  "u_egress.fifo_data[3][214]",
+  "u_egress.fifo_data[3][215]",
+  # start cells that the replaced cones leave without loads
+  "_105128_",
+  "_105171_",
+  "_105279_",
+  "_105280_",
+  "_105281_",
+  "_105282_",
+  "_105283_",
+  "_105284_",
+  "_105285_",
+  "_105286_",
+  "_105287_",
+  "_105288_",
+  "_105289_",
+  "_105290_",
+  "_105291_",
+  "_105292_",
+  "_105792_",
+  "_105793_",
+  "_105794_",
+  "_105851_",
+  "_107434_",
+  "_107435_",
+  "_107436_",
+  "_107437_",
+  "_107438_",
+  "_107439_",
+  "_111228_",
+  "_111229_",
+  "_111230_",
+  "_111235_",
+  "_111305_",
+  "_111306_",
+  "_111307_",
+  "_111308_",
+  "_111309_",
+  "_111310_",
+  "_111311_",
+  "_111312_",
+  "_111313_",
+  "_111314_",
+  "_115427_",
+  "_115469_",
+  "_115470_",
+  "_115471_",
+  "_115538_",
+  "_115541_",
+  "_115542_",
+  "_115543_",
+  "_115544_",
+  "_115547_",
+  "_115555_",
+  "_115877_",
+  "_115878_",
+  "_115879_",
+  "_115880_",
+  "_115881_",
+  "_115882_",
+  "_115883_",
+  "_115884_",
+  "_115946_",
+  "_115947_",
+  "_115948_",
+  "_115949_",
+  "_115950_",
+  "_115951_",
+  "_115952_",
+  "_115953_",
+  "_115954_",
+  "_115955_",
+  "_115988_",
+  "_115989_",
+  "_115990_",
+  "_115991_",
+  "_115992_",
+  "_115993_",
+  "_115994_",
+  "_116006_",
+  "_116007_",
+  "_116008_",
+  "_116009_",
+  "_116010_",
+  "_116012_",
+  "_116016_",
+  "_116409_",
+  "_116410_",
+  "_116411_",
+  "_116447_",
+  "_116448_",
+  "_116449_",
+  "_116484_",
+  "_116485_",
+  "_116486_",
+  "_116523_",
+  "_116524_",
+  "_116525_",
+  "_117603_",
+  "_117604_",
+  "_117605_",
+  "_117606_",
+  "_117607_",
+  "_117608_",
+  "_117609_",
+  "_117610_",
+  "_117611_",
+  "_117612_",
+  "_117648_",
+  "_117649_",
+  "_117650_",
+  "_117651_",
+  "_117652_",
+  "_117653_",
+  "_117654_",
+  "_117691_",
+  "_117692_",
+  "_117693_",
+  "_117694_",
+  "_117695_",
+  "_117696_",
+  "_117697_",
+  "_117736_",
+  "_117737_",
+  "_117738_",
+  "_117739_",
+  "_117740_",
+  "_117741_",
+  "_117742_",
+  "remap12613",
+  "remap12614",
+  "remap12615",
+  "remap12649",
+  # registers whose scan input now comes from a new register
+  "u_egress.fifo_data[2][179]",
+  "u_egress.out_data[128]",
+  "u_egress.out_data[71]",
+  "u_sequencer.pass_sum[10]",
+  "u_sequencer.result_filled[10]",
+  "u_sequencer.result_filled[11]",
+  "u_sequencer.result_filled[1]",
+  "u_sequencer.result_filled[21]",
+  "u_sequencer.result_filled[36]",
+  "u_sequencer.result_filled[39]",
+  "u_sequencer.result_filled[3]",
+  "u_sequencer.result_filled[45]",
+  "u_sequencer.result_filled[6]",
+  "u_sequencer.result_position[10]",
+  "u_sequencer.result_position[12]",
+  "u_sequencer.result_position[6]",
+  "u_sequencer.result_total[27]",
+  "u_sequencer.result_total[38]",
+  "u_sequencer.result_total[42]",
+  "u_sequencer.round_size_high[14]",
+  "u_sequencer.row_fill[29]",
+  "u_sequencer.row_quantity[3]",
+  "u_sequencer.row_quantity[4]",
+  "u_sequencer.row_sum[19]",
+  "u_sequencer.total[22]",
+  "u_sequencer.u_rounds_div.divisor[12]",
 ]
 reason = "ECO 1 adds the pro-rata residue to the fill header on release 1.0's routed layout: new registers on existing clock leaves and in the scan chains, the changed fill-queue cones and the cells that these leave without loads"
 
