@@ -81,6 +81,8 @@ foreach item $eco_registers {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size flavor]} {
     error "eco: register $name is a $master_name, which has no scan twin"
   }
+  # Escape the bus brackets as the start's register names have them, or readers of the DEF split the name.
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavor] $name]
   foreach {pin net} $pins {
     connect_pin $inst $pin $net
@@ -260,19 +262,28 @@ set successors {}
 foreach item $registers {
   lassign $item inst peers
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
+  set candidates {}
   foreach name $peers {
     set peer [$block findInst $name]
     if {$peer eq "NULL"} continue
     set leaf [[$peer findITerm CLK] getNet]
     if {[dict exists $chained $leaf] && [dict get $chained $leaf] >= $leaf_new_sinks} continue
     lassign [$peer getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $peer
-      set best_distance $distance
-    }
+    lappend candidates [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
+  }
+
+  # Take the nearest peer whose chain successor sits on the same leaf and hangs straight on its output
+  # The new register then shifts from and into one leaf, and no hold cells of the old hop are left behind.
+  set best ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance peer
+    set output [[$peer findITerm QN] getNet]
+    set next [scan_successor $output]
+    if {$next eq "" || [$next getNet] ne $output} continue
+    if {[[$next getInst] findITerm CLK] ne "NULL" && [[[$next getInst] findITerm CLK] getNet] ne [[$peer findITerm CLK] getNet]} continue
+    set best $peer
+    set best_distance $distance
+    break
   }
   if {$best eq ""} {
     error "eco: no peer for [$inst getName]"
@@ -308,18 +319,24 @@ puts $file [join $successors \n]
 close $file
 puts "eco: [llength $successors] scan inputs of start cells moved to new registers"
 
+# Keep repair off every start cell and net, or let it back on
+proc hold_start_logic {hold} {
+  global start_status start_nets block
+  foreach inst [$block getInsts] {
+    if {!$hold || [dict exists $start_status [$inst getName]]} {
+      $inst setDoNotTouch $hold
+    }
+  }
+  foreach net [$block getNets] {
+    if {!$hold || [dict exists $start_nets [$net getName]]} {
+      $net setDoNotTouch $hold
+    }
+  }
+}
+
 # Repair the new logic alone, on wires estimated from the placement
 # Every start cell and net is held, so only new cells are sized and only new nets buffered.
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {[dict exists $start_nets [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
+hold_start_logic 1
 hold_start_cells 1
 estimate_parasitics -placement
 repair_design
@@ -330,19 +347,7 @@ set_dont_use $delay_cells
 hold_start_cells 0
 check_start_places "repair"
 place_new_cells
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-set count 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start_status [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
-    incr count
-  }
-}
-puts "eco: $count cells added in all, [llength $removed] removed"
+hold_start_logic 0
 
 # Route the new and changed nets again
 set rerouted 0
@@ -360,6 +365,25 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -verbose 1
 hold_start_cells 0
 check_start_places "routing"
+
+# Repair the new logic again on extracted wires, with the start held as before
+hold_start_logic 1
+hold_start_cells 1
+set repair_drc_report $build/reports/5_4_eco_drc.rpt
+set eco_setup_margin 20
+source $::env(ECO_REPAIR_HOOK)
+hold_start_cells 0
+hold_start_logic 0
+check_start_places "routed repair"
+
+# Count the cells that the start lacks
+set count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    incr count
+  }
+}
+puts "eco: $count cells added in all, [llength $removed] removed"
 
 write_db $build/5_eco.odb
 write_def $build/5_eco.def

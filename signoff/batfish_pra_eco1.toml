@@ -279,24 +279,24 @@ except = [
   "u_egress.out_data[128]",
   "u_egress.out_data[71]",
   "u_sequencer.pass_sum[10]",
+  "u_sequencer.residue[21]",
   "u_sequencer.result_filled[10]",
   "u_sequencer.result_filled[11]",
+  "u_sequencer.result_filled[12]",
   "u_sequencer.result_filled[1]",
   "u_sequencer.result_filled[21]",
+  "u_sequencer.result_filled[23]",
   "u_sequencer.result_filled[36]",
   "u_sequencer.result_filled[39]",
-  "u_sequencer.result_filled[3]",
   "u_sequencer.result_filled[45]",
-  "u_sequencer.result_filled[6]",
+  "u_sequencer.result_filled[7]",
   "u_sequencer.result_position[10]",
   "u_sequencer.result_position[12]",
-  "u_sequencer.result_position[6]",
-  "u_sequencer.result_total[27]",
-  "u_sequencer.result_total[38]",
+  "u_sequencer.result_total[12]",
+  "u_sequencer.result_total[17]",
+  "u_sequencer.result_total[19]",
   "u_sequencer.result_total[42]",
-  "u_sequencer.round_size_high[14]",
   "u_sequencer.row_fill[29]",
-  "u_sequencer.row_quantity[3]",
   "u_sequencer.row_quantity[4]",
   "u_sequencer.row_sum[19]",
   "u_sequencer.total[22]",
