@@ -112,13 +112,19 @@ eco-equiv: $(ECO_BUILD)/6_final.gds
 eco-function: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
-# The patched model against its cases, and the simulator's unit benches and reset check on the patched RTL
+# The sign-off's bench runs of the ECO, and the release's second reset seed, which the sign-off's twelve runs leave out
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") for run in json.load(open("eco/design.json"))["bench"]["plusargs"]))') \
+  test=reset,seed=9
+
+# The patched model against its cases, and the simulator's bench, unit benches and reset check on the patched RTL
 eco-model-check: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && python3 tests/test_model.py
 
 eco-sim: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory sim-unit sim-xcheck SIM_DIR=$(ECO_BUILD)/sim \
-	  SIM_RTL_FILES="$(ECO_RTL_FILES) $(sort $(wildcard macros/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv"
+	$(MAKE) --no-print-directory sim-bench sim-unit sim-xcheck SIM_DIR=$(ECO_BUILD)/sim \
+	  SIM_RTL_FILES="$(ECO_RTL_FILES) $(sort $(wildcard macros/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv" \
+	  BENCH_FILES="$(ECO_SRC)/tb/pra_tb_pkg.sv $(ECO_SRC)/tb/batfish_pra_tb.sv" \
+	  BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
 # Write the ECO's cases into tests/cases/eco1 with the patched generator
 eco-cases: $(ECO_SRC)/applied
