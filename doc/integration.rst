@@ -14,6 +14,59 @@ slack at FF, and the views are those that ``make handoff`` built from the same
 routed database.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which puts the pro-rata residue R into
+bits 215:192 of every fill header (interface.rst, Fill header). Release 1.0
+gives 0 there. The ECO was made on release 1.0's routed database (run 11), so
+for you it changes only that field and the views that carry its logic.
+``make eco-handoff`` builds the views of release 1.1 in
+``build/batfish_pra_eco1/handoff/``, with the same names as those of release
+1.0.
+
+What stays as in release 1.0:
+
+- the outline, the pins, their layers, shapes and order
+  (``scripts/check_lef.py`` reads the same 1,579 pins on the same edges)
+- the port budgets and the limits that the block relies on. The resolved
+  constraints of release 1.1 differ only in their numbers, because the mean
+  register arrival moved by under 0.2 ps and another register now lies
+  nearest it (at SS the late arrival is 360.494 ps against 360.385 ps). Take
+  the resolved files of the release that you integrate.
+- the clock tree, its buffers and its taps, so the insertion delays and the
+  port-register skew below hardly move
+- the bump pattern and the power grid
+
+What changes:
+
+=====================================  ===================  ===================
+Item                                   Release 1.0          Release 1.1
+=====================================  ===================  ===================
+Fill header, bits 215:192              0                    R
+Registers                              17,636               17,684
+Fill egress clock to output, worst     608.4, 417.9,        616.1, 424.5,
+(Liberty, SS, TT, FF)                  307.8 ps             314.1 ps
+``out_ready`` setup (Liberty, SS)      13.1 ps              17.1 ps
+Latest clock insertion (Liberty, SS)   358.4 ps             360.1 ps
+Port-register skew (sign-off, FF)      17.4 ps              17.3 ps
+Longest scan chain                     1,103 flops          1,147 flops
+Power on the workload (TT)             103.7 mW             103.9 mW
+Static IR drop, VSS                    1.62%                1.62%
+=====================================  ===================  ===================
+
+Release 1.1's figures come from run 11 (``runs/11_eco1.rst``): the views
+that ``make eco-handoff`` built and the sign-off run of
+``signoff/batfish_pra_eco1.toml`` on the same layout. The clock-to-output
+change comes from the clock leaves that took new registers, which now arrive
+up to 7.7 ps later at SS. The LEF pins are the same as release 1.0's, and
+only its obstructions change, where the new wires run.
+
+The new registers hang on existing clock leaves, so the clock pin sees 48
+more sinks. The longest scan chain is chain 6, with 1,147 flops where release
+1.0 had 1,103, so a full shift takes 1,147 cycles of the 100 MHz shift clock.
+
+
 Outline and pins
 ----------------
 

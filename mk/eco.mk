@@ -20,7 +20,7 @@ ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wi
 
 .PHONY: eco-source eco-synth eco-plan eco-route eco-gds eco-check eco-route-check eco-clock-check \
   eco-loop-report eco-scan-sim eco-equiv eco-function eco-sim eco-model-check eco-cases eco-signoff eco-handoff \
-  eco-except
+  eco-except eco-picture
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -131,6 +131,10 @@ eco-cases: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && python3 tests/gen_cases.py
 	rm -rf tests/cases/$(ECO)
 	cp -r $(ECO_SRC)/tests/cases/$(ECO) tests/cases/$(ECO)
+
+# Picture of the cells that the ECO adds and removes, committed under runs/
+eco-picture: $(ECO_BUILD)/6_final.gds
+	python3 flow/eco_picture.py --start $(BUILD)/6_final.def --final $(ECO_BUILD)/6_final.def --png runs/$(DESIGN)_$(ECO).png
 
 # Hand-off views of the ECO layout
 eco-handoff: $(ECO_BUILD)/6_final.gds

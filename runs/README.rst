@@ -26,6 +26,8 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 08b    routing     +15.4     0       +13.1    --         0      --          77,723
 08     routing     +7.5      0       +13.0    --         0      --          78,632
 08s    sign-off    +11.2 [3] 0       +12.6    --         0      11,779      78,632
+11     ECO 1       +7.0      0       +10.7    --         0      11,810      78,818
+11s    sign-off    +11.2 [3] 0       +10.2    --         0      11,810      78,818
 =====  ==========  ========  ======  =======  =========  =====  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -33,7 +35,8 @@ Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cell
 [2] Overflow left by incremental global routing after repair, about 8% of the
 die over capacity. Detailed routing closed it.
 
-[3] Sign-off's own timing on extracted parasitics of runs 03b, 06, 07 and 08.
+[3] Sign-off's own timing on extracted parasitics of runs 03b, 06, 07, 08
+and 11.
 
 [4] Sign-off DRC markers outside the stock rules, on the grid's stacked vias
 (``04_signoff.rst``). Runs 05 and 06 have none.
@@ -73,6 +76,13 @@ Records:
 - ``09_handoff.rst``: the hand-off views, the resolved constraints and the
   loop timing reports.
 - ``10_release.rst``: the release run of 1.0.
+- ``11_eco1.rst``: ECO 1 on release 1.0's routed database, the residue in
+  the fill header, its goals, its failed trials and its sign-off.
+
+Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
+cells added, 130 removed, none moved, signed off with its own configuration.
+``batfish_pra_eco1.png`` shows the cells that it added in red and those that
+it removed in blue, over the cells of run 08 (``make eco-picture``).
 
 ``batfish_pra_clock.png`` shows the routed layout of run 08 with its macros
 and clock wires on M4 to M7. ``batfish_pra_placed.png`` shows run 08 after
