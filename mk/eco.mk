@@ -56,7 +56,8 @@ $(ECO_STAMPS)/plan.sum: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.gds FORCE
 
 $(ECO_BUILD)/plan.tcl: $(ECO_STAMPS)/plan.sum
 	@mkdir -p $(ECO_BUILD)/reports
-	python3 flow/eco_cones.py --start $(BUILD)/6_final.v --synth $(ECO_BUILD)/1_synth.v --def $(BUILD)/6_final.def \
+	@echo "eco plan: $(ECO_BUILD)/1_synth.v against $(BUILD)/6_final.v, $(words $(ECO_LIBERTY)) Liberty files"
+	@python3 flow/eco_cones.py --start $(BUILD)/6_final.v --synth $(ECO_BUILD)/1_synth.v --def $(BUILD)/6_final.def \
 	  --liberty $(ECO_LIBERTY) --prefix $(ECO) --plan $@ --report $(ECO_BUILD)/reports/eco_cones.json
 
 # Patch the released routed database, place, clock, stitch and route

@@ -12,6 +12,16 @@ cycles. It is hardened as one flat ASAP7 block, `batfish_pra`, at 775.8 ps
 
 ![Routed layout with macros and clock](runs/batfish_pra_clock.png)
 
+**Release 1.1** is release 1.0 with ECO 1, which puts the pro-rata residue R
+into bits 215:192 of every fill header (`doc/interface.rst`). It was made as
+an ECO on release 1.0's routed database: 316 cells added, 130 removed, none
+moved, with the floorplan, pins, placement and clock tree of release 1.0
+kept. The ECO's sign-off configuration `signoff/batfish_pra_eco1.toml`
+includes the same locked limits and passed with 29 checks
+(`runs/11_eco1.rst`). `make` builds release 1.0 in `build/batfish_pra/`,
+`make eco-gds` builds release 1.1 from release 1.0's database in
+`build/batfish_pra_eco1/`, and `make signoff` builds and signs off both.
+
 **Release 1.0** is commit `99eef03`. A fresh clone of it ran `make signoff
 SIGNOFF_FLAGS=--release`, which rebuilt the layout and ended in SIGNOFF PASS
 under the release bars, with 29 checks passed and nothing open in sign-off
@@ -60,6 +70,30 @@ another.
 | Coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% (six survivors, none visible at a port) | sign-off mutants, `runs/08_verification.rst` |
 
+## Release 1.1 against release 1.0
+
+The ECO's figures come from the recorded sign-off run of
+`signoff/batfish_pra_eco1.toml` on the layout of commit `6fd0356` (run 11)
+and the project's own checks on the same layout. Release 1.0's come from
+run 08.
+
+| Figure | Goal or limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Cells added, removed, moved, resized | at most 376, 130, 0 | -- | 316, 130, 0, 0 |
+| Nets rerouted | at most 1,306 | -- | 1,123 |
+| Setup, SS | at least 0 | +11.2 ps | +11.2 ps (the same market-data path) |
+| Hold, FF and SS | at least 0 | +12.6 ps, +24.1 ps | +10.2 ps, +24.1 ps |
+| Residue loop, SS setup and hold | single cycle | +86.6 ps, +85.6 ps | +76.3 ps, +85.7 ps |
+| Total loop, SS setup and hold | single cycle | +91.2 ps, +116.2 ps | +91.2 ps, +116.3 ps |
+| Port-register skew, FF | 38.8 ps | 17.4 ps | 17.3 ps |
+| Power, IR drop (VSS) | 3% | 103.7 mW, 1.62% | 103.9 mW, 1.62% |
+| Scan chains | full scan, 16 chains | 1,102 to 1,103 flops | 1,102 to 1,147 flops |
+| Router markers, DRC outside stock rules | none | 0, 0 | 0, 0 |
+| Coverage, mutants | 90%; 85% and 70% | 99.7%, 99.1%; 93.3%, 80% | 99.7%, 99.1%; 93.3%, 80% |
+| Equivalence | routed netlist equal to its RTL | proved | proved against the patched RTL |
+
+![Cells that ECO 1 added (red) and removed (blue)](runs/batfish_pra_eco1.png)
+
 ## Open items
 
 - `LANES` below 8 is specified (`doc/plan.rst`) but not built. The RTL stops
@@ -83,6 +117,16 @@ another.
   level banks' blockage of M1 to M4, not by a routing rule. A rule holding
   the bus to M6 alone overfilled M6 in the band and was dropped
   (`runs/07_clock_tree.rst`), so the bus drops to M4 between the bank pairs.
+- ECO 1 costs the residue loop 10.3 ps of setup at SS, because new wires of
+  the residue capture run beside the loop's adder nets and the router took
+  up one of them. The loop keeps 76.3 ps (`runs/11_eco1.rst`).
+- ECO 1's 48 registers hang on 17 existing clock leaves, which now arrive up
+  to 7.7 ps later at SS. This costs 2.4 ps of hold at FF and 13.2 ps of
+  output setup at SS on the fill egress, and 44 of the registers joined
+  chain 6, which now holds 1,147 flops.
+- The ECO's testbench drops the second reset seed of release 1.0's bench,
+  because the sign-off bench takes at most twelve runs. `make eco-sim` still
+  runs it in the simulator.
 - The hand-off Liberty views carry the block's derates in their setup and
   hold arcs but not in their clock-tree and clock-to-output arcs
   (`doc/integration.rst`). No Liberty view covers the shift mode.
@@ -94,15 +138,17 @@ GDS and the whole sign-off run. An RTL change after it needs a reason from a
 report, a review or a failing test, named in its commit. Since the freeze,
 commit `d452044` changed assertion code only, for the reset check from an
 all-ones start and the mutants report. Synthesis gives the same netlist byte
-for byte.
+for byte. ECO 1 leaves `rtl/` as it is: its RTL, model, testbench and case
+generator change only in `eco/eco1.patch`, which make applies to a copy under
+`build/`, so `make` still builds release 1.0's layout byte for byte.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: the model checks, lock, design, bench, coverage and mutants, the unit benches and the reset check, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan and scan target check, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence and the scan shift simulation |
+| `make ci` | The test command that CI runs: the model checks, lock, design, bench, coverage and mutants, the unit benches and the reset check, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan and scan target check, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence and the scan shift simulation, then ECO 1: the patched model, bench, coverage and mutants, the ECO flow to GDS, its route check and its equivalence with the patched RTL |
 | `make` | Synthesis, floorplan, placement, clock tree, routing, the routing ECO and GDS in `build/batfish_pra/` |
-| `make signoff` | Everything above and the project's own checks, then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` to pass on) |
+| `make signoff` | Release 1.0 and ECO 1 from a clean checkout, each with the project's own checks and then the whole sign-off of its configuration (`SIGNOFF_FLAGS=--record` or `--release` to pass on) |
 | `make check` | Floorplan, die outline and scan targets, and the Vt mix of the placed design |
 | `make route-check`, `make route-usage` | Router markers and slack against `signoff/pending`, the Vt mix of the routed netlist, and the routed track usage over the allocation banks and the market-data band |
 | `make clock-check`, `make clock-check-bad` | Port-register skew and insertion delay at SS, TT and FF, and the same check shown failing on a damaged set |
@@ -110,6 +156,10 @@ for byte.
 | `make handoff` | The hand-off views in `build/batfish_pra/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC of each mode and corner, and the loop reports |
 | `make sim-bench`, `make sim-unit`, `make sim-xcheck` | The testbench, the unit benches and the reset check from four start states in the simulator |
 | `make picture` | The placed and routed pictures in `runs/` |
+| `make eco-gds` | Release 1.1: ECO 1 on release 1.0's routed database in `build/batfish_pra_eco1/`, from the patched RTL to the GDS |
+| `make eco-check`, `eco-route-check`, `eco-clock-check`, `eco-loop-report`, `eco-scan-sim`, `eco-equiv` | The project's own checks on the ECO layout, the equivalence check against the patched RTL |
+| `make eco-function`, `eco-model-check`, `eco-sim` | The patched bench, coverage and mutants through the ECO configuration, the patched model against its cases, and the simulator runs on the patched RTL |
+| `make eco-handoff`, `eco-picture`, `eco-cases`, `eco-except` | The views of release 1.1, the ECO picture, the cases of `tests/cases/eco1` and the ECO configuration's frozen.except list |
 
 Each stage saves a database and a DEF and reruns only when the content of its
 inputs changes. `build/` may be a link to a scratch folder.
@@ -131,6 +181,7 @@ testbench and the project's own checks.
 | `constraints/` | SDC for the functional, flow and shift modes |
 | `flow/`, `tools/`, `mk/` | The layout scripts, the tool layer, and the make includes of the scan simulation, the clock check and the loop reports |
 | `scripts/` | The project's own checks and the hand-off scripts |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `eco/` | ECO 1: the patch of the RTL, model, testbench and case generator, and the ECO's design description |
+| `signoff/` | The sign-off configurations of release 1.0 and of ECO 1, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table and the integration notes |
 | `runs/` | The run table, run records, the sign-off figures and the layout pictures |
