@@ -1008,3 +1008,30 @@ The RTL is frozen at commit ``b868851``, after the first full pass from RTL to
 GDS and the whole sign-off run on it, which called for no further RTL change.
 From then on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
+
+
+Release 1.1: the residue in the fill header
+-------------------------------------------
+
+Release 1.1 adds the pro-rata residue R to every fill header (bits 215:192,
+interface.rst). It is made as ECO 1 on release 1.0's routed database, so
+``rtl/`` keeps release 1.0's RTL and the change stands in ``eco/eco1.patch``.
+
+The sequencer already holds R in its ``residue`` register at the measure
+step that follows the allocation pass, and that step is the only measure
+step of a level with no leftover pass counted yet (``passes`` is 0). The
+patch copies ``residue`` there into ``result_residue``, one 24-bit entry for
+each level parity, beside the other result fields. Egress puts the entry of
+the level's parity into the header. Level n+2 writes the same entry as level
+n, but it starts only after egress has read the last fill record of level n,
+which comes after its header, so an entry holds while level n+1 runs its
+passes and level n's header waits on a stalled receiver. A level with A >= T
+or shares that use all of A' has R = 0 at that step, and a rejected level
+never reaches the sequencer, so its answer beat carries 0.
+
+The capture adds 24 loads to the sequencer's ``residue`` register and none to
+the residue loop's ``u_residue.remaining``. The loop is timed again on the
+ECO layout all the same, since new wires run beside it. The 48 new registers
+are scan flops on existing clock leaves and in the existing chains, and the
+fill-queue registers of bits 215:192 get new data cones. Run 11 gives the
+method and its results.
