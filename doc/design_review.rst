@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a fault in the plan that a worked case showed, before
-design work started (R1 to R11) or after a later change (R12, R13), with its
+design work started (R1 to R11) or after a later change (R12 to R15), with its
 fix and the testbench run, flow stage or test that covers it. Run records are
 kept in ``runs/``.
 
@@ -141,3 +141,24 @@ kept in ``runs/``.
      - Eight level banks and eight-record rows at every ``LANES`` value, the
        lanes serving a row over ceil(8 / LANES) cycles. Not built yet.
      - None, since the RTL is built at ``LANES`` = 8 only.
+   * - R14
+     - Release 1.1 (ECO 1). Four 8-order levels with ``out_ready`` held low:
+       level 2 writes R = 3 into the result entry of parity 0 while level 0's
+       header, with R = 4, has left no beat at the port. The plan's comment
+       said level n+2 starts only after level n is sent.
+     - low
+     - No design change. The entry is safe because level n+2 starts only
+       after egress has read level n's last fill row, which follows its
+       header into the egress queue. The comment and the plan say so, and
+       the ordering table of ``interface.rst`` has the row.
+     - Run residue (level n's header held back while level n+1 runs its
+       passes, in both parities).
+   * - R15
+     - Release 1.1 (ECO 1). Two make runs apply the patch to the same copy
+       at once. The second finds it applied, leaves rejects beside every
+       patched file and still marks the copy as applied.
+     - low
+     - The copy is built in a folder of its own, which replaces the old one
+       only once the patch applied with no rejects.
+     - ``make eco-source`` with a damaged patch stops with rejects, and the
+       old copy is not used.

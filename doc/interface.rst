@@ -244,6 +244,9 @@ Two passes on one allocation bank              Never: a pass starts after the la
                                                pass before
 Pass write and egress read of a fill-output    Never: level n writes bank n mod 2, and its
 bank                                           passes wait until egress has read level n-2
+Residue capture of level n and the fill        Never (release 1.1): level n starts only after
+header of level n-2, on one result entry       egress has read level n-2's last fill row, which
+                                               follows its header into the egress queue
 =============================================  ================================================
 
 Reset

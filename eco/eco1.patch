@@ -77,8 +77,8 @@ index b560c2d..8cb8704 100644
 +
 +    // Keep the residue of the pro-rata step for the fill header
 +    // It is taken at the measure after the allocation pass, the only one with no pass
-+    // counted yet. Level n+2 starts only after egress has sent level n, so the entry
-+    // holds while level n+1 runs and level n's header waits.
++    // counted yet. Level n+2 starts only after egress has read level n's last fill row,
++    // which follows its header into the egress queue, so the entry holds meanwhile.
 +    always_ff @(posedge clk) begin
 +      if (pass_state == PASS_MEASURE && passes == '0 && current_level[0] == 1'(parity)) begin
 +        result_residue[parity*AGG_W +: AGG_W] <= residue;

@@ -35,11 +35,13 @@ $(ECO_STAMPS)/source.sum: FORCE
 
 $(ECO_SRC)/applied: $(ECO_STAMPS)/source.sum
 	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
-	@patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch -i $(abspath $(ECO_PATCH))
-	@touch $@
+	@rm -rf $(ECO_SRC) $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC).new/
+	@patch -p1 -s -d $(ECO_SRC).new --no-backup-if-mismatch -i $(abspath $(ECO_PATCH))
+	@if find $(ECO_SRC).new -name '*.rej' | grep -q .; then echo "eco: FAIL, the patch left rejects"; exit 1; fi
+	@touch $(ECO_SRC).new/applied
+	@mv $(ECO_SRC).new $(ECO_SRC)
 
 # Synthesize the patched RTL with the release's script and constraints
 $(ECO_STAMPS)/synth.sum: $(ECO_SRC)/applied FORCE
