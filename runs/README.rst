@@ -78,6 +78,8 @@ Records:
 - ``10_release.rst``: the release run of 1.0.
 - ``11_eco1.rst``: ECO 1 on release 1.0's routed database, the residue in
   the fill header, its goals, its failed trials and its sign-off.
+- ``12_release11.rst``: the release run of 1.1, which rebuilt and signed off
+  release 1.0 and ECO 1 from a fresh clone.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.
