@@ -171,6 +171,34 @@ to 76.3 ps. The loop stays single-cycle with no exception.
 The longest scan chain grew from 1,103 to 1,147 flops, because 44 of the new
 registers found their peers on the leaves of chain 6. Shift takes 4% longer.
 
+Case files of the hazards
+-------------------------
+
+After the release run of ``e3cc47f``, two case files joined
+``tests/cases/eco1`` for the two hazards that the bench's ``residue`` test
+had held until then: ``stalled`` (back-to-back levels with ``out_ready`` held
+low behind five answers that fill the egress queue, so that each first
+level's fill header waits while the next level runs its leftover passes) and
+``midreset`` (a reset in the allocation pass and in the third and last
+leftover pass of a level with R = A, behind a waiting header). A new
+``NAME.ctl.hex`` file splits a case into segments with a stall or a reset
+each (``tests/cases/README.rst``). The RTL part of the patch is unchanged,
+so the ECO netlist and layout are those above. The reset points come from the
+simulator's schedule of that level with egress ready: its allocation pass
+runs from 95 cycles after its last ingress beat and its five leftover passes
+from 157 to 393.
+
+The new cases were seen to fail on bad inputs. An RTL copy whose residue
+capture drops its parity condition, so that one level's R overwrites the
+waiting level's, fails ``stalled`` in three headers, while every earlier case
+file passes on it. A stall of one cycle in place of the generator's fails the
+bench's check that a stalled segment's answers leave back to back (27 beats in
+516 cycles). ``tests/test_model.py`` fails a segment file whose reset segment
+lists egress beats, or whose counts disagree with the model. A first version
+of the bench ended the segment list at the first unknown value; sign-off's
+two-state simulator read those as numbers, so the list now ends at the first
+zero ingress count.
+
 Checks of the project's own that were shown failing on a bad input:
 ``scripts/eco_except.py --check`` fails on a configuration with one removed
 cell taken out of the list, and the testbench fails in every run on an RTL
