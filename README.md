@@ -16,13 +16,13 @@ cycles. It is hardened as one flat ASAP7 block, `batfish_pra`, at 775.8 ps
 into bits 215:192 of every fill header (`doc/interface.rst`). It was made as
 an ECO on release 1.0's routed database: 316 cells added, 130 removed, none
 moved, with the floorplan, pins, placement and clock tree of release 1.0
-kept. Release 1.1 is commit `e3cc47f`. A fresh clone of it ran `make
+kept. Release 1.1 is commit `5b217cc`. A fresh clone of it ran `make
 signoff SIGNOFF_FLAGS=--release`, which rebuilt release 1.0 and then ECO 1 on
 its routed database, ran the project's own checks on both layouts, and ended
 in SIGNOFF PASS under the release bars for both configurations: 29 checks
 for `signoff/batfish_pra.toml` and 30 for the ECO's
 `signoff/batfish_pra_eco1.toml`, which includes the same locked limits
-(`runs/12_release11.rst`, 51 minutes at 8 threads). The ECO and its figures
+(`runs/12_release11.rst`, 52 minutes at 8 threads). The ECO and its figures
 are in `runs/11_eco1.rst`. `make` builds release 1.0 in `build/batfish_pra/`,
 `make eco-gds` builds release 1.1 from release 1.0's database in
 `build/batfish_pra_eco1/`, and `make signoff` builds and signs off both.
@@ -80,7 +80,7 @@ another.
 The ECO's figures come from the recorded sign-off run of
 `signoff/batfish_pra_eco1.toml` on the layout of commit `6fd0356` (run 11)
 and the project's own checks on the same layout. The release run of
-`e3cc47f` (run 12) built the same DEF byte for byte and reported the same
+`5b217cc` (run 12) built the same DEF byte for byte and reported the same
 figures. Release 1.0's come from run 08.
 
 | Figure | Goal or limit | Release 1.0 | Release 1.1 |
