@@ -132,9 +132,13 @@ unit:
 SIGNOFF_CONFIG := signoff/batfish_pra.toml
 SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
-ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim \
-  eco-model-check eco-function eco-gds eco-route-check eco-equiv
+ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim
 	@echo "ci: PASS"
+
+# Write the cases of tests/cases/eco1 with the generator
+.PHONY: cases
+cases:
+	python3 tests/gen_cases.py
 
 model-check:
 	python3 tests/test_model.py
@@ -159,7 +163,6 @@ route-usage: $(BUILD)/6_final.gds
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-signoff
 
 # Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # The SDC of each mode and corner is resolved and compared in OpenROAD, the timer that sign-off runs.

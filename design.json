@@ -55,7 +55,7 @@
       "+test=backpressure +seed=8",
       "+test=mdbus +seed=4",
       "+test=reset +seed=5",
-      "+test=reset +seed=9",
+      "+test=residue +seed=9",
       "+test=passes",
       "+test=cases",
       "+test=workload +seed=6"

@@ -1,6 +1,9 @@
-# ECO 1 on release 1.0: the pro-rata residue in the fill header
+# Functional ECO on the released layout
+# Each ECO is a patch eco/NAME.patch with its configuration signoff/batfish_pra_NAME.toml, run as
+# make eco-gds ECO=NAME. With no patch in eco/ the targets below are not defined.
 
-ECO := eco1
+ECO ?= $(basename $(notdir $(firstword $(wildcard eco/*.patch))))
+ifneq ($(ECO),)
 ECO_BUILD := build/$(DESIGN)_$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMPS := $(ECO_BUILD)/stamps
@@ -19,7 +22,7 @@ ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wi
   $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(ECO_LIB_DIR)/$(macro).lib)
 
 .PHONY: eco-source eco-synth eco-plan eco-route eco-gds eco-check eco-route-check eco-clock-check \
-  eco-loop-report eco-scan-sim eco-equiv eco-function eco-sim eco-model-check eco-cases eco-signoff eco-handoff \
+  eco-loop-report eco-scan-sim eco-equiv eco-function eco-sim eco-model-check eco-signoff eco-handoff \
   eco-except eco-picture
 
 eco-source: $(ECO_SRC)/applied
@@ -115,9 +118,8 @@ eco-equiv: $(ECO_BUILD)/6_final.gds
 eco-function: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
-# The sign-off's bench runs of the ECO, and the release's second reset seed, which the sign-off's twelve runs leave out
-ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") for run in json.load(open("eco/design.json"))["bench"]["plusargs"]))') \
-  test=reset,seed=9
+# The sign-off's bench runs of the patched design description
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") for run in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"]))')
 
 # The patched model against its cases, and the simulator's bench, unit benches and reset check on the patched RTL
 eco-model-check: $(ECO_SRC)/applied
@@ -128,12 +130,6 @@ eco-sim: $(ECO_SRC)/applied
 	  SIM_RTL_FILES="$(ECO_RTL_FILES) $(sort $(wildcard macros/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv" \
 	  BENCH_FILES="$(ECO_SRC)/tb/pra_tb_pkg.sv $(ECO_SRC)/tb/batfish_pra_tb.sv" \
 	  BENCH_RUNS="$(ECO_BENCH_RUNS)"
-
-# Write the ECO's cases into tests/cases/eco1 with the patched generator
-eco-cases: $(ECO_SRC)/applied
-	cd $(ECO_SRC) && python3 tests/gen_cases.py
-	rm -rf tests/cases/$(ECO)
-	cp -r $(ECO_SRC)/tests/cases/$(ECO) tests/cases/$(ECO)
 
 # Picture of the cells that the ECO adds and removes, committed under runs/
 eco-picture: $(ECO_BUILD)/6_final.gds
@@ -146,3 +142,5 @@ eco-handoff: $(ECO_BUILD)/6_final.gds
 # Release 1.0 and the ECO from a clean checkout, each with its own checks and the whole sign-off
 eco-signoff: eco-gds eco-check eco-route-check eco-clock-check eco-loop-report eco-scan-sim eco-equiv eco-model-check eco-sim
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+endif

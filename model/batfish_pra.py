@@ -182,6 +182,7 @@ def fill_header(header: int, status: int, allocation: Allocation | None) -> int:
     beat |= place(allocation.passes, 159, 144)
     if allocation.top is not None:
         beat |= place(allocation.grant, 175, 160) | place(allocation.top, 183, 176) | place(1, 184, 184)
+    beat |= place(allocation.residue, 215, 192)
     return beat
 
 

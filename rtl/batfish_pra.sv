@@ -79,6 +79,7 @@ module batfish_pra
   logic [2*QTY_W-1:0] result_grant;
   logic [2*8-1:0] result_position;
   logic [1:0] result_present;
+  logic [2*AGG_W-1:0] result_residue;
 
   // reciprocal unit
   logic recip_start;
@@ -227,6 +228,7 @@ module batfish_pra
     .result_grant         (result_grant),
     .result_position      (result_position),
     .result_present       (result_present),
+    .result_residue       (result_residue),
     .lb_read              (lb_read),
     .lb_read_address      (lb_read_address),
     .lb_read_data         (lb_read_data),
@@ -387,6 +389,7 @@ module batfish_pra
     .result_grant    (result_grant),
     .result_position (result_position),
     .result_present  (result_present),
+    .result_residue  (result_residue),
     .fb_read         (fb_read),
     .fb_address      (fb_read_address),
     .fb_read_data    (fb_read_data)

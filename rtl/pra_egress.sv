@@ -27,6 +27,7 @@ module pra_egress
   input  logic [2*QTY_W-1:0]    result_grant,
   input  logic [2*8-1:0]        result_position,
   input  logic [1:0]            result_present,
+  input  logic [2*AGG_W-1:0]    result_residue,
 
   // fill-output banks
   output logic [1:0]            fb_read,
@@ -138,6 +139,7 @@ module pra_egress
       beat[175:160] = parity ? result_grant[QTY_W +: QTY_W] : result_grant[0 +: QTY_W];
       beat[183:176] = parity ? result_position[8 +: 8] : result_position[0 +: 8];
       beat[184] = parity ? result_present[1] : result_present[0];
+      beat[215:192] = parity ? result_residue[AGG_W +: AGG_W] : result_residue[0 +: AGG_W];
     end
   end
 

@@ -29,6 +29,7 @@ module pra_sequencer
   output logic [2*QTY_W-1:0]         result_grant,
   output logic [2*8-1:0]             result_position,
   output logic [1:0]                 result_present,
+  output logic [2*AGG_W-1:0]         result_residue,
 
   // level-bank reads
   output logic                       lb_read,
@@ -558,6 +559,16 @@ module pra_sequencer
         result_grant[parity*QTY_W +: QTY_W] <= lane_top_grant;
         result_position[parity*8 +: 8] <= top_present ? top_position : '0;
         result_present[parity] <= top_present;
+      end
+    end
+
+    // Keep the residue of the pro-rata step for the fill header
+    // It is taken at the measure after the allocation pass, the only one with no pass
+    // counted yet. Level n+2 starts only after egress has read level n's last fill row,
+    // which follows its header into the egress queue, so the entry holds meanwhile.
+    always_ff @(posedge clk) begin
+      if (pass_state == PASS_MEASURE && passes == '0 && current_level[0] == 1'(parity)) begin
+        result_residue[parity*AGG_W +: AGG_W] <= residue;
       end
     end
   end

@@ -9,6 +9,7 @@ module batfish_pra_tb;
   localparam int RESET_DEPTH = 3;
   localparam int ERROR_LIMIT = 20;
   localparam int CASE_BEATS = 16384;
+  localparam int CASE_SEGMENTS = 64;
   localparam int LEVELS = 24;
   localparam int WARM_UP = 4;
 
@@ -17,6 +18,13 @@ module batfish_pra_tb;
   // lane pipeline and egress, and a generous figure for each pass.
   localparam int BOUND_FIXED = 192;
   localparam int BOUND_PER_PASS = 64;
+
+  // Answers that fill the four-beat egress queue and the output register,
+  // and the cycles that a waiting level's beats may take beyond one each.
+  // The slack is shorter than one leftover pass of 128 orders or more.
+  localparam int RESIDUE_BLOCKERS = 5;
+  localparam int RESIDUE_SLACK = 16;
+  localparam int RESIDUE_RESETS = 6;
 
   // ports
   logic clk;
@@ -99,6 +107,7 @@ module batfish_pra_tb;
   longint out_beats;
   int packets_checked;
   int levels_checked;
+  int overlaps;
 
   // market-data bus, its driver and its two-stage model
   bit md_plan[$];
@@ -118,6 +127,7 @@ module batfish_pra_tb;
   beat_t case_in[CASE_BEATS];
   beat_t case_out[CASE_BEATS];
   logic [31:0] case_length[2];
+  logic [31:0] case_control[3 * CASE_SEGMENTS];
 
   // clock
   initial begin
@@ -1028,13 +1038,268 @@ module batfish_pra_tb;
     bounded_level(level, -1, "random 256 orders");
   endtask
 
+  // Level of a class with minimum lot 65535 and fraction 0. Every quantity is
+  // under 65535, so every share is zeroed and R = A.
+  function automatic pra_level zeroed_level(int product_class, int orders, longint residue);
+    pra_level level = make_level(product_class, orders, residue);
+    for (int i = 0; i < orders; i++)
+      level.quantity[i] = int'(rnd.range(40000, 65534));
+    if (level.total() <= residue)
+      $fatal(1, "zeroed_level: T = %0d does not exceed R = %0d", level.total(), residue);
+    return level;
+  endfunction
+
+  // Queue answers that fill the egress queue and its output register while
+  // out_ready is low, so that the next fill header cannot be formed
+  function automatic void egress_blockers(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i % 2 == 0) begin
+        int product_class = int'(rnd.range(0, 15));
+        int orders = rnd.chance(50) ? 0 : int'(rnd.range(257, 511));
+        longint aggressor = rnd.range(0, 24'hFFFFFF);
+        send_level(make_level(product_class, orders, aggressor));
+      end else begin
+        read_back(int'(rnd.range(0, 15)));
+      end
+    end
+  endfunction
+
+  // Hold a level's fill header behind a stalled receiver while the next level
+  // runs its leftover passes. The next level's header must leave straight
+  // after the first level's records once out_ready rises, which shows from
+  // the ports that its passes ran while the first header waited.
+  task automatic residue_overlap(string label, pra_level first, pra_level second, pra_entry first_entry,
+                                 pra_entry second_entry, int stall);
+    pra_result result = new();
+    pra_packet first_packet;
+    pra_packet second_packet;
+    longint release_edge;
+    int ahead;
+    int second_passes;
+
+    result.allocate(second, second_entry);
+    second_passes = result.passes;
+    out_ready_percent = 0;
+    egress_blockers(RESIDUE_BLOCKERS);
+    send_level(first);
+    send_level(second);
+    while (in_queue.size() > 0 || in_offering)
+      tick();
+    if (stall < 0) begin
+      result.allocate(first, first_entry);
+      stall = BOUND_FIXED + BOUND_PER_PASS * (result.passes + second_passes + 2);
+    end
+    cycles(stall);
+    release_edge = edge_count;
+    out_ready_percent = 100;
+    drain(4000);
+
+    // the last two packets are the two levels
+    second_packet = finished[finished.size() - 1];
+    first_packet = finished[finished.size() - 2];
+    ahead = RESIDUE_BLOCKERS + 1 + (first.orders + 7) / 8;
+    $display("[residue] %s: R %0d then R %0d (%0d passes), out_ready low %0d cycles after the last ingress beat, second header %0d cycles after it rose behind %0d beats",
+             label, first_packet.residue, second_packet.residue, second_packet.passes, stall,
+             second_packet.first_out_edge - release_edge, ahead);
+    if (second_passes > 0 && stall >= BOUND_FIXED + BOUND_PER_PASS * (second_passes + 1)) begin
+      overlaps++;
+      if (second_packet.first_out_edge - release_edge > ahead + RESIDUE_SLACK)
+        fail($sformatf("%s: the second fill header left %0d cycles after out_ready rose, more than %0d, so its passes did not run while the first header waited",
+                       label, second_packet.first_out_edge - release_edge, ahead + RESIDUE_SLACK));
+    end
+  endtask
+
+  // Short level of class 1 ahead of the hardest one, with fixed quantities so
+  // that the hardest level always starts at the same cycle
+  function automatic pra_level lead_level();
+    pra_level level = make_level(1, 8, 200001);
+    for (int i = 0; i < 8; i++)
+      level.quantity[i] = 50000;
+    return level;
+  endfunction
+
+  // Test: the pro-rata residue in the fill header, across level overlap and reset
+  task automatic test_residue();
+    pra_entry zeroing = new(65535, 1, 0);
+    pra_entry wide = new(65535, 3, 0);
+    pra_entry split = new(1, 4, 30);
+    pra_entry exact = new(1, 2, 0);
+    pra_level first;
+    pra_level second;
+    pra_level hardest;
+    pra_packet packet;
+    longint latency;
+    int offsets[RESIDUE_RESETS] = '{4, 20, 44, 76, 100, 160};
+
+    md_density = 20;
+    overlaps = 0;
+    send_config(1, 65535, 1, 0);
+    send_config(2, 65535, 3, 0);
+    send_config(3, 1, 4, 30);
+    send_config(4, 1, 2, 0);
+    drain(2000);
+
+    // Hold a header on both parities while the next level runs. A filler
+    // level in every odd round flips the parity, so that each pairing below
+    // meets both parities.
+    $display("[residue] fill header held behind a stalled receiver");
+    for (int round = 0; round < 12; round++) begin
+      if (round % 2 == 1) begin
+        first = zeroed_level(2, int'(rnd.range(1, 16)), 0);
+        first.aggressor = rnd.range(1, 5000);
+        send_level(first);
+        drain(2000);
+      end
+      second = zeroed_level(round % 6 < 2 ? 1 : 2, int'(rnd.range(128, 256)), 0);
+      second.aggressor = rnd.range(second.total() / 2, second.total() - 1);
+      case (round % 6)
+        0: begin
+          first = zeroed_level(1, int'(rnd.range(8, 256)), 0);
+          first.aggressor = rnd.range(first.total() / 4, first.total() - 1);
+          residue_overlap("large R before large R", first, second, zeroing, zeroing, -1);
+        end
+        1: begin
+          first = make_level(3, int'(rnd.range(1, 64)), 0);
+          for (int i = 0; i < first.orders; i++)
+            first.quantity[i] = int'(rnd.range(0, 3000));
+          first.aggressor = first.total() + rnd.range(0, 2);
+          residue_overlap("full fill before large R", first, second, split, zeroing, -1);
+        end
+        2: begin
+          first = make_level(4, 16, 0);
+          for (int i = 0; i < 16; i++)
+            first.quantity[i] = 100 * (i % 4 + 1);
+          first.aggressor = first.total() / 2;
+          residue_overlap("R = 0 after the shares before large R", first, second, exact, wide, -1);
+        end
+        3: begin
+          first = make_level(3, int'(rnd.range(17, 200)), 0);
+          for (int i = 0; i < first.orders; i++)
+            first.quantity[i] = int'(rnd.range(1, 65535));
+          first.aggressor = rnd.range(1, first.total() - 1);
+          residue_overlap("small R with a top order before large R", first, second, split, wide, -1);
+        end
+        4: begin
+          first = zeroed_level(1, int'(rnd.range(8, 256)), 0);
+          first.aggressor = rnd.range(first.total() / 4, first.total() - 1);
+          second.aggressor = second.total() + rnd.range(0, 2);
+          residue_overlap("large R before a full fill", first, second, zeroing, wide, -1);
+        end
+        default: begin
+          first = zeroed_level(1, int'(rnd.range(8, 256)), 0);
+          first.aggressor = rnd.range(first.total() / 4, first.total() - 1);
+          second = make_level(4, 32, 0);
+          for (int i = 0; i < 32; i++)
+            second.quantity[i] = 64 * (i % 8 + 1);
+          second.aggressor = second.total() / 4;
+          residue_overlap("large R before R = 0 after the shares", first, second, zeroing, exact, -1);
+        end
+      endcase
+    end
+
+    // receiver released while the second level is still in its passes
+    $display("[residue] receiver released during the next level's passes");
+    for (int round = 0; round < 4; round++) begin
+      first = zeroed_level(1, int'(rnd.range(8, 64)), 0);
+      first.aggressor = rnd.range(1, first.total() - 1);
+      second = zeroed_level(1, 256, 0);
+      second.aggressor = rnd.range(second.total() / 2, second.total() - 1);
+      residue_overlap("early release", first, second, zeroing, zeroing, 40 + 50 * round);
+    end
+    if (overlaps < 8)
+      fail($sformatf("only %0d overlaps of a waiting header with the next level's passes", overlaps));
+
+    // reference run of the hardest level, R = 16,776,959 in two passes
+    $display("[residue] hardest level behind a short level");
+    hardest = make_level(1, 256, 0);
+    for (int i = 0; i < 256; i++)
+      hardest.quantity[i] = 65535;
+    hardest.aggressor = hardest.total() - 1;
+    send_level(lead_level());
+    send_level(hardest);
+    drain(3000);
+    packet = finished[finished.size() - 1];
+    latency = packet.first_out_edge - packet.last_in_edge;
+    $display("[residue] hardest level: R %0d, %0d passes, header %0d cycles after the last ingress beat",
+             packet.residue, packet.passes, latency);
+    if (packet.residue != 16776959)
+      fail($sformatf("hardest level: bench model gives R = %0d, expected 16776959", packet.residue));
+
+    // Reset the same stimulus a set number of cycles before the hardest header
+    // would leave, first with the receiver ready and then stalled behind the
+    // short level's header. The offsets fall in the last measure, both
+    // leftover passes, the rounds divide and the allocation pass.
+    for (int k = 0; k < 2 * RESIDUE_RESETS; k++) begin
+      bit stalled;
+      int offset;
+      stalled = k >= RESIDUE_RESETS;
+      offset = offsets[k % RESIDUE_RESETS];
+      send_config(1, 65535, 1, 0);
+      drain(2000);
+      if (stalled) begin
+        out_ready_percent = 0;
+        egress_blockers(RESIDUE_BLOCKERS);
+      end
+      send_level(lead_level());
+      hardest.tag = new_tag();
+      send_level(hardest);
+      while (in_queue.size() > 0 || in_offering)
+        tick();
+      cycles(int'(latency) - offset);
+      if (stalled)
+        $display("[residue] reset %0d cycles before the hardest header would leave, receiver stalled", offset);
+      else
+        $display("[residue] reset %0d cycles before the hardest header would leave", offset);
+      pulse_reset(k % 3 == 2 ? -1 : int'(rnd.range(0, 15)));
+      out_ready_percent = 100;
+
+      // levels on the default class, then a large R again, each R checked
+      second = make_level(1, int'(rnd.range(3, 40)), 0);
+      for (int i = 0; i < second.orders; i++)
+        second.quantity[i] = int'(rnd.range(1, 5000));
+      second.aggressor = rnd.range(1, second.total() - 1);
+      send_level(second);
+      second = make_level(0, int'(rnd.range(1, 20)), 0);
+      second.aggressor = second.total() + 1;
+      send_level(second);
+      if (k % 2 == 1)
+        send_level(make_level(5, 0, rnd.range(0, 24'hFFFFFF)));
+      send_config(1, 65535, 1, 0);
+      second = zeroed_level(1, int'(rnd.range(3, 64)), 0);
+      second.aggressor = rnd.range(1, 100000);
+      send_level(second);
+      drain(4000);
+    end
+    $display("[residue] %0d overlaps of a waiting header with the next level's passes", overlaps);
+  endtask
+
   // Test: case files written by the reference model
   task automatic test_cases();
-    string names[5] = '{"directed", "division", "config", "passes", "random"};
-    for (int n = 0; n < 5; n++) begin
-      string stem = {"tests/cases/", names[n]};
+    string folder = "tests/cases/eco1/";
+    string names[$];
+    string name;
+    int list;
+
+    // read the case list that the generator writes beside the cases
+    list = $fopen({folder, "cases.txt"}, "r");
+    if (list == 0) begin
+      fail($sformatf("case list %scases.txt is missing", folder));
+      return;
+    end
+    while ($fscanf(list, "%s", name) == 1)
+      names.push_back(name);
+    $fclose(list);
+    $display("[cases] %0d cases listed in %scases.txt", names.size(), folder);
+    if (names.size() < 11)
+      fail($sformatf("case list holds %0d names, expected at least 11", names.size()));
+
+    for (int n = 0; n < names.size(); n++) begin
+      string stem = {folder, names[n]};
       int in_count;
       int out_count;
+      int segments;
+      int last_reset;
+      int position;
       pra_model offline = new();
       beat_t predicted[$];
       pra_packet packet;
@@ -1057,12 +1322,53 @@ module batfish_pra_tb;
       $readmemh({stem, ".in.hex"}, case_in);
       $readmemh({stem, ".out.hex"}, case_out);
 
-      // cross-check the bench's model against the file
-      for (int i = 0; i < in_count; i++) begin
-        packet = offline.push(case_in[i]);
-        if (packet != null)
-          foreach (packet.beats[b])
-            predicted.push_back(packet.beats[b]);
+      // Segments: ingress beats, egress beats and a control word each
+      // (bits 15:0 stall cycles, bit 16 reset). Every segment has ingress
+      // beats, so the list ends at the first zero count. Without a .ctl.hex
+      // file the case is one segment with egress always ready.
+      foreach (case_control[i])
+        case_control[i] = '0;
+      if (file_exists({stem, ".ctl.hex"})) begin
+        int in_sum = 0;
+        int out_sum = 0;
+        $readmemh({stem, ".ctl.hex"}, case_control);
+        segments = 0;
+        while (segments < CASE_SEGMENTS && case_control[3 * segments] != 0)
+          segments++;
+        for (int s = 0; s < segments; s++) begin
+          in_sum += int'(case_control[3 * s]);
+          out_sum += int'(case_control[3 * s + 1]);
+        end
+        if (segments == 0 || in_sum != in_count || out_sum != out_count) begin
+          fail($sformatf("case %s: %0d segments cover %0d ingress and %0d egress beats of %0d and %0d",
+                         names[n], segments, in_sum, out_sum, in_count, out_count));
+          continue;
+        end
+      end else begin
+        segments = 1;
+        case_control[0] = in_count;
+        case_control[1] = out_count;
+        case_control[2] = 0;
+      end
+      last_reset = -1;
+      for (int s = 0; s < segments; s++)
+        if (case_control[3 * s + 2][16])
+          last_reset = s;
+
+      // cross-check the bench's model against the file, from the last reset on
+      position = 0;
+      for (int s = 0; s < segments; s++) begin
+        for (int i = position; i < position + int'(case_control[3 * s]); i++) begin
+          packet = offline.push(case_in[i]);
+          if (packet != null)
+            foreach (packet.beats[b])
+              predicted.push_back(packet.beats[b]);
+        end
+        position += int'(case_control[3 * s]);
+        if (case_control[3 * s + 2][16]) begin
+          offline.reset();
+          predicted.delete();
+        end
       end
       if (predicted.size() != out_count)
         fail($sformatf("case %s: bench model predicts %0d egress beats, file has %0d", names[n],
@@ -1072,19 +1378,81 @@ module batfish_pra_tb;
           fail($sformatf("case %s: bench model and file disagree at egress beat %0d\n  file  %h\n  bench %h",
                          names[n], i, case_out[i], predicted[i]));
 
-      // drive the file from a fresh reset and compare every beat
+      // drive the file from a fresh reset, segment by segment, and compare every beat
       pulse_reset(-1);
       use_model = 0;
       packet = new();
       packet.text = {"case ", names[n]};
       for (int i = 0; i < out_count; i++)
         packet.beats.push_back(case_out[i]);
-      expected.push_back(packet);
-      for (int i = 0; i < in_count; i++)
-        in_queue.push_back(case_in[i]);
+      if (last_reset < 0)
+        expected.push_back(packet);
+      position = 0;
+      for (int s = 0; s < segments; s++)
+        run_case_segment(names[n], s, position, case_control[3 * s], case_control[3 * s + 1],
+                         case_control[3 * s + 2], s == last_reset ? packet : null);
       drain(40000);
       use_model = 1;
-      $display("[cases] %s: %0d ingress and %0d egress beats", names[n], in_count, out_count);
+      out_ready_percent = 100;
+      $display("[cases] %s: %0d ingress and %0d egress beats in %0d segments", names[n], in_count, out_count,
+               segments);
+    end
+  endtask
+
+  // One segment of a case file. A stalled segment holds out_ready low from its
+  // first beat until the stall has run after its last beat is taken; its
+  // answers must then leave back to back, which shows that every level of
+  // the segment, leftover passes included, finished while egress waited. A
+  // reset segment keeps out_ready low and pulses the reset instead, and the
+  // case's expected beats are queued after the last one.
+  task automatic run_case_segment(string name, int number, inout int position, input logic [31:0] count,
+                                  input logic [31:0] answers, input logic [31:0] control, input pra_packet after);
+    int stall = int'(control[15:0]);
+    bit reset = control[16];
+    longint first_beat = out_beats;
+    longint release_edge;
+    int waited = 0;
+
+    if (reset || stall > 0)
+      out_ready_percent = 0;
+    for (int i = position; i < position + int'(count); i++)
+      in_queue.push_back(case_in[i]);
+    position += int'(count);
+    while (in_queue.size() > 0 || in_offering) begin
+      tick();
+      if (++waited > 40000) begin
+        fail($sformatf("case %s segment %0d: ingress stalled with %0d beats queued", name, number, in_queue.size()));
+        finish_run();
+      end
+    end
+    cycles(stall);
+    if (reset) begin
+      $display("[cases] %s segment %0d: reset %0d cycles after its last ingress beat, egress stalled", name, number,
+               stall);
+      pulse_reset(-1);
+      use_model = 0;
+      out_ready_percent = 100;
+      if (after != null)
+        expected.push_back(after);
+      return;
+    end
+    out_ready_percent = 100;
+    release_edge = edge_count;
+    waited = 0;
+    while (out_beats < first_beat + longint'(answers)) begin
+      tick();
+      if (++waited > 40000) begin
+        fail($sformatf("case %s segment %0d: %0d of %0d egress beats left", name, number, out_beats - first_beat,
+                       answers));
+        finish_run();
+      end
+    end
+    if (stall > 0) begin
+      $display("[cases] %s segment %0d: out_ready low %0d cycles after its last ingress beat, %0d egress beats in %0d cycles",
+               name, number, stall, answers, edge_count - release_edge);
+      if (edge_count - release_edge > longint'(answers) + RESIDUE_SLACK)
+        fail($sformatf("case %s segment %0d: %0d egress beats took %0d cycles after out_ready rose, more than %0d, so its levels did not finish while egress waited",
+                       name, number, answers, edge_count - release_edge, answers + RESIDUE_SLACK));
     end
   endtask
 
@@ -1213,6 +1581,7 @@ module batfish_pra_tb;
       "reset": test_reset();
       "passes": test_passes();
       "cases": test_cases();
+      "residue": test_residue();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -184,6 +184,7 @@ package pra_tb_pkg;
     int top_position;
     int top_grant;
     int zeroed;
+    longint residue;
     int fill[ORDERS_MAX];
 
     // Apply the allocation rule to a level with its copied class entry.
@@ -191,7 +192,7 @@ package pra_tb_pkg;
       longint rem_aggressor;
       longint rem_total;
       longint share_sum;
-      longint residue;
+      longint left;
       int top;
       int n = level.orders;
 
@@ -201,6 +202,7 @@ package pra_tb_pkg;
       top_position = 0;
       top_grant = 0;
       zeroed = 0;
+      residue = 0;
       for (int i = 0; i < ORDERS_MAX; i++)
         fill[i] = 0;
 
@@ -250,25 +252,28 @@ package pra_tb_pkg;
 
       // leftover passes, several rounds at once when the residue covers them
       residue = rem_aggressor - share_sum;
-      while (residue > 0) begin
+      if (residue < 0 || residue > rem_aggressor)
+        $fatal(1, "model: residue %0d outside 0 to A' = %0d", residue, rem_aggressor);
+      left = residue;
+      while (left > 0) begin
         longint open = 0;
         longint rounds = 1;
         longint cap;
         for (int i = 0; i < n; i++)
           if (level.quantity[i] > fill[i])
             open++;
-        if (residue >= 2 * open * entry.quantum)
-          rounds = residue / (open * entry.quantum);
+        if (left >= 2 * open * entry.quantum)
+          rounds = left / (open * entry.quantum);
         cap = rounds * entry.quantum;
         for (int i = 0; i < n; i++) begin
           longint room = level.quantity[i] - fill[i];
           longint grant = cap;
           if (room < grant)
             grant = room;
-          if (residue < grant)
-            grant = residue;
+          if (left < grant)
+            grant = left;
           fill[i] += int'(grant);
-          residue -= grant;
+          left -= grant;
         end
         passes++;
       end
@@ -294,6 +299,7 @@ package pra_tb_pkg;
     bit is_level;
     int orders;
     int passes;
+    longint residue;
     longint header_edge;
     longint last_in_edge;
     longint first_out_edge;
@@ -416,6 +422,7 @@ package pra_tb_pkg;
         value[119:96] = result.filled[23:0];
         value[143:120] = result.total[23:0];
         value[159:144] = result.passes[15:0];
+        value[215:192] = result.residue[23:0];
         if (result.top_present) begin
           value[175:160] = result.top_grant[15:0];
           value[183:176] = result.top_position[7:0];
@@ -443,8 +450,9 @@ package pra_tb_pkg;
       packet.is_level = 1;
       packet.orders = level.orders;
       packet.passes = result.passes;
-      packet.text = $sformatf("level class %0d N=%0d A=%0d T=%0d passes=%0d", level.product_class,
-                              level.orders, level.aggressor, result.total, result.passes);
+      packet.residue = result.residue;
+      packet.text = $sformatf("level class %0d N=%0d A=%0d T=%0d passes=%0d R=%0d", level.product_class,
+                              level.orders, level.aggressor, result.total, result.passes, result.residue);
       return packet;
     endfunction
   endclass
@@ -453,12 +461,14 @@ package pra_tb_pkg;
   function automatic string describe(beat_t beat, bit header);
     if (!header)
       return $sformatf("records %h", beat);
+    // Keep each format a single literal, because a concatenated format is printed as data by Verilator
     if (beat[1:0] == KIND_LEVEL)
-      return $sformatf({"fill header status=%0d class=%0d N=%0d A=%0d tag=%h filled=%0d T=%0d ",
-                        "passes=%0d grant=%0d position=%0d present=%0d reserved=%h/%h/%h"},
-                       beat[3:2], beat[7:4], beat[16:8], beat[55:32], beat[95:64], beat[119:96],
-                       beat[143:120], beat[159:144], beat[175:160], beat[183:176], beat[184],
-                       beat[31:17], beat[63:56], beat[255:185]);
+      return {$sformatf("fill header status=%0d class=%0d N=%0d A=%0d tag=%h filled=%0d T=%0d ",
+                        beat[3:2], beat[7:4], beat[16:8], beat[55:32], beat[95:64], beat[119:96],
+                        beat[143:120]),
+              $sformatf("passes=%0d grant=%0d position=%0d present=%0d R=%0d reserved=%h/%h/%h/%h",
+                        beat[159:144], beat[175:160], beat[183:176], beat[184], beat[215:192],
+                        beat[31:17], beat[63:56], beat[191:185], beat[255:216])};
     return $sformatf("answer kind=%0d status=%0d class=%0d L=%0d Q=%0d P=%0d tag=%h reserved=%h/%h/%h",
                      beat[1:0], beat[3:2], beat[7:4], beat[31:16], beat[47:32], beat[55:48],
                      beat[95:64], beat[15:8], beat[63:56], beat[255:96]);

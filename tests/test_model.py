@@ -16,9 +16,15 @@ FAULTS = {
     "top-cap": ("top_grant", lambda quantity, aggressor, fraction: aggressor * fraction // 128),
     "rounds": ("leftover_rounds",
                lambda residue, open_orders, quantum: -(-residue // (open_orders * quantum))),
+    "residue-field": ("fill_header",
+                      lambda header, status, allocation, plain=model.fill_header:
+                      plain(header, status, allocation) & ~(0xffffff << 192)),
 }
 
 CASES = ["config", "directed", "division", "passes", "random"]
+RESIDUE_CASES = ["cover", "exact", "hardest", "quantum", "rejected", "top", "stalled", "midreset"]
+SEGMENTED_CASES = ["stalled", "midreset"]
+RESIDUE_FIELD = 0xffffff << 192
 
 failures: list[str] = []
 checked = {"levels": 0, "packets": 0}
@@ -42,7 +48,7 @@ def cached_reference(quantities, aggressor, min_lot, quantum, fraction):
     count = len(quantities)
     total = sum(quantities)
     if aggressor >= total:
-        return {"fills": list(quantities), "top": None, "grant": 0, "raw": None, "states": []}
+        return {"fills": list(quantities), "top": None, "grant": 0, "raw": None, "residue": 0, "states": []}
 
     top = None
     if fraction > 0:
@@ -63,6 +69,7 @@ def cached_reference(quantities, aggressor, min_lot, quantum, fraction):
         fills[top] += grant
 
     residue = rem_aggressor - (sum(fills) - grant)
+    pro_rata_residue = residue
     states = []
     while residue > 0:
         opened = sum(1 for index in range(count) if fills[index] < quantities[index])
@@ -71,7 +78,8 @@ def cached_reference(quantities, aggressor, min_lot, quantum, fraction):
             given = min(quantum, quantities[index] - fills[index], residue)
             fills[index] += given
             residue -= given
-    return {"fills": fills, "top": top, "grant": grant, "raw": raw, "states": states}
+    return {"fills": fills, "top": top, "grant": grant, "raw": raw, "residue": pro_rata_residue,
+            "states": states}
 
 
 def grouped_passes(states, quantum):
@@ -122,6 +130,12 @@ def check_level(where, quantities, aggressor, entry):
             fail(where, "shares differ from floor(A' r / T') with shares under L zeroed")
         elif any(0 < share < min_lot for share in result.shares):
             fail(where, "a share under the minimum lot was kept")
+
+    # check the pro-rata residue
+    if result.residue != reference["residue"]:
+        fail(where, f"pro-rata residue {result.residue}, the rule gives {reference['residue']}")
+    if aggressor >= total and result.residue:
+        fail(where, f"pro-rata residue {result.residue} with A >= T")
 
     # check fills against the rule and single rounds
     if fills != reference["fills"]:
@@ -230,9 +244,11 @@ def run_levels(seed, count):
     result = check_level("worst case", quantities, sum(quantities) - 1, entry(65535, 1, 0))
     if result is not None:
         print(f"  {result.passes} passes, rounds {[record.rounds for record in result.trace]},"
-              f" {time.time() - started:.1f} s with both single-round runs")
+              f" residue {result.residue}, {time.time() - started:.1f} s with both single-round runs")
         if result.passes != 2:
             fail("worst case", f"{result.passes} passes, expected 2")
+        if result.residue != 16776959:
+            fail("worst case", f"pro-rata residue {result.residue}, expected 16776959")
     result = check_level("worst case, one order", [65535], 65534, entry(65535, 1, 0))
     if result is not None:
         print(f"  one order: {result.passes} pass, rounds {[record.rounds for record in result.trace]}")
@@ -362,9 +378,12 @@ def check_egress(where, packets, egress):
             passes = len(grouped_passes(reference["states"], quantum)[0])
             top = reference["top"]
             expected = (1 | (product_class << 4) | (len(orders) << 8) | (aggressor << 32) | (tag << 64)
-                        | (min(aggressor, sum(quantities)) << 96) | (sum(quantities) << 120) | (passes << 144))
+                        | (min(aggressor, sum(quantities)) << 96) | (sum(quantities) << 120) | (passes << 144)
+                        | (reference["residue"] << 192))
             if top is not None:
                 expected |= (reference["grant"] << 160) | (top << 176) | (1 << 184)
+            if field(beat, 215, 192) != reference["residue"]:
+                fail(label, f"residue field {field(beat, 215, 192)}, expected {reference['residue']}")
             if beat != expected:
                 fail(label, f"fill header {beat:064x}, expected {expected:064x}")
             records = egress[position:position + -(-len(orders) // 8)]
@@ -377,6 +396,8 @@ def check_egress(where, packets, egress):
         elif kind == "rejected level":
             _, aggressor, count, product_class, tag = packet
             expected = 1 | (1 << 2) | (product_class << 4) | (count << 8) | (aggressor << 32) | (tag << 64)
+            if field(beat, 215, 192):
+                fail(label, f"residue field {field(beat, 215, 192)} in a rejected level, expected 0")
             if beat != expected:
                 fail(label, f"fill header {beat:064x}, expected {expected:064x}")
 
@@ -515,12 +536,109 @@ def read_hex(path):
     return [int(line, 16) for line in lines[:-1]]
 
 
+def header_positions(packets):
+    positions = []
+    position = 0
+    for packet in packets:
+        positions.append(position)
+        position += 1 + (-(-len(packet[2]) // 8) if packet[0] == "level" else 0)
+    return positions
+
+
+def compare_release(folder, release):
+    print(f"release cases: {release} against {folder}, bits 215:192 of fill headers aside")
+    for name in CASES:
+        where = f"release case {name}"
+        try:
+            ingress = read_hex(release / f"{name}.in.hex")
+            egress = read_hex(release / f"{name}.out.hex")
+            same_ingress = read_hex(folder / f"{name}.in.hex")
+            new_egress = read_hex(folder / f"{name}.out.hex")
+            packets = parse_packets(ingress)
+        except (OSError, ValueError) as error:
+            fail(where, str(error))
+            continue
+        if ingress != same_ingress:
+            fail(where, "ingress beats differ")
+            continue
+        if len(egress) != len(new_egress):
+            fail(where, f"{len(egress)} egress beats in the release, {len(new_egress)} now")
+            continue
+        headers = {position for position, packet in zip(header_positions(packets), packets)
+                   if packet[0] in ("level", "rejected level")}
+        carried = 0
+        for index, (old, new) in enumerate(zip(egress, new_egress)):
+            if index in headers:
+                if field(old, 215, 192):
+                    fail(where, f"release fill header {index} has bits 215:192 set")
+                if old != new & ~RESIDUE_FIELD:
+                    fail(where, f"fill header {index} differs outside bits 215:192")
+                carried += field(new, 215, 192) != 0
+            elif old != new:
+                fail(where, f"egress beat {index} differs, only fill headers may change")
+        print(f"  {name}: {len(headers)} fill headers, {carried} with a residue")
+
+
+def check_segments(where, path, ingress, egress, wanted):
+    """Check a case's segment file against its beats. Returns the number of
+    ingress beats up to the last reset (0 without one), or None on a fault."""
+    if not path.exists():
+        if wanted:
+            fail(where, f"no {path.name}")
+            return None
+        return 0
+    try:
+        values = [int(line, 16) for line in path.read_text().split()]
+    except ValueError as error:
+        fail(where, f"{path.name}: {error}")
+        return None
+    if not values or len(values) % 3:
+        fail(where, f"{path.name} holds {len(values)} values, not triplets")
+        return None
+    segments = [values[index:index + 3] for index in range(0, len(values), 3)]
+    engine = model.Engine()
+    position = answered = kept = 0
+    for number, (count, answers, control) in enumerate(segments):
+        stall, reset = control & 0xffff, control >> 16
+        label = f"{where} segment {number}"
+        if count == 0 or reset not in (0, 1) or (reset and stall == 0):
+            fail(label, f"ingress beats {count}, control {control:x} out of range")
+            return None
+        result = model_egress(label, ingress[position:position + count], engine)
+        if result is None:
+            return None
+        position += count
+        if reset:
+            if answers:
+                fail(label, f"a reset segment lists {answers} egress beats, its answers never leave")
+            engine = model.Engine()
+            kept = position
+            if answered:
+                fail(label, "a reset follows segments whose answers leave")
+        else:
+            if egress[answered:answered + answers] != result:
+                fail(label, f"{answers} egress beats listed, the model answers {len(result)} that differ")
+            answered += answers
+    if position != len(ingress) or answered != len(egress):
+        fail(where, f"segments cover {position} ingress and {answered} egress beats of {len(ingress)} and {len(egress)}")
+        return None
+    print(f"  {where}: {len(segments)} segments, {sum(control >> 16 for _, _, control in segments)} resets")
+    return kept
+
+
 def run_case_files(folder):
     names = sorted(path.name[:-len(".in.hex")] for path in folder.glob("*.in.hex"))
     print(f"case files: {', '.join(names)} in {folder}")
-    missing = sorted(set(CASES) - set(names))
+    missing = sorted(set(CASES + RESIDUE_CASES) - set(names))
     if missing:
         fail("case files", f"no {', '.join(missing)} in {folder}")
+    try:
+        listed = (folder / "cases.txt").read_text().split()
+    except OSError as error:
+        listed = []
+        fail("case files", str(error))
+    if sorted(listed) != names or len(set(listed)) != len(listed):
+        fail("case files", f"cases.txt lists {listed}, the folder holds {names}")
     for name in names:
         where = f"case {name}"
         try:
@@ -534,6 +652,13 @@ def run_case_files(folder):
         before = len(failures)
         if lengths != [len(ingress), len(egress)]:
             fail(where, f"lengths {lengths}, files hold {len(ingress)} and {len(egress)} beats")
+        kept = check_segments(where, folder / f"{name}.ctl.hex", ingress, egress, name in SEGMENTED_CASES)
+        if kept is None:
+            continue
+        if kept:
+            # answers before the last reset never leave: check what follows it
+            ingress = ingress[kept:]
+            packets = parse_packets(ingress)
         if model_egress(where, ingress) != egress:
             fail(where, "expected beats differ from the model, rerun the generator")
         check_egress(where, packets, egress)
@@ -551,8 +676,10 @@ def main():
     parser.add_argument("--seed", type=int, default=20261)
     parser.add_argument("--levels", type=int, default=4000)
     parser.add_argument("--fault", choices=sorted(FAULTS), help="plant a fault in the model")
-    parser.add_argument("--cases", type=Path, default=Path(__file__).resolve().parent / "cases",
+    parser.add_argument("--cases", type=Path, default=Path(__file__).resolve().parent / "cases" / "eco1",
                         help="folder of generated cases to check")
+    parser.add_argument("--release", type=Path, default=Path(__file__).resolve().parent / "cases",
+                        help="folder of the release cases that the generated ones must extend")
     arguments = parser.parse_args()
 
     # plant the fault
@@ -565,6 +692,7 @@ def main():
     run_levels(arguments.seed, arguments.levels)
     run_streams(arguments.seed + 1)
     run_case_files(arguments.cases)
+    compare_release(arguments.cases, arguments.release)
     print(f"checked {checked['levels']} levels and {checked['packets']} packets in {time.time() - started:.1f} s")
     print(f"most leftover passes: {most_passes['passes']} at N = {most_passes['orders']},"
           f" most passes less N: {most_passes['excess']}")
