@@ -11,7 +11,7 @@ SIM_RTL_FILES ?= rtl/pra_pkg.sv $(filter-out rtl/pra_pkg.sv,$(sort $(wildcard rt
 BENCH_TOP ?= batfish_pra_tb
 BENCH_FILES ?= tb/pra_tb_pkg.sv tb/batfish_pra_tb.sv
 BENCH_RUNS ?= test=directed test=random,seed=1 test=random,seed=2 test=random,seed=7 test=backpressure,seed=3 \
-  test=backpressure,seed=8 test=mdbus,seed=4 test=reset,seed=5 test=reset,seed=9 test=passes test=cases \
+  test=backpressure,seed=8 test=mdbus,seed=4 test=reset,seed=5 test=reset,seed=9 test=residue,seed=9 test=passes test=cases \
   test=workload,seed=6
 XCHECK_TOP ?= batfish_pra_xcheck_tb
 XCHECK_FILES ?= tests/xcheck/batfish_pra_xcheck_tb.sv
