@@ -33,6 +33,8 @@ Every output is driven straight from a register. A beat moves on a rising
 edge of ``clk`` at which both valid and ready are high. A sender must hold a
 beat and its valid until it is taken, and a receiver may raise or drop ready
 at any time. Note that ``in_ready`` can be high while ``in_valid`` is low.
+A data output is not defined while its valid is low. From release 1.2,
+``out_data`` holds the last beat that it carried there.
 
 Ingress stream
 --------------

@@ -209,6 +209,7 @@ module batfish_pra
   ) u_sequencer (
     .clk                  (clk),
     .rst_n                (local_rst_n[RESET_SEQUENCER]),
+    .scan_en              (scan_en),
     .desc_slot            (desc_slot),
     .desc_aggressor       (desc_aggressor),
     .desc_count           (desc_count),
@@ -374,6 +375,7 @@ module batfish_pra
   pra_egress u_egress (
     .clk             (clk),
     .rst_n           (local_rst_n[RESET_EGRESS]),
+    .scan_en         (scan_en),
     .out_valid       (out_valid),
     .out_ready       (out_ready),
     .out_data        (out_data),

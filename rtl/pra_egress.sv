@@ -4,6 +4,7 @@ module pra_egress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // fill stream
   output logic                  out_valid,
@@ -70,6 +71,11 @@ module pra_egress
   logic advance;
   logic fifo_pop;
 
+  // gated clocks
+  logic packet_clk;
+  logic out_clk;
+  logic fifo_clk [FIFO_DEPTH];
+
   // Leave room for every beat already on its way
   assign credit = fifo_count + 3'(bank_read) + 3'(bank_return) < 3'(FIFO_DEPTH);
   assign parity = levels_released[0];
@@ -116,11 +122,20 @@ module pra_egress
     end
   end
 
+  pra_clock_gate u_packet_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (ring_pop),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    packet_word <= ring_word;
+    rows_last <= ROW_INDEX_W'((ring_word[16:8] - COUNT_W'(1)) >> 3);
+  end
+
   always_ff @(posedge clk) begin
-    if (ring_pop) begin
-      packet_word <= ring_word;
-      rows_last <= ROW_INDEX_W'((ring_word[16:8] - COUNT_W'(1)) >> 3);
-    end
     if (state == EGRESS_HEADER) begin
       read_row <= '0;
     end else if (read_go) begin
@@ -166,16 +181,24 @@ module pra_egress
   assign fifo_write = beat_go || bank_return;
   assign fifo_write_data = bank_return ? fb_read_data[return_bank*BEAT_W +: BEAT_W] : beat;
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_data[fifo_write_pointer] <= fifo_write_data;
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    pra_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (fifo_write && fifo_write_pointer == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk[entry])
+    );
+
+    always_ff @(posedge fifo_clk[entry]) begin
+      fifo_data[entry] <= fifo_write_data;
     end
   end
 
   // Drive the port from its own registers
-  // out_ready reaches the output register and the queue pointers in the same
-  // cycle, which its 350 ps input budget leaves room for. The data register
-  // loads on every advance, so its wide enable skips the empty test.
+  // out_ready reaches the output register's clock gate and the queue pointers
+  // in the same cycle, which its 350 ps input budget leaves room for. The data
+  // register loads only with a beat, so it holds while the queue is empty.
   assign advance = !out_valid || out_ready;
   assign fifo_pop = advance && fifo_count != '0;
 
@@ -197,9 +220,18 @@ module pra_egress
         out_valid <= fifo_count != '0;
       end
     end
-    if (advance) begin
-      out_data <= fifo_data[fifo_read_pointer];
-    end
+  end
+
+  pra_clock_gate u_out_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= fifo_data[fifo_read_pointer];
   end
 
   // Arm the checks at the first reset
@@ -219,6 +251,18 @@ module pra_egress
       assert (fifo_count <= 3'(FIFO_DEPTH));
       assert (!(beat_go && bank_return));
     end
+  end
+
+  // Check each data clock runs only for the load it serves
+  packet_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !(state == EGRESS_IDLE && ring_valid) |-> !u_packet_gate.gate_enable);
+
+  out_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !((!out_valid || out_ready === 1'b1) && fifo_count != '0) |-> !u_out_gate.gate_enable);
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_check
+    fifo_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      rst_n === 1'b1 && !((beat_go || bank_return) && fifo_write_pointer == 2'(entry)) |-> !g_fifo[entry].u_gate.gate_enable);
   end
 
 endmodule

@@ -126,15 +126,36 @@ module pra_ingress
   logic [7:0] slot_top_position [LEVEL_SLOTS];
   logic [QTY_W-1:0] slot_top_quantity [LEVEL_SLOTS];
 
+  // gated clocks
+  logic capture_clk;
+  logic fifo_clk [FIFO_DEPTH];
+  logic fifo_load [FIFO_DEPTH];
+  logic header_clk;
+  logic beat_clk;
+  logic ring_clk [RING_DEPTH];
+  logic slot_header_clk [LEVEL_SLOTS];
+  logic slot_result_clk [LEVEL_SLOTS];
+
   // Capture the port
-  // Data flops load every cycle straight from the pins. Only the valid flop
-  // sees the handshake, through one AND gate.
+  // The data flops take the pins with no logic in front. Their clock gate opens
+  // on the handshake, the same AND that sets the valid flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
     end else begin
       capture_valid <= in_valid && in_ready;
     end
+  end
+
+  pra_clock_gate u_capture_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (in_valid && in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data <= in_data;
   end
 
@@ -147,14 +168,32 @@ module pra_ingress
   assign fifo_fill_index = fifo_count - 2'(pop);
   assign fifo_count_next = 3'(fifo_count) + 3'(capture_valid) - 3'(pop);
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-      if (capture_valid && fifo_fill_index == 2'(entry)) begin
+  // Gate each entry by its load or shift
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    assign fifo_load[entry] = capture_valid && fifo_fill_index == 2'(entry);
+
+    pra_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (fifo_load[entry] || (pop && entry + 1 < FIFO_DEPTH)),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk[entry])
+    );
+
+    if (entry + 1 < FIFO_DEPTH) begin : g_shift
+      always_ff @(posedge fifo_clk[entry]) begin
+        if (fifo_load[entry]) begin
+          fifo_data[entry] <= capture_data;
+          fifo_level_ok[entry] <= capture_level_ok;
+        end else begin
+          fifo_data[entry] <= fifo_data[entry + 1];
+          fifo_level_ok[entry] <= fifo_level_ok[entry + 1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge fifo_clk[entry]) begin
         fifo_data[entry] <= capture_data;
         fifo_level_ok[entry] <= capture_level_ok;
-      end else if (pop && entry + 1 < FIFO_DEPTH) begin
-        fifo_data[entry] <= fifo_data[entry + 1];
-        fifo_level_ok[entry] <= fifo_level_ok[entry + 1];
       end
     end
   end
@@ -233,9 +272,18 @@ module pra_ingress
     end else begin
       lb_address <= {record_slot, beat_index};
     end
-    if (pop && in_records) begin
-      lb_write_data <= masked_records;
-    end
+  end
+
+  pra_clock_gate u_beat_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (pop && in_records),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    lb_write_data <= masked_records;
   end
 
   // Feed the prefix-sum tree from the written beat
@@ -245,12 +293,13 @@ module pra_ingress
     end else begin
       beat_valid <= pop && in_records;
     end
-    if (pop && in_records) begin
-      beat_first <= beat_index == '0;
-      beat_last <= records_left <= COUNT_W'(RECORDS);
-      beat_slot <= record_slot;
-      beat_number <= beat_index;
-    end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat_first <= beat_index == '0;
+    beat_last <= records_left <= COUNT_W'(RECORDS);
+    beat_slot <= record_slot;
+    beat_number <= beat_index;
   end
 
   // Register the header fields
@@ -260,18 +309,27 @@ module pra_ingress
     end else begin
       header_valid <= pop && !in_records;
     end
-    if (pop && !in_records) begin
-      header_kind <= head_kind;
-      header_level_ok <= head_level_ok;
-      header_class <= head[7:4];
-      header_count <= head[16:8];
-      header_aggressor <= head[55:32];
-      header_tag <= head[95:64];
-      header_min_lot <= head[31:16];
-      header_quantum <= head[47:32];
-      header_fraction <= head[55:48];
-      header_slot <= levels_accepted[2:0];
-    end
+  end
+
+  pra_clock_gate u_header_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (pop && !in_records),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_kind <= head_kind;
+    header_level_ok <= head_level_ok;
+    header_class <= head[7:4];
+    header_count <= head[16:8];
+    header_aggressor <= head[55:32];
+    header_tag <= head[95:64];
+    header_min_lot <= head[31:16];
+    header_quantum <= head[47:32];
+    header_fraction <= head[55:48];
+    header_slot <= levels_accepted[2:0];
   end
 
   // Write a configuration into the class table
@@ -328,9 +386,21 @@ module pra_ingress
     end else if (header_valid) begin
       ring_write_pointer <= ring_write_pointer + 5'd1;
     end
-    if (header_valid) begin
-      ring_words[ring_write_pointer[3:0]] <= push_word;
-      ring_levels[ring_write_pointer[3:0]] <= header_kind == KIND_LEVEL && header_level_ok;
+  end
+
+  // Gate each ring entry by its write
+  for (genvar entry = 0; entry < RING_DEPTH; entry++) begin : g_ring
+    pra_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (header_valid && ring_write_pointer[3:0] == 4'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk[entry])
+    );
+
+    always_ff @(posedge ring_clk[entry]) begin
+      ring_words[entry] <= push_word;
+      ring_levels[entry] <= header_kind == KIND_LEVEL && header_level_ok;
     end
   end
 
@@ -347,14 +417,22 @@ module pra_ingress
   assign ring_word = ring_words[ring_read_pointer[3:0]];
   assign ring_level = ring_levels[ring_read_pointer[3:0]];
 
-  // Copy the class entry into the descriptor
-  always_ff @(posedge clk) begin
-    if (header_valid && header_level_ok) begin
-      slot_aggressor[header_slot] <= header_aggressor;
-      slot_count[header_slot] <= header_count;
-      slot_min_lot[header_slot] <= table_min_lot;
-      slot_quantum[header_slot] <= table_quantum;
-      slot_fraction[header_slot] <= table_fraction;
+  // Copy the class entry into the descriptor, one gate a slot
+  for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_header
+    pra_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (header_valid && header_level_ok && header_slot == 3'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_header_clk[slot])
+    );
+
+    always_ff @(posedge slot_header_clk[slot]) begin
+      slot_aggressor[slot] <= header_aggressor;
+      slot_count[slot] <= header_count;
+      slot_min_lot[slot] <= table_min_lot;
+      slot_quantum[slot] <= table_quantum;
+      slot_fraction[slot] <= table_fraction;
     end
   end
 
@@ -383,13 +461,21 @@ module pra_ingress
     .top_quantity  (tree_quantity)
   );
 
-  // Store the level results
-  always_ff @(posedge clk) begin
-    if (tree_done) begin
-      slot_total[tree_slot] <= tree_total;
-      slot_top_found[tree_slot] <= tree_found;
-      slot_top_position[tree_slot] <= tree_position;
-      slot_top_quantity[tree_slot] <= tree_quantity;
+  // Store the level results, one gate a slot
+  for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_result
+    pra_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (tree_done && tree_slot == 3'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_result_clk[slot])
+    );
+
+    always_ff @(posedge slot_result_clk[slot]) begin
+      slot_total[slot] <= tree_total;
+      slot_top_found[slot] <= tree_found;
+      slot_top_position[slot] <= tree_position;
+      slot_top_quantity[slot] <= tree_quantity;
     end
   end
 
@@ -443,6 +529,36 @@ module pra_ingress
     $past(rst_n === 1'b1 && !(pop && in_records)) |->
       $stable(lb_write_data) && $stable(beat_first) && $stable(beat_last) && $stable(beat_slot)
       && $stable(beat_number));
+
+  // Check each data clock runs only for the load it serves
+  capture_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !(in_valid === 1'b1 && in_ready) |-> !u_capture_gate.gate_enable);
+
+  header_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !(pop && !in_records) |-> !u_header_gate.gate_enable);
+
+  beat_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !(pop && in_records) |-> !u_beat_gate.gate_enable);
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_check
+    fifo_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      rst_n === 1'b1 && !(capture_valid && fifo_fill_index == 2'(entry)) && !(pop && entry + 1 < FIFO_DEPTH)
+        |-> !g_fifo[entry].u_gate.gate_enable);
+  end
+
+  for (genvar entry = 0; entry < RING_DEPTH; entry++) begin : g_ring_check
+    ring_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      rst_n === 1'b1 && !(header_valid && ring_write_pointer[3:0] == 4'(entry)) |-> !g_ring[entry].u_gate.gate_enable);
+  end
+
+  for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_check
+    slot_header_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      rst_n === 1'b1 && !(header_valid && header_kind == KIND_LEVEL && header_level_ok && header_slot == 3'(slot))
+        |-> !g_slot_header[slot].u_gate.gate_enable);
+
+    slot_result_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      rst_n === 1'b1 && !(tree_done && tree_slot == 3'(slot)) |-> !g_slot_result[slot].u_gate.gate_enable);
+  end
 
   function automatic logic [RECORDS*QTY_W-1:0] record_quantities(input logic [BEAT_W-1:0] beat);
     for (int k = 0; k < RECORDS; k++) begin

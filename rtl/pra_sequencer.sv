@@ -6,6 +6,7 @@ module pra_sequencer
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // level descriptors
   output logic [2:0]                 desc_slot,
@@ -156,6 +157,9 @@ module pra_sequencer
   logic [ROW_W-1:0] row_fill;
   logic [LANES*SLOT_W-1:0] row_slot;
   logic [DELAYED_LANES*SLOT_W-1:0] slot_delay [RESIDUE_DEPTH];
+  logic [RESIDUE_DEPTH-1:1] slot_delay_busy;
+  logic row_clk;
+  logic slot_delay_clk;
 
   // writes
   logic write_valid;
@@ -449,14 +453,20 @@ module pra_sequencer
   end
 
   // Register the bank outputs for the residue unit
-  always_ff @(posedge clk) begin
-    if (residue_fetch) begin
-      for (int k = 0; k < LANES; k++) begin
-        row_quantity[k*QTY_W +: QTY_W] <= lb_read_data[k*32 +: QTY_W];
-        row_slot[k*SLOT_W +: SLOT_W] <= lb_read_data[k*32 + QTY_W +: SLOT_W];
-      end
-      row_fill <= last_written ? ab_read_data[ROW_W +: ROW_W] : ab_read_data[0 +: ROW_W];
+  pra_clock_gate u_row_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (residue_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      row_quantity[k*QTY_W +: QTY_W] <= lb_read_data[k*32 +: QTY_W];
+      row_slot[k*SLOT_W +: SLOT_W] <= lb_read_data[k*32 + QTY_W +: SLOT_W];
     end
+    row_fill <= last_written ? ab_read_data[ROW_W +: ROW_W] : ab_read_data[0 +: ROW_W];
   end
 
   assign residue_row_quantity = row_quantity;
@@ -464,7 +474,25 @@ module pra_sequencer
   assign residue_row_payload = row_slot[0 +: PAYLOAD_LANES*SLOT_W];
 
   // Delay the remaining slots by the residue latency
+  // The delay line moves only while a leftover row is in it, the same cycles
+  // in which the residue unit's own clock runs for that row.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_delay_busy <= '0;
+    end else begin
+      slot_delay_busy <= {slot_delay_busy[RESIDUE_DEPTH-2:1], residue_row_valid};
+    end
+  end
+
+  pra_clock_gate u_slot_delay_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (residue_row_valid || slot_delay_busy != '0),
+    .test_enable (scan_en),
+    .gated_clk   (slot_delay_clk)
+  );
+
+  always_ff @(posedge slot_delay_clk) begin
     slot_delay[0] <= row_slot[PAYLOAD_LANES*SLOT_W +: DELAYED_LANES*SLOT_W];
     for (int stage = 1; stage < RESIDUE_DEPTH; stage++) begin
       slot_delay[stage] <= slot_delay[stage - 1];
@@ -601,6 +629,12 @@ module pra_sequencer
     end
   end
 
+  // Check the allocation flag follows the pass state
+  // Only the drain keeps the flag of the pass before it. Nothing reads the flag
+  // between levels, so only this check sees it left over from before a reset.
+  allocating_state : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && pass_state != PASS_DRAIN |-> allocating === (pass_state == PASS_ALLOC));
+
   // Check a pass issues all its rows before its drain
   drain_after_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rst_n === 1'b1 && pass_state == PASS_DRAIN |-> !issue);
@@ -618,6 +652,14 @@ module pra_sequencer
       $stable(desc_aggressor) && $stable(desc_total) && $stable(desc_top_found)
       && $stable(desc_top_quantity) && $stable(desc_fraction) && $stable(desc_count)
       && $stable(desc_min_lot) && $stable(desc_quantum) && $stable(desc_top_position));
+
+  // Check the leftover row and slot delay clocks run only for leftover rows
+  row_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !residue_fetch |-> !u_row_gate.gate_enable);
+
+  slot_delay_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !residue_row_valid && $past(!residue_row_valid, 1) && $past(!residue_row_valid, 2)
+      && $past(!residue_row_valid, 3) && $past(!residue_row_valid, 4) |-> !u_slot_delay_gate.gate_enable);
 
   // Check the leftover row registers load only with a leftover row
   row_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)

@@ -71,7 +71,22 @@ module pra_serial_div #(
   assign quotient = bits;
   assign remainder = partial;
 
+  // Arm the checks at the first reset
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the supported widths
   divider_widths : assert property (@(posedge clk) NUM_W > DEN_W && NUM_W < 256);
+
+  // Check the divider holds its result from done to the next start
+  // The reciprocal unit reads no remainder, so only this check sees it move.
+  result_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n === 1'b1 && !start && !busy) |->
+      $stable(partial) && $stable(bits) && $stable(steps_left) && $stable(divisor));
 
 endmodule
