@@ -36,19 +36,52 @@ if {$::env(HANDOFF_STEP) eq "abstract"} {
   exit
 }
 
-# Copy this corner's resolved functional constraints without their input drivers
+# Copy this mode's resolved constraints at this corner without their input drivers
 # A view's arcs would otherwise carry the delay of the driver on clk, which the top's own tree replaces.
-set file [open $views/batfish_pra_func_$corner.sdc]
+set mode $::env(HANDOFF_MODE)
+set file [open $views/batfish_pra_${mode}_$corner.sdc]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set view_sdc $views/work/batfish_pra_func_${corner}_views.sdc
+set view_sdc $views/work/batfish_pra_${mode}_${corner}_views.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $text
 close $file
 
-# Write the timing view of this corner
+# Write the timing view of this mode and corner
+# The clock-tree and clock-to-output arcs come out without the derates, so
+# scripts/view_derate.py scales this raw view into the hand-off folder.
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name batfish_pra_$corner $views/batfish_pra_$corner.lib
-puts "handoff: $views/batfish_pra_$corner.lib"
+set name [expr {$mode eq "func" ? "batfish_pra_$corner" : "batfish_pra_${mode}_$corner"}]
+write_timing_model -library_name $name $views/work/${name}_raw.lib
+puts "handoff: $views/work/${name}_raw.lib"
+
+# Record the derated arrivals that the view's arcs must give
+# Clock edges arrive at clk with no transition and every output drives the SDC's load.
+set clock_port [get_ports clk]
+set rise_edge [get_property $clock_port arrival_max_rise]
+set fall_edge [get_property $clock_port arrival_max_fall]
+set file [open $views/work/${name}_arrivals.txt w]
+puts $file "pin arc rise_ps fall_ps"
+set late_rise -1e9
+set late_fall -1e9
+set early_rise 1e9
+set early_fall 1e9
+foreach pin [all_registers -clock_pins] {
+  set late_rise [expr {max($late_rise, [get_property $pin arrival_max_rise] - $rise_edge)}]
+  set late_fall [expr {max($late_fall, [get_property $pin arrival_max_fall] - $fall_edge)}]
+  set early_rise [expr {min($early_rise, [get_property $pin arrival_min_rise] - $rise_edge)}]
+  set early_fall [expr {min($early_fall, [get_property $pin arrival_min_fall] - $fall_edge)}]
+}
+puts $file "clk max_clock_tree_path $late_rise $late_fall"
+puts $file "clk min_clock_tree_path $early_rise $early_fall"
+set outputs 0
+foreach port [all_outputs] {
+  set port_name [get_full_name $port]
+  puts $file "$port_name late [get_property $port arrival_max_rise] [get_property $port arrival_max_fall]"
+  puts $file "$port_name early [get_property $port arrival_min_rise] [get_property $port arrival_min_fall]"
+  incr outputs
+}
+close $file
+puts "handoff: clock insertion and $outputs outputs in $views/work/${name}_arrivals.txt"

@@ -12,6 +12,7 @@ CELL = "batfish_pra"
 CLOCK = "clk"
 
 # Operating point: a clock edge of 40 ps at clk, 20 ps on the data inputs, 10 fF on each output
+# A timer adds each output pin's own capacitance, which stands for the block's wire to its driver.
 CLOCK_TRANSITION_PS = 40.0
 DATA_TRANSITION_PS = 20.0
 OUTPUT_LOAD_FF = 10.0
@@ -206,6 +207,10 @@ def corner_name(library, path):
     return match.group(1)
 
 
+def mode_name(library):
+    return "shift" if re.search(r"_shift_(ss|tt|ff)$", library.args[0]) else "func"
+
+
 def summarize(path):
     library = parse(path)
     templates = templates_of(library)
@@ -214,10 +219,10 @@ def summarize(path):
         fail(f"{path}: {len(cells)} cells named {CELL}")
     pins = pins_of(cells[0])
     corner = corner_name(library, path)
+    mode = mode_name(library)
     print(f"liberty_summary: {path}, library {library.args[0]}, {len(pins)} pins")
     point_check = {"related_pin_transition": CLOCK_TRANSITION_PS, "constrained_pin_transition": DATA_TRANSITION_PS}
-    point_delay = {"input_net_transition": CLOCK_TRANSITION_PS, "total_output_net_capacitance": OUTPUT_LOAD_FF}
-    result = {"corner": corner, "groups": {}}
+    result = {"corner": corner, "mode": mode, "view": f"{mode} {corner}", "groups": {}}
 
     # Clock insertion and minimum period
     clock = pins.get(CLOCK)
@@ -259,6 +264,8 @@ def summarize(path):
         else:
             late, early = [], []
             for name, pin in members.items():
+                load = OUTPUT_LOAD_FF + float(pin.attributes.get("capacitance", 0))
+                point_delay = {"input_net_transition": CLOCK_TRANSITION_PS, "total_output_net_capacitance": load}
                 for timing in arcs(pin, "rising_edge"):
                     if timing.attributes.get("related_pin") != CLOCK:
                         continue
@@ -292,32 +299,34 @@ def main():
 
     results = [summarize(path) for path in args.libs]
     print(f"liberty_summary: at a clk transition of {CLOCK_TRANSITION_PS:.0f} ps, data transitions of"
-          f" {DATA_TRANSITION_PS:.0f} ps and {OUTPUT_LOAD_FF:.0f} fF on each output; times in ps")
+          f" {DATA_TRANSITION_PS:.0f} ps and {OUTPUT_LOAD_FF:.0f} fF outside each output; times in ps")
     faults = []
 
     # Clock
-    print("liberty_summary: corner  insertion min max  minimum period")
+    print("liberty_summary: view      insertion min max  minimum period")
     for result in results:
         insertion = "none in the view" if result["insertion"] is None else \
             f"{result['insertion'][0]:7.1f} {result['insertion'][1]:7.1f}"
         period = "none" if result["period"] is None else f"{result['period']:.1f}"
-        print(f"liberty_summary: {result['corner']:6}  {insertion:17}  {period}")
+        print(f"liberty_summary: {result['view']:8}  {insertion:17}  {period}")
 
     # Inputs: typical (median) and worst pin
-    print("liberty_summary: inputs            corner  pins  setup typ worst  hold typ worst")
+    print("liberty_summary: inputs            view      pins  setup typ worst  hold typ worst")
     for label, direction, _ in GROUPS:
         if direction != "input":
             continue
         for result in results:
             figures = result["groups"][label]
             setup, hold = figures["setup_rising"], figures["hold_rising"]
-            print(f"liberty_summary: {label:17} {result['corner']:6} {figures['pins']:5}  {spread(setup):15}  {spread(hold)}"
+            print(f"liberty_summary: {label:17} {result['view']:8} {figures['pins']:5}  {spread(setup):15}  {spread(hold)}"
                   + ("" if len(setup) == figures["pins"] else f"  ({len(setup)} pins checked)"))
-            if label not in ("scan_en", "scan_in") and (len(setup) != figures["pins"] or len(hold) != figures["pins"]):
-                faults.append(f"{result['corner']} {label}: setup on {len(setup)} and hold on {len(hold)} of {figures['pins']} pins")
+            # Each mode holds scan_en constant, and only the shift view must check scan_in
+            optional = ("scan_en", "scan_in") if result["mode"] == "func" else ("scan_en",)
+            if label not in optional and (len(setup) != figures["pins"] or len(hold) != figures["pins"]):
+                faults.append(f"{result['view']} {label}: setup on {len(setup)} and hold on {len(hold)} of {figures['pins']} pins")
 
     # Outputs: typical and worst late arc, earliest early arc
-    print("liberty_summary: outputs           corner  pins  clock to output typ worst  earliest")
+    print("liberty_summary: outputs           view      pins  clock to output typ worst  earliest")
     for label, direction, _ in GROUPS:
         if direction != "output":
             continue
@@ -325,9 +334,9 @@ def main():
             figures = result["groups"][label]
             late, early = figures["late"], figures["early"]
             earliest = f"{min(early):7.1f}" if early else "none"
-            print(f"liberty_summary: {label:17} {result['corner']:6} {figures['pins']:5}  {spread(late):25}  {earliest}")
+            print(f"liberty_summary: {label:17} {result['view']:8} {figures['pins']:5}  {spread(late):25}  {earliest}")
             if len(late) != figures["pins"]:
-                faults.append(f"{result['corner']} {label}: clock-to-output on {len(late)} of {figures['pins']} pins")
+                faults.append(f"{result['view']} {label}: clock-to-output on {len(late)} of {figures['pins']} pins")
 
     if faults:
         for fault in faults:
