@@ -10,6 +10,7 @@ include tools/equiv.mk
 include mk/scan.mk
 include mk/clock.mk
 include mk/loops.mk
+include mk/handoff.mk
 include mk/eco.mk
 
 # RTL sources from design.json, else every file in rtl/ after the package
@@ -47,10 +48,10 @@ $(STAMPS)/synth.sum: FORCE
 	$(call stamp,tools/synth.tcl tools/flow.mk $(SDC) $(RTL_FILES))
 
 $(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/release_pins.txt $(FLOW_COMMON))
 
 $(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/place.tcl flow/spares.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON))
 
 $(STAMPS)/cts.sum: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$< flow/cts.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON))
@@ -112,6 +113,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/finish.sum
 check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --floorplan $(BUILD)/2_1_floorplan.def --settings flow/settings.tcl
 	python3 scripts/vt_mix.py $(BUILD)/3_place.def
+	python3 scripts/check_spares.py $(BUILD)/3_place.def --settings flow/settings.tcl
 
 # Pictures of the placed design and of the routed layout with its clock, committed under runs/
 picture: $(BUILD)/3_place.odb $(BUILD)/6_final.gds
@@ -132,7 +134,8 @@ unit:
 SIGNOFF_CONFIG := signoff/batfish_pra.toml
 SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
-ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim
+ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim \
+  pin-check pin-check-bad
 	@echo "ci: PASS"
 
 # Write the cases of tests/cases/eco1 with the generator
@@ -154,6 +157,7 @@ early: $(BUILD)/3_place.odb
 route-check: $(BUILD)/6_final.gds
 	python3 scripts/check_route.py --build $(BUILD)
 	python3 scripts/vt_mix.py $(BUILD)/6_final.def
+	python3 scripts/check_spares.py $(BUILD)/6_final.def --settings flow/settings.tcl
 
 # Routed track usage over the allocation banks and the market-data band
 .PHONY: route-usage
@@ -161,32 +165,14 @@ route-usage: $(BUILD)/6_final.gds
 	python3 scripts/route_usage.py $(BUILD)/6_final.def --map M4 M6 --csv $(BUILD)/reports/route_usage.csv
 
 # Full sign-off from a clean checkout, with the project's own checks
-signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck
+signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck \
+  handoff pin-check-bad view-check-bad
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory power-report
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-# The SDC of each mode and corner is resolved and compared in OpenROAD, the timer that sign-off runs.
-.PHONY: handoff
-handoff: $(BUILD)/6_final.gds loop-report
-	@mkdir -p $(BUILD)/handoff/work
-	HANDOFF_STEP=abstract HANDOFF_CORNER=tt $(call layout,flow/handoff.tcl,$(BUILD)/handoff/work/abstract.log)
-	cp $(BUILD)/6_final.gds $(BUILD)/handoff/batfish_pra.gds
-	@for corner in ss tt ff; do \
-	  for mode in func shift; do \
-	    work=$(BUILD)/handoff/work/$${mode}_$$corner; \
-	    echo "handoff: $$mode at $$corner, logs $${work}_*.log"; \
-	    HANDOFF_CORNER=$$corner PORT_SDC=constraints/batfish_pra_$$mode.sdc PORT_SLACKS=$${work}_original.txt \
-	      PORT_FIGURES=$${work}_reference.txt openroad -exit -no_splash -threads $(THREADS) \
-	      -log $${work}_original.log scripts/port_timing.tcl > /dev/null || exit 1; \
-	    python3 scripts/handoff_sdc.py resolve --sdc constraints/batfish_pra_$$mode.sdc --mode $$mode \
-	      --figures $${work}_reference.txt --out $(BUILD)/handoff/batfish_pra_$${mode}_$$corner.sdc || exit 1; \
-	    HANDOFF_CORNER=$$corner PORT_SDC=$(BUILD)/handoff/batfish_pra_$${mode}_$$corner.sdc PORT_SLACKS=$${work}_resolved.txt \
-	      openroad -exit -no_splash -threads $(THREADS) -log $${work}_resolved.log scripts/port_timing.tcl > /dev/null || exit 1; \
-	    python3 scripts/handoff_sdc.py compare $${work}_original.txt $${work}_resolved.txt || exit 1; \
-	  done; \
-	  echo "handoff: Liberty at $$corner"; \
-	  HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(call layout,flow/handoff.tcl,$(BUILD)/handoff/work/liberty_$$corner.log) || exit 1; \
-	done
-	python3 scripts/check_lef.py $(BUILD)/handoff/batfish_pra.lef --netlist $(BUILD)/handoff/batfish_pra.v
-	python3 scripts/liberty_summary.py $(BUILD)/handoff/batfish_pra_ss.lib $(BUILD)/handoff/batfish_pra_tt.lib $(BUILD)/handoff/batfish_pra_ff.lib
-	@ls -l $(BUILD)/handoff
+# Power by group, unit, register and clock branch from the sign-off's per-instance power
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+.PHONY: power-report
+power-report:
+	python3 scripts/power_report.py --power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
+	  --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --label 1.2 --json $(BUILD)/reports/power_report.json

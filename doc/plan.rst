@@ -398,6 +398,23 @@ clock gate and SRAM joins the tap of its third, and the tree builder grows the
 branches from each tap across the full width under a skew bound of 25 ps.
 Branches behind clock gates are balanced against the free ones.
 
+Before the tree is built, every clock gate over more than 64 registers is
+cloned, so that each copy drives one compact group of at most 64 of them. The
+groups are cut by halving the registers' spread across its longer side, and
+each clone is placed at the centre of its group, beside the leaves that it
+feeds. The clones share the enable, test enable and clock of their gate. A
+gate over several hundred registers needs three or four tree levels below it,
+and the tree builder delays every free branch to the depth of the deepest
+gated one, so unsplit gates took the latest register to 423.5 ps at SS (run
+13a). A clone needs at most two levels. The clones of the market-data stage-1
+gate then hang one tree level higher. Without that the stage was clocked up to 28.6 ps
+after the mean register arrival at SS (run 13c), and with it at the mean.
+Its 390 ps input budget leaves the least room of any port path, and a late
+stage would need hold buffers on every input bit at FF that take its setup
+margin at SS. After the tree is built, the buffer that the tree
+builder puts on the ``clk`` pin's net ahead of the root buffer is taken out,
+which removes one stage from every clock path.
+
 The SRAM clock pins hang on the register tree and not on a separate macro
 tree, so that a macro and the flops around it share most of their clock path.
 Each SRAM keeps a leaf buffer of its own beside its clock pin. That buffer is
@@ -449,6 +466,48 @@ flop.
    * - Market-data stage 2
      - the valid flop of stage 1
      - the 512 data bits of stage 2
+   * - Ingress capture
+     - ``in_valid`` and ``in_ready``
+     - the 256 data bits of the capture register
+   * - Skid buffer entry e (three)
+     - a captured beat written into entry e, or a pop that shifts the buffer
+     - the beat of entry e and its level flag
+   * - Ingress header
+     - a header beat popped from the skid buffer
+     - the header fields
+   * - Record beat
+     - a record beat popped from the skid buffer
+     - the level-bank write data and the beat fields of the prefix-sum tree
+   * - Packet ring entry e (sixteen)
+     - the packet word of a header pushed into entry e
+     - the 96-bit word of entry e and its level flag
+   * - Descriptor slot s, header part (eight)
+     - an accepted level header written to slot s
+     - aggressor, order count and the copy of the class entry
+   * - Descriptor slot s, results (eight)
+     - the prefix-sum tree finishing the level of slot s
+     - total, top order found, its position and quantity
+   * - Leftover rows
+     - a leftover row read from the banks
+     - the quantities, slots and fills of the row for the residue unit
+   * - Slot delay line
+     - a leftover row entering the residue unit and the four cycles after it
+     - the five stages of the delayed slots (64 bits each)
+   * - Egress packet
+     - a packet popped from the ring
+     - the packet word and the last row of the level
+   * - Egress queue entry e (four)
+     - a beat written into entry e
+     - the 256 bits of entry e
+   * - Egress output
+     - a beat leaving the queue, at an advance with the queue not empty
+     - ``out_data``
+
+Release 1.2 added the gates from the ingress capture down, over registers
+that release 1.1 kept on the free clock behind load enables. Each takes the
+load enable that it replaces, and the registers behind it lose their enable
+multiplexers. Each gate drives its own subtree, which the tree builder places
+beside the registers that it feeds.
 
 
 When gates and load enables close
@@ -489,14 +548,35 @@ list as open, the gate or enable must be closed.
        position of the next level)
      - while no level waits in the launch stage, so that they hold from the
        reciprocal start until the level is captured for its allocation pass
-   * - Leftover row registers (the quantities, slots and fills read for the
-       residue unit)
+   * - Ingress capture clock gate
+     - in a cycle with ``in_valid`` and ``in_ready`` both high
+   * - Skid buffer entry clock gates
+     - in the cycle in which a captured beat is written into the entry, and in
+       a cycle with a pop for every entry but the last
+   * - Ingress header clock gate, and the header fields behind it
+     - in the cycle in which a header leaves the skid buffer
+   * - Record beat clock gate, and the level-bank write data and beat fields
+       of the prefix-sum tree behind it
+     - in the cycle in which a record beat leaves the skid buffer
+   * - Packet ring entry clock gates
+     - in the cycle in which a header's packet word is pushed into the entry
+   * - Descriptor slot clock gates, header part
+     - in the cycle in which an accepted level header is written to the slot
+   * - Descriptor slot clock gates, results
+     - in the cycle in which the prefix-sum tree finishes the slot's level
+   * - Leftover row clock gate, and the leftover row registers behind it
      - in the cycle in which a row of a leftover pass arrives from the banks,
        so never during an allocation pass
-   * - Ingress header fields
-     - in the cycle in which a header leaves the skid buffer
-   * - Level-bank write data and the beat fields of the prefix-sum tree
-     - in the cycle in which a record beat leaves the skid buffer
+   * - Slot delay line clock gate
+     - in a cycle in which a leftover row enters the residue unit, and in the
+       four cycles after it
+   * - Egress packet clock gate
+     - in the cycle in which a packet is popped from the ring
+   * - Egress queue entry clock gates
+     - in the cycle in which a header, an answer or a fill-bank beat is
+       written into the entry
+   * - Egress output clock gate
+     - in a cycle in which a beat leaves the queue for ``out_data``
    * - Prefix-sum tree chunk fields
      - in a cycle with a beat for the tree
 
@@ -626,6 +706,13 @@ die 222.048 x 138.78 um, 1.6000:1 and 30,816 um2. The locked limits hold the
 die area to at most 31,000 um2. Up to run 07 the core, not the die, was at
 1.6:1 (core 216.49 x 135.54 um, die 220.81 x 139.86 um, 1.579:1), and the
 floorplan check now fails on that outline.
+
+From release 1.2 the outline is kept as released (``die_size`` in
+``flow/settings.tcl``), because the chip places the block by it. The clock
+gates of release 1.2 take the load-enable multiplexers out of about 5,900
+registers, and its synthesis gives 8,947 um2 of cells, so the kept core is
+60.4% full at the floorplan. The floorplan check then holds the die to the
+kept outline and the utilization to at most 62.5%.
 
 Centre column and minimum height
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -771,6 +858,13 @@ Pins
      - M4, M6
      - market-data band
 
+The pins were placed by these edge regions up to release 1.1. The chip is
+built around them, so from release 1.2 the floorplan reads every signal pin,
+with its layer and shape, from release 1.1's table in
+``flow/release_pins.txt`` (written by ``scripts/release_pins.py`` from that
+release's routed DEF) and places it exactly there. ``make pin-check`` compares
+the hand-off LEF's pins with release 1.1's.
+
 On the north and south edges the pins take every second M5 track,
 277 x 0.096 = 26.6 um and 274 x 0.096 = 26.3 um, inside the width of the
 centre column. The north pins stay off M6 and M7, so that no via of theirs
@@ -799,6 +893,146 @@ shorts on M6. Over the level banks the blockage of M1 to M4 leaves M6 as the
 only horizontal signal layer, and between the bank pairs the router may drop
 the bus to M4. On the routed layout 42.7% of the bus wire lies on M6 and
 23.9% on M4, and 80% of its horizontal wire lies in the band.
+
+
+Spare cells
+-----------
+
+Spare cells let a later fix be made by changing the metal layers only. They
+are added during placement by ``flow/spares.tcl``, after the first global
+placement has stitched the scan chains and the incremental placement has run,
+and before repair. The count and the mix are set in the spares group of
+``flow/settings.tcl``. The spares come in clusters. Each cluster holds the mix
+below and one ``TIELOx1`` and one ``TIEHIx1``. Every input is tied to one of
+the two tie cells of its own cluster, and every output is left open. All
+spare cells begin with ``spare_``, so you can find them by that prefix. A
+spare is named ``spare_NN_TYPE_K``, where NN is the cluster and K counts the
+cells of one type, and the tie cells are ``spare_NN_TIELOx1`` and
+``spare_NN_TIEHIx1``.
+
+.. list-table:: Mix of one cluster
+   :header-rows: 1
+   :widths: 24 10 14 52
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - Serves
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - high
+     - inversion, and the select of a multiplexer
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+     - a buffer on a long net, or a delay on a hold path
+   * - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - low
+     - gating and enables
+   * - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - high
+     - gating and enables
+   * - ``AOI21xp5_ASAP7_75t_R``
+     - 1
+     - high
+     - and-or terms
+   * - ``OAI21xp5_ASAP7_75t_R``
+     - 1
+     - low
+     - or-and terms
+   * - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - high
+     - and-or terms
+   * - ``OAI22xp5_ASAP7_75t_R``
+     - 1
+     - high
+     - or-and terms
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - high
+     - compares and parity
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - high
+     - a two-input multiplexer, with an ``INVx1`` on the select
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - low
+     - a register, the same scan flop as the design's own
+
+The kit has no multiplexer cell, so the ``AO22x1`` and an inverter of the
+same cluster take its place. Each type is tied to the level at which it leaks
+least in the kit's typical Liberty tables. The flop's clock, data, scan input
+and scan enable all go to the low tie, so it is no clock sink and belongs to
+no scan chain. Every spare is RVT, like 69% of the placed cells and 89% of the
+flops, and like most of the cells in every part of the core. None is SLVT,
+so the spares lower the SLVT share a little.
+
+Repair must not remove or resize a spare that it sees unloaded. The gates,
+the tie cells and the tie nets are therefore marked ``dont_touch``. The flops
+are not, because the tree builder stops on a ``dont_touch`` flop. Repair
+leaves them alone all the same, since no timing path runs through them.
+
+Placement
+~~~~~~~~~
+
+The script reads the keep-outs from the database: every macro with its
+1.08 um halo, the two market-data regions and any placement blockage. It
+spreads 42 clusters over the free core on the coarsest lattice that has a
+free point for each, 6 rows by 10 columns on this floorplan, and puts each
+at the free point nearest the centre of its lattice cell. Where the lattice
+has points to spare, those with the nearest neighbour are dropped first, so
+that the narrow gaps between the level banks keep theirs.
+
+The other 18 clusters go beside the pass sequencer, egress and the residue
+unit (``u_sequencer``, ``u_egress``, ``u_residue``), six each. ECO 1 changed
+these units, and the next fix is expected there. The script bins each unit's
+cells in squares of 8 um and places a cluster at the centroid of each of the
+busiest bins, skipping a bin whose centroid lies in a keep-out or within
+8 um of another cluster. The legalizer then settles the clusters together
+with the rest of the placement.
+
+Count
+~~~~~
+
+.. list-table:: Spare set
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 60, of which 42 on the lattice and 6 beside each of the three units
+   * - Spare gates and flops
+     - 840, 1.1% of the 78,632 cells placed in release 1.0, and 60 of them
+       flops
+   * - Tie cells
+     - 120
+   * - Area
+     - 85.7 um2 with the tie cells, 0.3% of the core
+   * - Leakage at TT
+     - 54 nW by the Liberty state tables, against 64 nW with every input low
+
+ECO 1 added 316 cells, 48 of them registers, mostly in the sequencer and
+egress. A fix from spares needs more cells than the same fix from new
+placement, because each site offers a fixed mix at a fixed place, so the set
+holds between two and three times the cells of that ECO, 60 flops among
+them. Blocks of this size commonly carry spares of 1 to 3% of their cells.
+At 1.1% the set stays at the low end, since its area and leakage are paid
+in every die whether a fix comes or not.
+
+``scripts/check_spares.py`` holds a placed or routed DEF to this plan. It
+counts the spares by type and by cluster, checks that every input is on its
+cluster's tie net, that every output is open and that no spare flop is in a
+scan chain. It fails on a spare inside a keep-out, on a region of a 6 x 4 map
+of the core that has at least a quarter of its area free but no cluster,
+and on a spare density beside the three units lower than 1.5 times the
+density elsewhere. The region of a unit is any region of the map that holds
+at least 10% of the unit's cells. The floorplan check and the scan chain
+trace count the spare flops apart from the scan flops.
 
 
 Power grid and IR drop

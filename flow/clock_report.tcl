@@ -72,6 +72,8 @@ foreach {pins register_kind} [list [all_registers -clock_pins] flop $gate_pins g
   foreach pin $pins {
     set name [get_full_name $pin]
     regsub {/[^/]*$} $name {} inst
+    # Leave out the spare flops, whose clock pins are tied low
+    if {[string match spare_* $inst]} continue
     set kind [expr {[dict exists $macros $inst] ? "macro" : $register_kind}]
     if {[dict exists $port_insts $inst]} {
       set kind "port $kind"

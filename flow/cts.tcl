@@ -32,6 +32,77 @@ for {set tap 0} {$tap < $clock_taps} {incr tap} {
 }
 set_dont_touch [concat clock_root [lmap tap $tap_nets { string map {tap tap_buffer} $tap }]]
 
+# Split a set of clock pins into compact groups of at most the given size, halving across the longer side
+proc split_sinks {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set keyed [lmap pin $pins x $xs y $ys { list $pin [expr {$axis == 1 ? $x : $y}] }]
+  set sorted [lmap pair [lsort -real -index 1 $keyed] { lindex $pair 0 }]
+  # Cut at a multiple of the group size, so that every group but one comes out full
+  set groups [expr {int(ceil([llength $pins] / double($size)))}]
+  set cut [expr {($groups / 2) * $size}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_sinks [lrange $sorted $cut end] $size]
+}
+
+# Clone each clock gate, one gate per compact group of its registers, placed at the group's centre
+# A gate over hundreds of registers needs two or three tree levels below it, and the tree
+# builder delays every free branch to match the deepest gated one. A clone over one group
+# needs a single leaf buffer, so the whole tree is shallower.
+set clones 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap pin [$gated_net getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+  set groups [split_sinks $sinks $gate_group_size]
+  set index 0
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $group {
+      lassign [$pin getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block $master "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+      [$clone findITerm GCLK] connect $clone_net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $clone_net
+      }
+      incr clones
+    }
+    $clone setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock: $clones clock gate clones for groups of at most $gate_group_size registers"
+
+# Buffer the enables, which now reach every clone
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Move every register, SRAM and clock gate to the tap of its band
 foreach pin [$clock_net getITerms] {
   set inst [$pin getInst]
@@ -48,6 +119,51 @@ detailed_placement
 clock_tree_synthesis -root_buf $trunk_buffer -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew $clock_skew
 detailed_placement
+
+# Drive the trunk's root buffer straight from the pin
+# The tree builder puts a buffer of its own on the pin's net, ahead of the root buffer,
+# which adds one stage to every clock path.
+set root_input [[$block findInst clock_root] findITerm A]
+set root_driver [[$root_input getNet] getFirstOutput]
+if {$root_driver ne "NULL"} {
+  set extra [$root_driver getInst]
+  set extra_name [$extra getName]
+  if {[[$extra findITerm A] getNet] ne $clock_net} {
+    error "clock: $extra_name drives the root buffer but is not on the clk net"
+  }
+  set extra_net [$root_input getNet]
+  unset_dont_touch clock_root
+  $root_input disconnect
+  $root_input connect $clock_net
+  set_dont_touch clock_root
+  odb::dbInst_destroy $extra
+  odb::dbNet_destroy $extra_net
+  puts "clock: $extra_name taken off the pin's net"
+}
+
+# Clock the market-data input stage one tree level early
+# Its 390 ps input budget leaves the least room of any port path. A stage clocked late
+# needs hold buffers on every bit at FF, and those take the setup margin at SS.
+set early_gates 0
+set gates [lmap inst [$block getInsts] { if {[string match $early_gate_pattern [$inst getName]]} { set inst } else continue }]
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  if {![string match clkbuf* [$leaf getName]]} {
+    error "clock: [$gate getName] hangs on [$leaf getName], not on a tree buffer"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  incr early_gates
+
+  # Take out a leaf buffer that is left without loads
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "clock: $early_gates gates of $early_gate_pattern one level early"
 
 # Feed the SRAMs' own leaf buffers from copies of tree buffers the set number of levels higher up
 # The early edge takes part of the SRAM input hold, and setup into the macros has the room. A copy

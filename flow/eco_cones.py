@@ -380,7 +380,8 @@ def main():
     removed = sorted(key for key in start_ends if key not in synth_ends and key[0] not in synth.insts
                      and key[0] != "<port>" and start.cells[start.insts[key[0]][0]]["sequential"]
                      and not start.insts[key[0]][0].startswith("ICG"))
-    start_flops = {inst for inst, (master, _) in start.insts.items() if master.startswith("SDFH")}
+    # Spare flops stand apart from the function and are no registers of the RTL
+    start_flops = {inst for inst, (master, _) in start.insts.items() if master.startswith("SDFH") and not inst.startswith("spare_")}
     synth_flops = {inst for inst, (master, _) in synth.insts.items() if master.startswith("DFFHQN")}
     gone = sorted(start_flops - synth_flops)
     if gone:

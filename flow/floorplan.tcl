@@ -48,6 +48,14 @@ foreach rows [list [expr {floor($core_height / $row_height)}] [expr {ceil($core_
     set core_width $width
   }
 }
+
+# Keep the released outline, which the chip places the block by
+# The outline was sized at the starting utilization for release 1.0's netlist,
+# and its pins and budgets stand in the chip, so a smaller netlist keeps it.
+if {[info exists die_size]} {
+  set core_width [expr {[lindex $die_size 0] - 2 * $die_margin}]
+  set core_height [expr {[lindex $die_size 1] - 2 * $die_margin}]
+}
 puts [format "floorplan: core %.2f x %.2f um at %.1f%%" $core_width $core_height \
   [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -187,30 +195,32 @@ if {$core_height < $needed_height} {
   error "floorplan: core too low for the centre column"
 }
 
-# Pins by edge: ingress, clock and reset north; egress south; market data west in and east out
-proc port_names {pattern} {
-  lmap port [get_ports $pattern] { get_name $port }
+# Place every signal pin where the released layout has it
+# The pins were first placed by edge regions around the floorplan's columns, and the chain ports
+# one per column of the die. The chip is built around them, so they are read back from the
+# release's table and kept exactly, whatever the netlist.
+set pin_count 0
+set file [open $pin_table]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line name layer_name status x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: pin $name of $pin_table is not a port"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $pin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
+  incr pin_count
 }
-
-set north_left [expr {$die_margin + $column_left}]
-set north_right [expr {$die_margin + $column_right}]
-place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-set_io_pin_constraint -region top:$north_left-$north_right \
-  -pin_names [concat rst_n scan_en in_valid in_ready [port_names in_data*]]
-set_io_pin_constraint -region bottom:[expr {$die_margin + $fb0_x + $fb_width}]-[expr {$die_margin + $fb1_x}] \
-  -pin_names [concat out_valid out_ready [port_names out_data*]]
-set band_bottom [expr {$die_margin + $lb_y}]
-set band_top [expr {$die_margin + $core_height}]
-set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names [concat md_in_valid [port_names md_in_data*]]
-set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names [concat md_out_valid [port_names md_out_data*]]
-
-# Spread the scan ports so that chain i runs down column i of the die
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set x [expr {$die_margin + $core_width * ($chain + 0.5) / $scan_chains}]
-  place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list $x $die_height] -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list $x 0] -force_to_die_boundary
+close $file
+set unplaced [lmap bterm [$block getBTerms] { if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} { $bterm getName } else continue }]
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] ports have no pin in $pin_table, such as [lindex $unplaced 0]"
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+puts "floorplan: $pin_count pins placed from $pin_table"
 
 # Cut rows around the macros and insert taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

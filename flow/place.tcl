@@ -15,6 +15,9 @@ write_db $build/3_1_global.odb
 # Place again with the chains in
 global_placement -incremental -timing_driven -density $place_density
 
+# Add the spare cells, clear of the chains
+source flow/spares.tcl
+
 # Repair slew, load and setup, then legalize
 estimate_parasitics -placement
 repair_design

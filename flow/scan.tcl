@@ -207,10 +207,10 @@ proc restitch_by_clock_leaf {chains} {
     puts "scan: chain $chain reordered over [dict size $groups] clock leaves, [llength $ordered] flops"
   }
 
-  # Check that the chains hold every scan flop
+  # Check that the chains hold every scan flop but the spares, which stay off them
   set total 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr total }
   }
   if {$traced != $total} {
     error "scan: chains hold $traced of $total scan flops"

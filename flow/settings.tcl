@@ -4,6 +4,8 @@
 set core_utilization 0.62
 set die_aspect 1.6
 set die_margin 2.16
+set die_size {222.048 138.78}
+set pin_table flow/release_pins.txt
 set macro_halo 1.08
 set channel_density 0.5
 set hold_buffers_per_pin 5
@@ -23,17 +25,30 @@ set scan_band 2.7
 # Placement
 set place_density 0.7
 
+# Spares
+# Each cluster holds the mix with one TIELOx1 and one TIEHIx1. The types in spare_tie_high leak least
+# with their inputs high, so they are tied high. The others and the flop are tied low.
+set spare_clusters 60
+set spare_units {u_sequencer u_egress u_residue}
+set spare_unit_clusters 6
+set spare_spacing 8
+set spare_flavor R
+set spare_mix {INVx1 2 BUFx2 1 NAND2xp5 2 NOR2xp33 2 AOI21xp5 1 OAI21xp5 1 AOI22xp5 1 OAI22xp5 1 XOR2xp5 1 AO22x1 1 SDFHx1 1}
+set spare_tie_high {INVx1 NOR2xp33 AOI21xp5 AOI22xp5 OAI22xp5 XOR2xp5 AO22x1}
+
 # Clock tree
 set clock_skew 25
 set clock_taps 3
+set gate_group_size 64
+set early_gate_pattern u_md_pipe.u_gate1.u_cell*
 set trunk_buffer BUFx16f_ASAP7_75t_R
 set macro_clock_lead 2
-set hold_margin 10
+set hold_margin 7
 
 # Routing
-# The flow times both corners in one session. Its reference register for the port
-# budgets then sits up to 2 ps off the fast corner's own mean, which sign-off takes,
-# so the last repair on routed wires aims above the 10 ps margin.
-set routed_hold_margin 13
+# The last hold repair on routed wires aims 8 ps above zero. Sign-off's hold at FF
+# has come out 1 to 2 ps above the flow's own figure, and every ps more costs
+# hold buffers on the market-data inputs, whose setup at SS then suffers.
+set routed_hold_margin 8
 set signal_layers M2-M7
 set clock_layers M4-M7

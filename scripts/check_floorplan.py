@@ -17,6 +17,8 @@ PIN_SIDES = [
 ]
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Spare cells stay off the scan chains and are counted apart
+SPARE_PREFIX = "spare_"
 UTILIZATION_TOLERANCE = 0.5
 # The outline is the die, which the LEF gives to chip integration
 DIE_ASPECT_TOLERANCE = 0.002
@@ -268,8 +270,17 @@ def main():
     cells, macros, core_area = area_of(floorplan, sizes, core_box(floorplan, settings))
     target = 100 * float(settings["core_utilization"])
     utilization = 100 * (cells + macros) / core_area
-    report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) against {target:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+    if "die_size" in settings:
+        # A kept outline was sized at the target for an earlier netlist, so it may only be emptier
+        report.item(utilization <= target + UTILIZATION_TOLERANCE,
+                    f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) of the kept outline, against at most {target:.0f}% + {UTILIZATION_TOLERANCE:.1f}")
+        kept = [float(size) for size in settings["die_size"].split()]
+        die = [(placed.die[2] - placed.die[0]) / placed.units, (placed.die[3] - placed.die[1]) / placed.units]
+        report.item(all(abs(got - want) < 0.0005 for got, want in zip(die, kept)),
+                    f"die {die[0]:.3f} x {die[1]:.3f} um against the kept outline {kept[0]:.3f} x {kept[1]:.3f} um")
+    else:
+        report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                    f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) against {target:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
     width = (core[2] - core[0]) / placed.units
     height = (core[3] - core[1]) / placed.units
     print(f"check_floorplan: core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
@@ -317,9 +328,10 @@ def main():
 
     # Scan chains
     chains = int(settings["scan_chains"])
-    flops = [name for name, (master, place) in placed.components.items() if master.startswith("SDFH")]
+    flops = [name for name, (master, place) in placed.components.items() if master.startswith("SDFH") and not name.startswith(SPARE_PREFIX)]
+    spare_flops = [name for name, (master, place) in placed.components.items() if master.startswith("SDFH") and name.startswith(SPARE_PREFIX)]
     plain = [name for name, (master, place) in placed.components.items() if re.match(r"DFF", master)]
-    report.item(not plain, f"{len(flops)} scan flops, {len(plain)} flops without scan")
+    report.item(not plain, f"{len(flops)} scan flops and {len(spare_flops)} spare flops, {len(plain)} flops without scan")
     lengths, inversions, fault = trace_chains(placed, chains)
     if fault:
         report.item(False, f"scan chains: {fault}")

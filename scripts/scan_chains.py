@@ -9,6 +9,8 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+# Spare flops stay off the chains and are counted apart
+SPARE_PREFIX = "spare_"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBdDhH][0-9a-fA-FxXzZ_]+|\[\d+:\d+\]|\S")
 
 
@@ -358,9 +360,11 @@ def main():
             faults.append(f"{bus} has {width} bits, the flow stitched {args.chains} chains")
 
     # Count flops that no chain can reach
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if kinds.get(master, ("",))[0] == "flop"}
+    all_scan_flops = {name for name, (master, _) in netlist.instances.items() if kinds.get(master, ("",))[0] == "flop"}
+    spare_flops = {name for name in all_scan_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops = all_scan_flops - spare_flops
     plain = [name for name, (master, _) in netlist.instances.items()
-             if master in cells and cells[master].state and name not in scan_flops]
+             if master in cells and cells[master].state and name not in all_scan_flops]
     if plain:
         faults.append(f"{len(plain)} flops without scan, first {plain[0]}")
 
@@ -379,11 +383,14 @@ def main():
         progress(f"chain {index}: {len(chain.flops)} flops, {chain.buffers} buffers, {chain.inverters} inverters, {polarity}")
         chains.append(chain)
 
-    # Every scan flop sits on exactly one chain
+    # Every scan flop sits on exactly one chain, and no spare flop on any
     orphans = sorted(scan_flops - set(owner))
     if orphans:
         faults.append(f"{len(orphans)} scan flops on no chain, first {orphans[0]}")
-    progress(f"{len(owner)} of {len(scan_flops)} scan flops on {args.chains} chains")
+    chained_spares = sorted(spare_flops & set(owner))
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops on a chain, first {chained_spares[0]}")
+    progress(f"{len(owner)} of {len(scan_flops)} scan flops on {args.chains} chains, {len(spare_flops)} spare flops apart")
 
     # Write the chain table and the order of every chain
     with open(out / "chains.tsv", "w") as summary:
