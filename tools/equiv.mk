@@ -40,8 +40,8 @@ equiv:
 	@cmp -s $(EQUIV_DIR)/in/synth/1_synth.v $(BUILD)/1_synth.v \
 	  || echo "equiv: note, the stages come from a netlist other than $(BUILD)/1_synth.v and guide less"
 
-	@echo "equiv: $(EQUIV_NETLIST) copied without scan_out"
-	@python3 tools/equiv_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/final.v --top $(DESIGN) --remove-port scan_out \
+	@echo "equiv: $(EQUIV_NETLIST) copied without scan_out, clock gate clones folded into their gates"
+	@python3 tools/equiv_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/final.v --top $(DESIGN) --remove-port scan_out --merge-clones \
 	  || { echo "equiv: FAIL, netlist not copied"; exit 1; }
 	@sed -e "s|@TOP@|$(DESIGN)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	  -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@RSS@|$(EQUIV_RSS_GB)|" tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
