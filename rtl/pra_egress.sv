@@ -62,7 +62,7 @@ module pra_egress
   logic read_bank;
   logic return_bank;
 
-  logic [BEAT_W-1:0] fifo_data [FIFO_DEPTH];
+  wire [BEAT_W-1:0] fifo_data [FIFO_DEPTH];
   logic [1:0] fifo_write_pointer;
   logic [1:0] fifo_read_pointer;
   logic [2:0] fifo_count;
@@ -182,6 +182,10 @@ module pra_egress
   assign fifo_write_data = bank_return ? fb_read_data[return_bank*BEAT_W +: BEAT_W] : beat;
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic [BEAT_W-1:0] data;
+
+    assign fifo_data[entry] = data;
+
     pra_clock_gate u_gate (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -191,7 +195,7 @@ module pra_egress
     );
 
     always_ff @(posedge fifo_clk[entry]) begin
-      fifo_data[entry] <= fifo_write_data;
+      data <= fifo_write_data;
     end
   end
 

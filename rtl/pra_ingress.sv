@@ -49,8 +49,8 @@ module pra_ingress
   logic capture_valid;
   logic [BEAT_W-1:0] capture_data;
   logic capture_level_ok;
-  logic [BEAT_W-1:0] fifo_data [FIFO_DEPTH];
-  logic fifo_level_ok [FIFO_DEPTH];
+  wire [BEAT_W-1:0] fifo_data [FIFO_DEPTH];
+  wire fifo_level_ok [FIFO_DEPTH];
   logic [1:0] fifo_count;
   logic [1:0] fifo_fill_index;
   logic [2:0] fifo_count_next;
@@ -99,8 +99,8 @@ module pra_ingress
   logic [4:0] ring_read_pointer;
   logic [4:0] ring_used;
   logic ring_space;
-  logic [95:0] ring_words [RING_DEPTH];
-  logic ring_levels [RING_DEPTH];
+  wire [95:0] ring_words [RING_DEPTH];
+  wire ring_levels [RING_DEPTH];
 
   // prefix-tree feed and results
   logic beat_valid;
@@ -116,15 +116,15 @@ module pra_ingress
   logic [QTY_W-1:0] tree_quantity;
 
   // descriptors
-  logic [AGG_W-1:0] slot_aggressor [LEVEL_SLOTS];
-  logic [COUNT_W-1:0] slot_count [LEVEL_SLOTS];
-  logic [QTY_W-1:0] slot_min_lot [LEVEL_SLOTS];
-  logic [QTY_W-1:0] slot_quantum [LEVEL_SLOTS];
-  logic [FRAC_W-1:0] slot_fraction [LEVEL_SLOTS];
-  logic [AGG_W-1:0] slot_total [LEVEL_SLOTS];
-  logic slot_top_found [LEVEL_SLOTS];
-  logic [7:0] slot_top_position [LEVEL_SLOTS];
-  logic [QTY_W-1:0] slot_top_quantity [LEVEL_SLOTS];
+  wire [AGG_W-1:0] slot_aggressor [LEVEL_SLOTS];
+  wire [COUNT_W-1:0] slot_count [LEVEL_SLOTS];
+  wire [QTY_W-1:0] slot_min_lot [LEVEL_SLOTS];
+  wire [QTY_W-1:0] slot_quantum [LEVEL_SLOTS];
+  wire [FRAC_W-1:0] slot_fraction [LEVEL_SLOTS];
+  wire [AGG_W-1:0] slot_total [LEVEL_SLOTS];
+  wire slot_top_found [LEVEL_SLOTS];
+  wire [7:0] slot_top_position [LEVEL_SLOTS];
+  wire [QTY_W-1:0] slot_top_quantity [LEVEL_SLOTS];
 
   // gated clocks
   logic capture_clk;
@@ -170,7 +170,12 @@ module pra_ingress
 
   // Gate each entry by its load or shift
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic [BEAT_W-1:0] data;
+    logic level_ok;
+
     assign fifo_load[entry] = capture_valid && fifo_fill_index == 2'(entry);
+    assign fifo_data[entry] = data;
+    assign fifo_level_ok[entry] = level_ok;
 
     pra_clock_gate u_gate (
       .clk         (clk),
@@ -183,17 +188,17 @@ module pra_ingress
     if (entry + 1 < FIFO_DEPTH) begin : g_shift
       always_ff @(posedge fifo_clk[entry]) begin
         if (fifo_load[entry]) begin
-          fifo_data[entry] <= capture_data;
-          fifo_level_ok[entry] <= capture_level_ok;
+          data <= capture_data;
+          level_ok <= capture_level_ok;
         end else begin
-          fifo_data[entry] <= fifo_data[entry + 1];
-          fifo_level_ok[entry] <= fifo_level_ok[entry + 1];
+          data <= fifo_data[entry + 1];
+          level_ok <= fifo_level_ok[entry + 1];
         end
       end
     end else begin : g_last
       always_ff @(posedge fifo_clk[entry]) begin
-        fifo_data[entry] <= capture_data;
-        fifo_level_ok[entry] <= capture_level_ok;
+        data <= capture_data;
+        level_ok <= capture_level_ok;
       end
     end
   end
@@ -390,6 +395,12 @@ module pra_ingress
 
   // Gate each ring entry by its write
   for (genvar entry = 0; entry < RING_DEPTH; entry++) begin : g_ring
+    logic [95:0] word;
+    logic level;
+
+    assign ring_words[entry] = word;
+    assign ring_levels[entry] = level;
+
     pra_clock_gate u_gate (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -399,8 +410,8 @@ module pra_ingress
     );
 
     always_ff @(posedge ring_clk[entry]) begin
-      ring_words[entry] <= push_word;
-      ring_levels[entry] <= header_kind == KIND_LEVEL && header_level_ok;
+      word <= push_word;
+      level <= header_kind == KIND_LEVEL && header_level_ok;
     end
   end
 
@@ -419,6 +430,18 @@ module pra_ingress
 
   // Copy the class entry into the descriptor, one gate a slot
   for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_header
+    logic [AGG_W-1:0] aggressor;
+    logic [COUNT_W-1:0] count;
+    logic [QTY_W-1:0] min_lot;
+    logic [QTY_W-1:0] quantum;
+    logic [FRAC_W-1:0] fraction;
+
+    assign slot_aggressor[slot] = aggressor;
+    assign slot_count[slot] = count;
+    assign slot_min_lot[slot] = min_lot;
+    assign slot_quantum[slot] = quantum;
+    assign slot_fraction[slot] = fraction;
+
     pra_clock_gate u_gate (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -428,11 +451,11 @@ module pra_ingress
     );
 
     always_ff @(posedge slot_header_clk[slot]) begin
-      slot_aggressor[slot] <= header_aggressor;
-      slot_count[slot] <= header_count;
-      slot_min_lot[slot] <= table_min_lot;
-      slot_quantum[slot] <= table_quantum;
-      slot_fraction[slot] <= table_fraction;
+      aggressor <= header_aggressor;
+      count <= header_count;
+      min_lot <= table_min_lot;
+      quantum <= table_quantum;
+      fraction <= table_fraction;
     end
   end
 
@@ -463,6 +486,16 @@ module pra_ingress
 
   // Store the level results, one gate a slot
   for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_result
+    logic [AGG_W-1:0] total;
+    logic top_found;
+    logic [7:0] top_position;
+    logic [QTY_W-1:0] top_quantity;
+
+    assign slot_total[slot] = total;
+    assign slot_top_found[slot] = top_found;
+    assign slot_top_position[slot] = top_position;
+    assign slot_top_quantity[slot] = top_quantity;
+
     pra_clock_gate u_gate (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -472,10 +505,10 @@ module pra_ingress
     );
 
     always_ff @(posedge slot_result_clk[slot]) begin
-      slot_total[slot] <= tree_total;
-      slot_top_found[slot] <= tree_found;
-      slot_top_position[slot] <= tree_position;
-      slot_top_quantity[slot] <= tree_quantity;
+      total <= tree_total;
+      top_found <= tree_found;
+      top_position <= tree_position;
+      top_quantity <= tree_quantity;
     end
   end
 
