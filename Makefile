@@ -166,7 +166,7 @@ route-usage: $(BUILD)/6_final.gds
 
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck \
-  handoff pin-check-bad view-check-bad
+  handoff pin-check-bad view-check-bad gate-timing
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
 

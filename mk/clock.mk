@@ -3,7 +3,7 @@
 CLOCK_DIR ?= $(BUILD)/clock
 CLOCK_CORNERS := ss tt ff
 
-.PHONY: clock-check clock-check-bad
+.PHONY: clock-check clock-check-bad gate-timing
 
 # List the register clock arrivals, one session per corner, then check them
 clock-check: $(BUILD)/6_final.gds
@@ -27,3 +27,10 @@ clock-check-bad:
 	  echo "clock-check-bad: FAIL, exit $$code on the damaged set"; \
 	  exit 1; \
 	fi
+
+# Enable setup slack of every clock gate at SS, its clones taken together
+gate-timing: $(BUILD)/6_final.gds
+	@mkdir -p $(CLOCK_DIR)
+	FLOW_BUILD=$(BUILD) CLOCK_CORNER=ss CLOCK_DIR=$(CLOCK_DIR) $(call layout,flow/gate_timing.tcl,$(CLOCK_DIR)/gate_timing_ss.log)
+	@grep -E "^gate: " $(CLOCK_DIR)/gate_timing_ss.log
+	@tail -n +2 $(CLOCK_DIR)/gate_timing_ss.csv | sort -t, -k3 -g | head -n 12

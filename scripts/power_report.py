@@ -423,6 +423,9 @@ def trace_clock(instances, views, clock_port):
 # Breakdown of one run
 
 def unit_of(name):
+    # Spare cells stand together, apart from the units of the function
+    if name.startswith("spare_"):
+        return "spares"
     return name.split(".")[0]
 
 
@@ -751,7 +754,7 @@ def tables_of(runs, top):
         ordered(runs, lambda run: run["units"], "power_mw"),
         [("flops", "Flops", "count", True), ("gated_flops", "Gated flops", "count", False),
          ("power_mw", "Power mW", "mw", True), ("uw_per_flop", "uW per flop", "uw", True)],
-        "A unit is the top-level instance that the flop's name begins with."))
+        "A unit is the top-level instance that the flop's name begins with, and the spare flops form one."))
 
     # Register groups
     tables.append(build_table(
