@@ -162,3 +162,15 @@ kept in ``runs/``.
        only once the patch applied with no rejects.
      - ``make eco-source`` with a damaged patch stops with rejects, and the
        old copy is not used.
+   * - R16
+     - Release 1.2. A reset in mid-traffic with ``out_valid`` low: in the
+       cycles of the reset window ``out_data`` changes every cycle (17
+       changes in one window of a random run), while the interface said that
+       it holds its last beat while ``out_valid`` is low.
+     - low
+     - No design change. Every clock gate is open in reset, so the output
+       register loads in the window, as in release 1.1. interface.rst now
+       says that ``out_data`` holds outside the reset window only.
+     - A comparison of release 1.1 and release 1.2 at every port on the same
+       random streams with resets every 97 to 2,000 cycles, in which the two
+       agreed cycle for cycle (``runs/13_release12.rst``).

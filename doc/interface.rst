@@ -34,7 +34,9 @@ edge of ``clk`` at which both valid and ready are high. A sender must hold a
 beat and its valid until it is taken, and a receiver may raise or drop ready
 at any time. Note that ``in_ready`` can be high while ``in_valid`` is low.
 A data output is not defined while its valid is low. From release 1.2,
-``out_data`` holds the last beat that it carried there.
+``out_data`` holds the last beat that it carried there, outside the reset
+window. Within the window every clock gate is open, so the output register
+keeps loading and ``out_data`` is not defined there.
 
 Ingress stream
 --------------
