@@ -14,6 +14,65 @@ slack at FF, and the views are those that ``make handoff`` built from the same
 routed database.
 
 
+Release 1.2
+-----------
+
+Release 1.2 is a power re-spin of release 1.1 with the same function. Its
+logic power on the sign-off workload (``test=workload,seed=6`` at TT) is
+26.7 mW against release 1.1's 35.6 mW, and the block's total with the SRAMs
+is 94.9 mW against 103.9 mW (run 13, ``runs/13_release12.rst``). The static
+IR drop is 1.43% (VSS). The saving
+comes from clock gates over the data registers that release 1.1 kept on the
+free clock, so the current drawn at the clock edge falls with it. Budget the
+block's supply with the new figure.
+
+The block also carries 60 clusters of spare cells for metal-only fixes, 840
+spare gates and flops and 120 tie cells, all named ``spare_*``. Their inputs
+are tied and their outputs open, no spare flop is on a scan chain or on the
+clock, and they are counted apart from the function's cells
+(``doc/plan.rst``, Spare cells). You need do nothing about them. They appear
+in the netlist and in the SPEF as unconnected cells.
+
+What stays as in release 1.1:
+
+- the outline, 222.048 x 138.780 um, and every pin with its name, direction,
+  layer, shape and place, so also the order of the pins along each edge.
+  ``make handoff`` compares the hand-off LEF with release 1.1's pins and fails
+  on any difference (see Outline and pins).
+- the port budgets of both modes and the limits that the block relies on.
+  The resolved constraints differ from release 1.1's only in their numbers,
+  because the mean register arrival moves with the clock tree. Take the
+  resolved files of the release that you integrate.
+
+What changes in the views:
+
+- The Liberty views now carry the block's derates in their clock-tree and
+  clock-to-output arcs as well as in their checks (see Timing views). Leave
+  the block's instance out of your own cell derate, or those arcs are derated
+  twice.
+- Each corner has a second Liberty view, of the shift mode,
+  ``batfish_pra_shift_ss.lib`` to ``batfish_pra_shift_ff.lib``.
+
+On release 1.1's layout the derates move the views' figures as below, at a
+40 ps edge on ``clk`` and 10 fF outside each output.
+
+========================================  ==================  ==================
+Figure (Liberty, SS)                      Without derates     With derates
+========================================  ==================  ==================
+Clock insertion, earliest and latest      253.7, 360.1 ps     241.0, 378.1 ps
+``in_ready`` clock to output              625.4 ps            656.7 ps
+Fill egress clock to output, worst        617.0 ps            647.8 ps
+Fill egress clock to output, earliest     493.7 ps            469.0 ps
+Market data out clock to output, worst    564.5 ps            592.8 ps
+========================================  ==================  ==================
+
+The setup and hold checks, the minimum period and the pulse widths are the
+same in both. Both columns were read by ``scripts/liberty_summary.py``, which
+now adds each output pin's own capacitance to the 10 fF, as a timer does, so
+release 1.1's worst fill egress arc reads 617.0 ps here and 616.1 ps in the
+table of release 1.1.
+
+
 Release 1.1
 -----------
 
@@ -120,6 +179,32 @@ The obstructions cover M1 to M9 shape by shape (18,473 rectangles), so you can
 route over the block only where its own M8 and M9 mesh leaves room. Another
 56,691 obstruction rectangles lie on the threshold-voltage implant layers.
 
+``make pin-check`` compares the pins of the hand-off LEF with release 1.1's,
+and ``make handoff`` runs the same comparison after it writes the LEF. The
+check reads the outline, the name, direction, use, layer and shape of every
+pin, the 172 supply shapes, and the order of the signal pins along each edge,
+from west to east on the north and south edges and from south to north on the
+west and east edges. A shape may differ by at most 0.5 nm. The reference,
+``tests/cases/pins/release11.pins``, was written by ``scripts/check_pins.py``
+from the LEF that ``make eco-handoff`` built in a checkout of commit
+``5b217cc``, and its header gives the command. The LEF of release 1.1 itself
+passes::
+
+    check_pins: north, 277 pins in the released order
+    check_pins: south, 274 pins in the released order
+    check_pins: west, 513 pins in the released order
+    check_pins: east, 513 pins in the released order
+    check_pins: PASS, outline, 1577 signal pins and 172 supply shapes as released
+
+``make pin-check-bad`` moves ``out_data[17]`` by 0.768 um along the south edge
+in a copy of the LEF, and passes only if the check rejects it. On release
+1.1's LEF::
+
+    check_pins:   out_data[17] moved by +0.768, +0.000 um to 75.648 0 75.68 0.069
+    check_pins:   south order differs from place 28: out_data[55] out_data[76] out_data[5], released out_data[17] out_data[55] out_data[76]
+    check_pins: FAIL, 2 differences from the released pins
+    pin-check-bad: rejected as it must be
+
 
 Clock
 -----
@@ -130,7 +215,7 @@ taps, and every register, clock gate and SRAM hangs on it. The SRAMs are on
 an early tap. At FF their clock pins arrive 22 to 44 ps before the mean of the
 flops, so the earliest sink in the block is an SRAM.
 
-.. list-table:: Clock insertion from the ``clk`` pin (run 08)
+.. list-table:: Clock insertion from the ``clk`` pin (run 08 unless named)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -142,6 +227,11 @@ flops, so the earliest sink in the block is an SRAM.
      - 253.7 to 358.4 ps
      - 184.2 to 262.5 ps
      - 143.4 to 206.7 ps
+   * - Liberty view of release 1.2's flow on release 1.1's layout, early and
+       late derates, 40 ps edge at ``clk``
+     - 241.0 to 378.1 ps
+     - 175.0 to 275.7 ps
+     - 136.3 to 217.0 ps
    * - Flops with the 5% late derate (``make clock-check``)
      - 344.1 to 373.8 ps
      - 244.0 to 270.3 ps
@@ -157,7 +247,10 @@ flops, so the earliest sink in the block is an SRAM.
 
 The port-register skew limit is 38.8 ps (5% of the period). If you balance
 your tree to the block, use the Liberty view's clock-tree arcs of the same
-corner, and note that they carry no on-chip variation derate.
+corner. They carry the block's derates, the earliest sink at the early factor
+(0.95) and the latest at the late one (1.05), so their spread is wider than
+the tree's own. A timer reports them as the block's internal latency and does
+not derate them again.
 
 
 Port budgets
@@ -299,8 +392,10 @@ Timing views
 ------------
 
 Each Liberty view holds one cell, ``batfish_pra``, written from the routed
-layout with one corner loaded and the functional constraints of that corner,
-less the input drivers. It carries:
+layout with one corner loaded and the resolved constraints of one mode at that
+corner, less the input drivers. ``batfish_pra_ss.lib``, ``_tt.lib`` and
+``_ff.lib`` are the functional views, and ``batfish_pra_shift_ss.lib``,
+``_tt.lib`` and ``_ff.lib`` the shift views. Each carries:
 
 - on ``clk``: the minimum period, the minimum pulse width, and the clock
   insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
@@ -308,54 +403,212 @@ less the input drivers. It carries:
 - on each output: ``rising_edge`` arcs from ``clk``, the late one plain and
   the early one under ``sdf_cond``.
 
-The setup and hold checks include the block's own 5% derate (10% on the
-SRAMs). The clock-tree and clock-to-output arcs carry no derate, and the
-minimum period includes the 23 ps setup uncertainty. ``scan_en`` has no arc,
-because the functional mode holds it at 0, and no view covers the shift mode.
-Its budgets are in the ``shift`` SDCs.
+Every arc includes the block's own derates: 0.95 early and 1.05 late on cells
+and nets, and 0.90 and 1.10 on the SRAM cells. The minimum period includes the
+23 ps setup uncertainty. Because the clock-to-output arcs already hold the
+derate, leave the block's instance out of your own cell derate, for an
+instance ``u_pra``::
 
-``scripts/liberty_summary.py`` prints what the three views carry at a 40 ps
-edge on ``clk``, 20 ps edges on the inputs and 10 fF on each output. For each
-interface it gives the median pin (typ) and the worst pin, in ps. For the
-outputs, the last column is the earliest clock-to-output of the early arcs,
-which your hold checks need. The printout for run 08::
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_pra]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_pra]
 
-    corner  insertion min max  minimum period
-    ss        253.7   358.4    755.4
-    tt        184.2   262.5    542.2
-    ff        143.4   206.7    429.3
-    inputs            corner  pins  setup typ worst  hold typ worst
-    book ingress      ss       258    -21.7    66.3    149.8   225.0
-    book ingress      tt       258    -35.6    15.0    115.2   163.2
-    book ingress      ff       258    -38.3    -8.4     96.8   129.8
-    out_ready         ss         1     13.1    13.1    238.7   238.7
-    out_ready         tt         1      7.0     7.0    170.4   170.4
-    out_ready         ff         1      8.7     8.7    132.4   132.4
-    market data in    ss       513    -44.7   -13.4    163.5   220.6
-    market data in    tt       513    -52.1   -32.8    129.3   166.8
-    market data in    ff       513    -49.9   -36.9    111.1   137.6
-    scan_en           ss         1  none             none  (0 pins checked)
-    scan_en           tt         1  none             none  (0 pins checked)
-    scan_en           ff         1  none             none  (0 pins checked)
-    scan_in           ss        16    -28.9    28.6    155.2   203.9
-    scan_in           tt        16    -38.7    -7.3    120.4   152.8
-    scan_in           ff        16    -38.9   -22.1     99.3   126.1
-    outputs           corner  pins  clock to output typ worst  earliest
-    in_ready          ss         1    605.2   605.2              560.7
-    in_ready          tt         1    420.4   420.4              398.5
-    in_ready          ff         1    314.9   314.9              302.2
-    fill egress       ss       257    550.7   608.4              492.1
-    fill egress       tt       257    379.6   417.9              344.6
-    fill egress       ff       257    283.0   307.8              260.1
-    market data out   ss       513    523.9   557.2              462.7
-    market data out   tt       513    365.7   387.5              327.5
-    market data out   ff       513    274.9   290.2              248.7
-    scan_out          ss        16    511.2   550.9              468.4
-    scan_out          tt        16    357.8   387.8              327.6
-    scan_out          ff        16    269.8   294.0              247.4
+OpenSTA takes an instance's derate over the design's. Timed at a top that
+holds only the SS view, with the 5% derates set for the whole design, the
+late arc of ``in_ready`` read 673.5 ps without these two lines and 641.4 ps
+with them. The clock-tree arcs are internal latency, which the timer does not
+derate in either case.
+
+How the derates get into the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` puts the derates into the setup and hold checks, the
+minimum period and the pulse width, but it writes the clock-tree and
+clock-to-output arcs from underated delays. Release 1.1's views carry no
+derate there for that reason. The same arcs came out, byte for byte, with the
+derates set for the whole design, set separately with ``-clock`` and
+``-data``, set on every instance and net, and removed. Every delay on those
+paths carries the same factor, because none of them passes through an SRAM,
+so ``scripts/view_derate.py`` scales the delay tables of those arcs by 1.05
+(late) and 0.95 (early) in the view that ``write_timing_model`` wrote, and
+leaves their transition tables as they are.
+
+In the same session, ``flow/handoff.tcl`` records the derated arrival of every
+output, rising and falling, and the earliest and latest clock arrival at the
+registers and SRAMs. The script then evaluates each scaled arc at a zero
+transition on ``clk`` and 10 fF outside each output, the load of the
+constraints, and fails if any differs from the timer by more than 1 ps. Note
+that a timer adds the output pin's own capacitance, which stands for the
+block's wire to its driver, to your load. The differences that remain come
+from the linear interpolation of the tables between their load points. In the
+table below the timer's insertion comes from ``report_clock_latency`` and its
+clock-to-output from ``report_checks``, at a rising edge on ``clk`` and the
+worst output edge.
+
+.. list-table:: View arcs against the timer's derated paths, release 1.1's layout (ps)
+   :header-rows: 1
+   :widths: 28 8 16 16 16
+
+   * - Arc
+     - Corner
+     - Timer
+     - View as written
+     - View with derates
+   * - Latest clock insertion
+     - SS
+     - 362.78
+     - 345.50
+     - 362.77
+   * - Earliest clock insertion (an SRAM)
+     - SS
+     - 227.14
+     - 239.10
+     - 227.15
+   * - ``in_ready``, late
+     - SS
+     - 641.22
+     - 610.85
+     - 641.39
+   * - ``in_ready``, early
+     - SS
+     - 534.02
+     - 561.76
+     - 533.67
+   * - ``out_data[100]``, late
+     - SS
+     - 571.67
+     - 544.88
+     - 572.13
+   * - ``out_data[100]``, early
+     - SS
+     - 479.87
+     - 504.89
+     - 479.65
+   * - Latest clock insertion
+     - TT
+     - 262.06
+     - 249.58
+     - 262.06
+   * - Earliest clock insertion
+     - TT
+     - 162.64
+     - 171.20
+     - 162.64
+   * - ``in_ready``, late
+     - TT
+     - 441.67
+     - 420.79
+     - 441.83
+   * - ``in_ready``, early
+     - TT
+     - 377.22
+     - 396.92
+     - 377.07
+   * - Latest clock insertion
+     - FF
+     - 206.30
+     - 196.47
+     - 206.29
+   * - Earliest clock insertion
+     - FF
+     - 126.54
+     - 133.20
+     - 126.54
+   * - ``in_ready``, late
+     - FF
+     - 330.15
+     - 314.56
+     - 330.29
+   * - ``in_ready``, early
+     - FF
+     - 286.02
+     - 300.84
+     - 285.80
+
+Over all 787 outputs and both edges, the views as written differed from the
+timer by up to 30.4 ps at SS, 20.9 ps at TT and 15.6 ps at FF. With the
+derates the largest differences are 0.65 ps at SS, 0.46 ps at TT and 0.38 ps
+at FF, and 0.01 ps on the clock insertion. ``make view-check-bad`` runs the
+check on the SS view as written, which it must reject::
+
+    view_derate: early output  largest difference +28.75 ps at in_ready cell_rise (view 585.18, timer 556.43)
+    view_derate: insertion     largest difference -18.20 ps at clk cell_fall (view 363.99, timer 382.19)
+    view_derate: late output   largest difference -30.37 ps at in_ready cell_rise (view 610.85, timer 641.22)
+    view_derate: FAIL, 3152 arcs differ from the timer by more than 1.0 ps
+    view-check-bad: rejected as it must be
+
+The views were also timed once at a top that holds only the block, in OpenSTA,
+with the resolved constraints of their corner less the input drivers and with
+the instance left out of the derate. Against the flat timing of the routed
+netlist under the same constraints, every output slack agreed within 0.65 ps
+in the functional mode at SS, TT and FF and in the shift mode at SS and FF,
+and every input slack within 0.01 ps, except
+the setup slack of ``out_ready``. That one is 2.8 ps larger in the view at SS
+(16.7 against 13.8 ps) and 0.7 ps larger at TT, so allow 3 ps on it at SS.
+This run is not part of ``make handoff``.
+
+Shift views
+~~~~~~~~~~~
+
+The shift views are written the same way from the ``shift`` SDCs, which hold
+``scan_en`` at 1 and run ``clk`` at 10 ns. Use them with the resolved
+``shift`` SDC of the same corner. They differ from the functional views only
+in the minimum period (by 0.001 ps) and in the clock gates' minimum pulse
+width (by 0.4 ps at SS). The scan flops' checks on D do not depend on
+``scan_en`` in the cell library, so the timer keeps the functional paths in
+shift mode, as sign-off does, and the clock gates pass ``clk`` with either
+enable. The views therefore carry the same checks on the functional inputs
+as the functional views. At 10 ns these leave more than 7.5 ns of setup slack
+(see Port budgets). ``scan_en`` has no arc in either view, because each mode
+holds it constant, and no view times a change of mode.
+
+Summary of the views
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/liberty_summary.py`` prints what the views carry at a 40 ps edge on
+``clk``, 20 ps edges on the inputs and 10 fF outside each output, to which it
+adds each output pin's own capacitance. For each interface it gives the
+median pin (typ) and the worst pin, in ps. For the outputs, the last column is
+the earliest clock-to-output of the early arcs, which your hold checks need.
+The shift views print the same figures as the functional views. The printout
+for the functional views of release 1.1's layout, written by release 1.2's
+flow::
+
+    view      insertion min max  minimum period
+    func ss     241.0   378.1    755.4
+    func tt     175.0   275.7    542.2
+    func ff     136.3   217.0    429.3
+    inputs            view      pins  setup typ worst  hold typ worst
+    book ingress      func ss    258    -21.7    66.3    149.8   225.0
+    book ingress      func tt    258    -35.6    15.0    115.2   163.2
+    book ingress      func ff    258    -38.3    -8.4     96.8   129.8
+    out_ready         func ss      1     17.1    17.1    238.8   238.8
+    out_ready         func tt      1      9.8     9.8    170.4   170.4
+    out_ready         func ff      1     10.3    10.3    132.4   132.4
+    market data in    func ss    513    -44.7   -13.4    163.5   220.6
+    market data in    func tt    513    -52.1   -32.8    129.3   166.8
+    market data in    func ff    513    -49.9   -36.9    111.1   137.6
+    scan_en           func ss      1  none             none  (0 pins checked)
+    scan_en           func tt      1  none             none  (0 pins checked)
+    scan_en           func ff      1  none             none  (0 pins checked)
+    scan_in           func ss     16    -28.9    28.6    155.2   203.9
+    scan_in           func tt     16    -38.7    -7.3    120.4   152.8
+    scan_in           func ff     16    -38.9   -22.1     99.3   126.1
+    outputs           view      pins  clock to output typ worst  earliest
+    in_ready          func ss      1    656.7   656.7              547.5
+    in_ready          func tt      1    455.4   455.4              389.4
+    in_ready          func ff      1    341.0   341.0              295.5
+    fill egress       func ss    257    581.7   647.8              469.0
+    fill egress       func tt    257    400.7   446.3              328.4
+    fill egress       func ff    257    298.6   330.3              247.7
+    market data out   func ss    513    561.5   592.8              450.2
+    market data out   func tt    513    391.7   412.0              318.8
+    market data out   func ff    513    294.4   308.6              241.6
+    scan_out          func ss     16    542.5   582.5              446.5
+    scan_out          func tt     16    380.5   409.7              312.4
+    scan_out          func ff     16    287.0   310.3              235.8
 
 The inputs need a large hold time against the edge at ``clk``, because the
-block's registers are clocked about 250 to 360 ps after it at SS. Your tree
+block's registers are clocked about 240 to 380 ps after it at SS. Your tree
 must deliver ``clk`` to the block early by about its insertion delay, as for
 any hard block, or the neighbours' registers must be clocked late to match.
 
@@ -457,13 +710,17 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/batfish_pra/handoff/`` from
-the routed database, without rebuilding the layout. It took about 12 minutes
-on 4 threads for run 08. It fails if a loop check fails, if a resolved SDC
-changes a port slack, or if the LEF or a Liberty view misses a pin, an edge,
-the obstructions, a supply or an interface group. Its logs and the compared
-slack lists are in ``work/``.
+the routed database, without rebuilding the layout. The recipe stands in
+``mk/handoff.mk``. It took about 12 minutes on 4 threads for run 08, and 10
+minutes on 4 threads for release 1.1's layout with the shift views added. It
+fails if a loop check fails, if a resolved SDC changes a port slack, if a
+Liberty arc differs from the timer by more than 1 ps, if a pin differs from
+release 1.1's, or if the LEF or a Liberty view misses a pin, an edge, the
+obstructions, a supply or an interface group. Its logs, the compared slack
+lists, the views as the tool wrote them (``*_raw.lib``) and the timer's
+arrivals (``*_arrivals.txt``) are in ``work/``.
 
-.. list-table:: Views (run 08)
+.. list-table:: Views (run 08, the timing views of release 1.1's layout)
    :header-rows: 1
    :widths: 22 38 28 12
 
@@ -487,10 +744,15 @@ slack lists are in ``work/``.
      - ``batfish_pra.spef``
      - ``flow/handoff.tcl``
      - 61.6 MB
-   * - Timing
+   * - Timing, functional mode
      - ``batfish_pra_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``flow/handoff.tcl``, one session a corner
-     - 4.1 to 4.2 MB each
+     - ``flow/handoff.tcl``, one session a mode and corner, then
+       ``scripts/view_derate.py``
+     - 4.2 to 4.3 MB each
+   * - Timing, shift mode
+     - ``batfish_pra_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the same
+     - 4.2 to 4.3 MB each
    * - Constraints
      - ``batfish_pra_func_ss.sdc`` to ``batfish_pra_shift_ff.sdc``, six
        files
@@ -621,7 +883,14 @@ Open items
 
 - Every SRAM figure, and the power and IR figures, rest on typical-only views
   and the locked SRAM powers, so they are estimates.
-- No Liberty view covers the shift mode, and ``scan_en`` carries no arc.
+- ``scan_en`` carries no arc in either Liberty view, and no view times a
+  change between the functional and the shift mode.
+- The Liberty views get their clock-tree and clock-to-output derates from a
+  script that edits the generated views, because the tool writes those arcs
+  without them. The script is held to the timer within 1 ps.
+- The setup check of ``out_ready`` in the SS view is 2.8 ps more lenient than
+  the flat timing of the netlist. That comparison at a top was run once and is
+  not part of ``make handoff``.
 - The output budgets count from the late arrival at the reference register,
   as sign-off timed them (see Port budgets).
 - DRC was judged on samples of 65 of the die's 322 windows.
@@ -637,4 +906,6 @@ Limits the block relies on
   ingress beats once its level slots and buffers are full, and loses nothing.
 - The gateway takes every market-data beat.
 - ``scan_en`` is held at 0 in functional mode.
+- Your timer leaves the block's instance out of its cell derate, because the
+  Liberty views already carry the block's.
 - Each rail is fed at a bump pitch of 50 um or less.

@@ -8,35 +8,41 @@ the clock tree, hold is timed with an ideal clock and is not repaired.
 Overflow is that of global routing, and DRC counts the router's violations.
 Area is standard-cell area without taps and fill.
 
-=====  ==========  ========  ======  =======  =========  =====  ==========  ======
-Run    Stage       WNS       TNS     Hold     Overflow   DRC    Area (um2)  Cells
-=====  ==========  ========  ======  =======  =========  =====  ==========  ======
-01     synthesis   -36 [1]   --      --       --         --     9,351       65,009
-02a    placement   +13.7     0       -10.5    --         --     --          72,338
-02b    placement   +19.8     0       -10.1    --         --     --          73,029
-03a    routing     -162.8    -445.8  +10.2    not kept   0      --          81,211
-03b    routing     +2.3      0       +9.6     1,366 [2]  0      11,871      80,362
-04     sign-off    +8.9 [3]  0       +5.7     --         99 [4] 11,870      80,362
-05     routing     +12.2     0       +10.0    --         0      --          82,152
-06     routing     +1.2      0       +9.1     --         0      --          80,143
-06s    sign-off    +7.5 [3]  0       +8.1     --         0      11,829      80,143
-07     routing     +2.2      0       +10.2    --         0      11,722      77,814
-07s    sign-off    +7.0 [3]  0       +10.1    --         0      11,722      77,814
-08a    routing     +15.4     0       +10.6    --         4 [5]  --          77,691
-08b    routing     +15.4     0       +13.1    --         0      --          77,723
-08     routing     +7.5      0       +13.0    --         0      --          78,632
-08s    sign-off    +11.2 [3] 0       +12.6    --         0      11,779      78,632
-11     ECO 1       +7.0      0       +10.7    --         0      11,810      78,818
-11s    sign-off    +11.2 [3] 0       +10.2    --         0      11,810      78,818
-=====  ==========  ========  ======  =======  =========  =====  ==========  ======
+===  =========  =========  ======  =====  =========  ======  ==========  ======
+Run  Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
+===  =========  =========  ======  =====  =========  ======  ==========  ======
+01   synthesis  -36 [1]    --      --     --         --      9,351       65,009
+02a  placement  +13.7      0       -10.5  --         --      --          72,338
+02b  placement  +19.8      0       -10.1  --         --      --          73,029
+03a  routing    -162.8     -445.8  +10.2  not kept   0       --          81,211
+03b  routing    +2.3       0       +9.6   1,366 [2]  0       11,871      80,362
+04   sign-off   +8.9 [3]   0       +5.7   --         99 [4]  11,870      80,362
+05   routing    +12.2      0       +10.0  --         0       --          82,152
+06   routing    +1.2       0       +9.1   --         0       --          80,143
+06s  sign-off   +7.5 [3]   0       +8.1   --         0       11,829      80,143
+07   routing    +2.2       0       +10.2  --         0       11,722      77,814
+07s  sign-off   +7.0 [3]   0       +10.1  --         0       11,722      77,814
+08a  routing    +15.4      0       +10.6  --         4 [5]   --          77,691
+08b  routing    +15.4      0       +13.1  --         0       --          77,723
+08   routing    +7.5       0       +13.0  --         0       --          78,632
+08s  sign-off   +11.2 [3]  0       +12.6  --         0       11,779      78,632
+11   ECO 1      +7.0       0       +10.7  --         0       11,810      78,818
+11s  sign-off   +11.2 [3]  0       +10.2  --         0       11,810      78,818
+13a  sign-off   -3.0 [3]   -6.7    +15.0  --         0       --          75,860
+13b  sign-off   +15.8 [3]  0       +14.9  --         0       --          78,867
+13c  sign-off   +2.2 [3]   0       +13.2  --         0       --          78,492
+13g  sign-off   +12.9 [3]  0       +10.0  --         0       --          77,599
+13   routing    +12.5      0       +9.1   --         0       --          75,789
+13s  sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
+===  =========  =========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
 
 [2] Overflow left by incremental global routing after repair, about 8% of the
 die over capacity. Detailed routing closed it.
 
-[3] Sign-off's own timing on extracted parasitics of runs 03b, 06, 07, 08
-and 11.
+[3] Sign-off's own timing on extracted parasitics of runs 03b, 06, 07, 08,
+11 and 13. Runs 13a to 13g were timed with ``--only power,slack``.
 
 [4] Sign-off DRC markers outside the stock rules, on the grid's stacked vias
 (``04_signoff.rst``). Runs 05 and 06 have none.
@@ -80,11 +86,20 @@ Records:
   the fill header, its goals, its failed trials and its sign-off.
 - ``12_release11.rst``: the release run of 1.1, which rebuilt and signed off
   release 1.0 and ECO 1 from a fresh clone.
+- ``13_release12.rst``: release 1.2, the clock gates, their clones, the
+  spare cells, the kept outline and pins, the power against release 1.1 and
+  the sign-off.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.
 ``batfish_pra_eco1.png`` shows the cells that it added in red and those that
-it removed in blue, over the cells of run 08 (``make eco-picture``).
+it removed in blue, over the cells of run 08 (drawn by ``make eco-picture``
+at commit ``5b217cc``).
+
+Run 13 is release 1.2, rebuilt from synthesis with ECO 1 in the RTL and the
+clock gates of ``13_release12.rst``. Runs 13a to 13h are the trials of the
+clock tree recorded there. ``batfish_pra_clock.png`` and
+``batfish_pra_placed.png`` show run 13.
 
 ``batfish_pra_clock.png`` shows the routed layout of run 08 with its macros
 and clock wires on M4 to M7. ``batfish_pra_placed.png`` shows run 08 after

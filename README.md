@@ -12,160 +12,159 @@ cycles. It is hardened as one flat ASAP7 block, `batfish_pra`, at 775.8 ps
 
 ![Routed layout with macros and clock](runs/batfish_pra_clock.png)
 
-**Release 1.1** is release 1.0 with ECO 1, which puts the pro-rata residue R
-into bits 215:192 of every fill header (`doc/interface.rst`). It was made as
-an ECO on release 1.0's routed database: 316 cells added, 130 removed, none
-moved, with the floorplan, pins, placement and clock tree of release 1.0
-kept. Release 1.1 is commit `5b217cc`. A fresh clone of it ran `make
-signoff SIGNOFF_FLAGS=--release`, which rebuilt release 1.0 and then ECO 1 on
-its routed database, ran the project's own checks on both layouts, and ended
-in SIGNOFF PASS under the release bars for both configurations: 29 checks
-for `signoff/batfish_pra.toml` and 30 for the ECO's
-`signoff/batfish_pra_eco1.toml`, which includes the same locked limits
-(`runs/12_release11.rst`, 52 minutes at 8 threads). The ECO and its figures
-are in `runs/11_eco1.rst`. `make` builds release 1.0 in `build/batfish_pra/`,
-`make eco-gds` builds release 1.1 from release 1.0's database in
-`build/batfish_pra_eco1/`, and `make signoff` builds and signs off both.
+**Release 1.2** is a power re-spin of release 1.1 with the same function,
+outline, pins and port budgets. Its logic power on the sign-off workload is
+26.70 mW against release 1.1's 35.60 mW (75%, against a goal of at most 80%,
+28.477 mW), and the block draws 94.94 mW with its SRAMs against 103.86 mW. The
+saving comes from clock gates over the data registers that release 1.1 kept
+on the free clock behind load enables: 1,102 flops stay on the free clock,
+against 7,111. The clock tree clones every gate over more than 64 registers,
+so the latest register arrives 355.2 ps after `clk` at SS. The block carries
+960 spare cells for metal-only fixes, which are counted apart from the
+function's cells below. ECO 1 is now part of the RTL. The hand-off Liberty
+views carry the block's derates in every arc, and each corner has a view of
+the shift mode. One `make signoff SIGNOFF_FLAGS=--record` of commit
+`d136787` rebuilt the layout from synthesis (run 13), passed the project's
+own checks and ended in SIGNOFF PASS with 28 checks. The figures below come
+from that run unless the source column names another. The power work, the trials
+of the clock tree and the figures against release 1.1 are in
+`runs/13_release12.rst`.
 
-**Release 1.0** is commit `99eef03`. A fresh clone of it ran `make signoff
-SIGNOFF_FLAGS=--release`, which rebuilt the layout and ended in SIGNOFF PASS
-under the release bars, with 29 checks passed and nothing open in sign-off
-(`runs/10_release.rst`). Closed: every target in the table below, the
-residue and total loops in one cycle, the hand-off views (`make handoff`,
-`doc/integration.rst`). Open: `LANES` below 8 is specified but not built, the
-SRAM figures are estimates from typical-only views, and DRC is drawn on
-samples of windows. The rest of the open items are listed below.
-
-The block is **signed off**. One `make signoff SIGNOFF_FLAGS=--record` in a
-fresh clone of commit `a24888a` (RTL frozen at `b868851`, its assertions
-changed in `d452044`), with an empty build folder, rebuilt the layout from
-synthesis to GDS at 8 threads, ran the project's own checks and the whole
-sign-off, and ended in SIGNOFF PASS with 28 checks passed and none pending.
-It took 26 minutes. `signoff/pending` is empty. The figures below come from
-that one run (run 08, `runs/08_outline.rst`), unless the source column names
-another.
+**Earlier releases.** Release 1.1 is commit `5b217cc` (release 1.0 with ECO 1,
+made as an ECO on release 1.0's routed database), and release 1.0 is commit
+`99eef03`. Each was signed off by a release run from a fresh clone
+(`runs/12_release11.rst`, `runs/10_release.rst`). To rebuild one, check out
+its commit and run `make signoff` there: `make` builds release 1.0's layout,
+and at `5b217cc` `make eco-gds` builds release 1.1 on it in
+`build/batfish_pra_eco1/`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 775.8 ps, setup at SS with 5% OCV, 23 ps uncertainty | setup slack +11.2 ps (func, SS) | sign-off slack |
-| Hold | SS and FF, 8 ps uncertainty | hold slack +12.6 ps (FF), +24.1 ps (SS) | sign-off slack |
-| Shift mode | 10 ns, 2.0 ns port delays | setup slack +7.55 ns, hold met | sign-off slack |
+| Clock | 775.8 ps, setup at SS with 5% OCV, 23 ps uncertainty | setup slack +16.1 ps (func, SS) | sign-off slack |
+| Hold | SS and FF, 8 ps uncertainty | hold slack +9.1 ps (FF), +23.6 ps (SS) | sign-off slack |
+| Shift mode | 10 ns, 2.0 ns port delays | setup slack +7.60 ns, hold met | sign-off slack |
+| Logic power | at most 80% of release 1.1's 35.597 mW (28.477 mW), `power_mw - macro_power_mw` on `test=workload,seed=6` | 26.70 mW (total 94.94 mW) | sign-off power, goals |
 | Port budgets | 310 / 350 / 390 ps by interface | met | sign-off sdc, constrained |
-| Port skew | registers on port paths within 5% of the period (38.8 ps) of the mean | 17.4 ps (FF), 1,570 port registers | sign-off clocks, `make clock-check` (15.3 ps) |
-| Insertion delay | at most 400 ps to the latest flop at SS | 373.8 ps (mean 358.4 ps); mean register arrival 330.2 ps in sign-off | `make clock-check`, sign-off clocks |
-| Clock tree | trunk down the centre column, SRAMs on the register tree with an early tap | three taps and the early SRAM tap of run 07; clock skew 28.8 ps | `runs/07_clock_tree.rst`, sign-off clocks |
-| Residue loop | single cycle, no exception | setup +86.6 ps, hold +85.6 ps at SS; hold +40.5 ps at FF | `make loop-report` |
-| Total loop | single cycle, no exception | setup +91.2 ps, hold +116.2 ps at SS; hold +51.1 ps at FF | `make loop-report` |
+| Port skew | registers on port paths within 5% of the period (38.8 ps) of the mean | 17.2 ps, 1,567 port registers | sign-off clocks, `make clock-check` (18.6 ps at SS) |
+| Insertion delay | at most 400 ps to the latest flop at SS | 355.2 ps (mean 338.3 ps); mean register arrival 309.2 ps in sign-off | `make clock-check`, sign-off clocks |
+| Clock tree | trunk down the centre column, SRAMs on the register tree with an early tap | three taps and the early SRAM tap; 59 clock gates in the RTL, cloned into 287 for groups of at most 64 registers; clock skew 32.8 ps | `runs/13_release12.rst`, sign-off clocks |
+| Clock gate enables | met at SS | worst +30.0 ps (market-data stage 1, from `md_in_valid`) | `make gate-timing` |
+| Residue loop | single cycle, no exception | setup +72.2 ps, hold +64.8 ps at SS; hold +33.2 ps at FF | `make loop-report` |
+| Total loop | single cycle, no exception | setup +91.3 ps, hold +94.8 ps at SS; hold +39.7 ps at FF | `make loop-report` |
 | Market-data bus | exactly two cycles pin to pin | two cycles, in every bench run | bench `mdbus`, `reset` |
-| Market-data band | bus on M6 over the level-bank row, clear of the AB channel | 45.7% of the bus on M6, 83.2% of its horizontal wire in the band | `make route-usage` |
+| Market-data band | bus on M6 over the level-bank row, clear of the AB channel | 84.7% of its horizontal wire in the band | `make route-usage` |
 | Throughput | at most 104 cycles a level (8 lanes) | 98 | bench `workload` (`bench_level_cycles`) |
 | Lane latency | at most 12 cycles, bank read to bank write | 10 (held by an assertion) | `rtl/pra_lane.sv` |
-| Cells | about 82,000 placed | 78,632 placed, 66,265 synthesized | sign-off placement, size |
-| Outline | die 1.6:1, 62% at the floorplan, die area at most 31,000 um2 | die 222.048 x 138.78 um (1.6000:1, 30,816 um2), core 217.73 x 134.46 um, 62.0% at the floorplan, 70.7% routed | `make check`, sign-off goals |
-| Pin edges | ingress, clock, reset north; egress south; market data west in, east out | met | `make check`, `scripts/check_lef.py` |
+| Cells | about 82,000 placed | 74,829 placed for the function and 960 spare cells, 60,896 synthesized | sign-off placement, size, `make check` |
+| Outline | die 1.6:1, 62% at the floorplan, die area at most 31,000 um2 | release 1.1's die kept, 222.048 x 138.78 um (1.6000:1, 30,816 um2), core 217.73 x 134.46 um, 60.4% at the floorplan, 70.1% routed | `make check`, sign-off goals |
+| Pins | as release 1.1: ingress, clock, reset north; egress south; market data west in, east out | every pin, shape and order as in release 1.1 | `make pin-check`, `make check` |
 | Layers | M1 to M7 signal, M8 and M9 power | met | sign-off routing, `make check` |
-| Vt mix | SLVT at most 35% of cells | 10.3% of the routed netlist | `scripts/vt_mix.py` in `make route-check` |
-| Static IR drop | 3% per rail | 1.62% (VSS, 11.3 mV), 1.50% (VDD) at 103.7 mW | sign-off ir |
-| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules (65 of 322 windows, and three more draws of 65 by `--seed` 1 to 3 on the release layout); LVS passes | sign-off drc, lvs, `runs/10_release.rst` |
-| Scan | full scan, 16 chains | 16 chains of 1,102 or 1,103 flops, in clock-leaf order, all shift | `make scan-sim` |
+| Vt mix | SLVT at most 35% of cells | 12.2% of the routed netlist | `scripts/vt_mix.py` in `make route-check` |
+| Static IR drop | 3% per rail | 1.43% (VDD, 10.0 mV), 1.36% (VSS) at 94.9 mW | sign-off ir |
+| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules (sign-off's draw of windows); LVS passes | sign-off drc, lvs |
+| Scan | full scan, 16 chains | 16 chains of 1,105 or 1,106 flops, in clock-leaf order, all shift; spare flops on none | `make scan-sim`, `make check` |
+| Spare cells | a mix for small metal-only fixes, tied, out of the chains | 60 clusters, 840 spares and 120 tie cells, denser beside the sequencer, egress and residue unit | `scripts/check_spares.py` in `make check`, `doc/plan.rst` |
 | Equivalence | routed netlist equal to the RTL | proved with scan_en at 0 | `make equiv`, sign-off equiv, rtl |
 | Reset | no unknown control output, class table at its defaults | passes from four-state, all-ones, all-zeros and random starts | `make sim-xcheck` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 80% (six survivors, none visible at a port) | sign-off mutants, `runs/08_verification.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% (four survivors, none visible at a port) | sign-off mutants, `runs/13_release12.rst` |
 
-## Release 1.1 against release 1.0
+## Release 1.2 against release 1.1
 
-The ECO's figures come from the recorded sign-off run of
-`signoff/batfish_pra_eco1.toml` on the layout of commit `6fd0356` (run 11)
-and the project's own checks on the same layout. The release run of
-`5b217cc` (run 12) built the same DEF byte for byte and reported the same
-figures. Release 1.0's come from run 08.
+Release 1.1's figures come from its sign-off of commit `5b217cc` (run 12),
+release 1.2's from run 13. The breakdown is `make power-report`'s
+(`runs/13_release12.rst`).
 
-| Figure | Goal or limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Cells added, removed, moved, resized | at most 376, 130, 0 | -- | 316, 130, 0, 0 |
-| Nets rerouted | at most 1,306 | -- | 1,123 |
-| Setup, SS | at least 0 | +11.2 ps | +11.2 ps (the same market-data path) |
-| Hold, FF and SS | at least 0 | +12.6 ps, +24.1 ps | +10.2 ps, +24.1 ps |
-| Residue loop, SS setup and hold | single cycle | +86.6 ps, +85.6 ps | +76.3 ps, +85.7 ps |
-| Total loop, SS setup and hold | single cycle | +91.2 ps, +116.2 ps | +91.2 ps, +116.3 ps |
-| Port-register skew, FF | 38.8 ps | 17.4 ps | 17.3 ps |
-| Power, IR drop (VSS) | 3% | 103.7 mW, 1.62% | 103.9 mW, 1.62% |
-| Scan chains | full scan, 16 chains | 1,102 to 1,103 flops | 1,102 to 1,147 flops |
-| Router markers, DRC outside stock rules | none | 0, 0 | 0, 0 |
-| Coverage, mutants | 90%; 85% and 70% | 99.7%, 99.1%; 93.3%, 80% | 99.7%, 99.1%; 93.3%, 80% |
-| Equivalence | routed netlist equal to its RTL | proved | proved against the patched RTL |
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Logic power (goal at most 28.477 mW) | 35.60 mW | 26.70 mW |
+| Flip-flops, clock tree, combinational | 20.37, 8.91, 6.32 mW | 12.81, 7.90, 5.99 mW |
+| Flops on the free clock, behind gates | 7,111, 10,573 | 1,102, 16,586 |
+| Clock gate cells, clock buffers | 13, 991 | 287, 1,783 |
+| Hold cells | 3,519 | 3,219 |
+| Setup SS, hold FF | +11.2 ps, +10.2 ps | +16.1 ps, +9.1 ps |
+| Residue loop, SS setup and hold | +76.3 ps, +85.7 ps | +72.2 ps, +64.8 ps |
+| Total loop, SS setup and hold | +91.2 ps, +116.3 ps | +91.3 ps, +94.8 ps |
+| Latest register at SS | 375.5 ps | 355.2 ps |
+| Placed cells, spares among them | 78,818, none | 75,789, 960 |
+| IR drop | 1.62% | 1.43% |
+| Scan chains | 1,102 to 1,147 flops | 1,105 to 1,106 flops |
 
-![Cells that ECO 1 added (red) and removed (blue)](runs/batfish_pra_eco1.png)
+![Placed cells of release 1.2](runs/batfish_pra_placed.png)
 
 ## Open items
 
 - `LANES` below 8 is specified (`doc/plan.rst`) but not built. The RTL stops
   elaboration at any other value.
 - The SRAMs have typical views only, so every path through them and the power
-  and IR figures are estimates (10% derate on their timing). Of the 103.7 mW,
-  sign-off counts 68.3 mW in the SRAMs: the 43.7 mW of their views plus the
+  and IR figures are estimates (10% derate on their timing). Of the 94.9 mW,
+  sign-off counts 68.2 mW in the SRAMs: the 43.6 mW of their views plus the
   24.6 mW of the locked `power.macro_mw`. Whether both belong in the total was
-  not settled, so the power figure may be high by up to 43.7 mW.
-- DRC is judged by the sign-off deck on samples of 65 of the die's 322
-  windows: the sign-off draw and three more (`--seed` 1 to 3), which may
-  overlap. Windows outside them were not checked.
-- The sign-off mutants check still lists six survivors (15, 26, 90, 96, 98,
-  99). It removes the RTL assertions and reads only the ports, and none of the
-  six changes a port. Five of them are caught by the project's own checks in
-  every testbench run (RTL assertions on the gate and load-enable rules, and
-  the unit bench of the fixed-width product). Mutant 99 is caught by nothing,
+  not settled, so the power figure may be high by up to 43.6 mW. The logic
+  power goal leaves the SRAMs out.
+- DRC is judged by the sign-off deck on samples of the die's windows. Release
+  1.2 was judged on the sign-off's own draw only. Windows outside it were not
+  checked.
+- The sign-off mutants check lists four survivors (24, 91, 101, 102). It
+  removes the RTL assertions and reads only the ports, and none of the four
+  changes a port. 24 (a gate clocked on the falling edge), 91 and 101 are
+  caught by RTL assertions in every testbench run. 102 is caught by nothing,
   because the register reloads the value it already holds
-  (`runs/08_verification.rst`).
+  (`runs/08_verification.rst`, `runs/13_release12.rst`).
+- The release 1.0 check `launch_source_hold` can fail from a random
+  two-state start that holds the local reset for one cycle only (seeds 2, 17
+  and 26 of 1 to 30). `make sim-xcheck` uses seed 11, which passes.
 - The flow holds the market-data bus in its band by placement and by the
   level banks' blockage of M1 to M4, not by a routing rule. A rule holding
   the bus to M6 alone overfilled M6 in the band and was dropped
-  (`runs/07_clock_tree.rst`), so the bus drops to M4 between the bank pairs.
-- ECO 1 costs the residue loop 10.3 ps of setup at SS, because new wires of
-  the residue capture run beside the loop's adder nets and the router took
-  up one of them. The loop keeps 76.3 ps (`runs/11_eco1.rst`).
-- ECO 1's 48 registers hang on 17 existing clock leaves, which now arrive up
-  to 7.7 ps later at SS. This costs 2.4 ps of hold at FF and 13.2 ps of
-  output setup at SS on the fill egress, and 44 of the registers joined
-  chain 6, which now holds 1,147 flops.
-- The ECO's testbench drops the second reset seed of release 1.0's bench,
-  because the sign-off bench takes at most twelve runs. `make eco-sim` still
-  runs it in the simulator.
-- The hand-off Liberty views carry the block's derates in their setup and
-  hold arcs but not in their clock-tree and clock-to-output arcs
-  (`doc/integration.rst`). No Liberty view covers the shift mode.
+  (`runs/07_clock_tree.rst`).
+- The market-data inputs are the worst setup paths at SS. Each carries three
+  or four hold buffers that the FF hold check needs within its 390 ps budget.
+  The stage-1 gates hang one tree level early to keep them short
+  (`runs/13_release12.rst`).
+- The loops lost hold margin against release 1.1 (residue 20.9 ps, total
+  21.5 ps at SS), because the clones end the gated tree one level earlier
+  than the free branches that feed the loops' adders. Both keep over 60 ps.
+- The ECO scripts (`mk/eco.mk`, `flow/functional_eco.tcl`) were last run on
+  release 1.0's database for ECO 1. They leave the spare flops out, but they
+  have not met cloned clock gates.
+- The hand-off Liberty views get their clock-tree and clock-to-output
+  derates from `scripts/view_derate.py`, which edits the written views and is
+  held to the timer within 1 ps, because the timing-model writer leaves those
+  arcs underated (`doc/integration.rst`).
 
-## RTL freeze
+## RTL changes since the freeze
 
-The RTL is frozen at commit `b868851`, after the first full pass from RTL to
+The RTL was frozen at commit `b868851`, after the first full pass from RTL to
 GDS and the whole sign-off run. An RTL change after it needs a reason from a
-report, a review or a failing test, named in its commit. Since the freeze,
-commit `d452044` changed assertion code only, for the reset check from an
-all-ones start and the mutants report. Synthesis gives the same netlist byte
-for byte. ECO 1 leaves `rtl/` as it is: its RTL, model, testbench and case
-generator change only in `eco/eco1.patch`, which make applies to a copy under
-`build/`, so `make` still builds release 1.0's layout byte for byte.
+report, a review or a failing test, named in its commit. Commit `d452044`
+changed assertion code only. For release 1.2, commit `4eb9f7c` applied
+release 1.1's ECO patch to `rtl/` (byte for byte release 1.1's patched RTL),
+`1a1823e` added the clock gates for the power goal, and `ab00ed0` moved the
+gated entries into their generate blocks so that the sign-off's RTL reader
+maps them.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: the model checks, lock, design, bench, coverage and mutants, the unit benches and the reset check, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan and scan target check, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence and the scan shift simulation, then ECO 1: the patched model, bench, coverage and mutants, the ECO flow to GDS, its route check and its equivalence with the patched RTL |
-| `make` | Synthesis, floorplan, placement, clock tree, routing, the routing ECO and GDS in `build/batfish_pra/` |
-| `make signoff` | Release 1.0 and ECO 1 from a clean checkout, each with the project's own checks and then the whole sign-off of its configuration (`SIGNOFF_FLAGS=--record` or `--release` to pass on) |
-| `make check` | Floorplan, die outline and scan targets, and the Vt mix of the placed design |
-| `make route-check`, `make route-usage` | Router markers and slack against `signoff/pending`, the Vt mix of the routed netlist, and the routed track usage over the allocation banks and the market-data band |
+| `make ci` | The test command that CI runs: the model checks, lock, design, bench, coverage and mutants, the unit benches and the reset check, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan, scan and spare-cell checks, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence, the scan shift simulation, and the pin check with its failing run |
+| `make` | Synthesis, floorplan, placement with the spare cells, clock tree, routing, the routing ECO and GDS in `build/batfish_pra/` |
+| `make signoff` | Release 1.2 from a clean checkout, the project's own checks, the hand-off views, the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` to pass on) and the power breakdown |
+| `make check` | Floorplan, kept outline and scan targets, the Vt mix and the spare cells of the placed design |
+| `make route-check`, `make route-usage` | Router markers and slack against `signoff/pending`, the Vt mix and spare cells of the routed netlist, and the routed track usage over the allocation banks and the market-data band |
 | `make clock-check`, `make clock-check-bad` | Port-register skew and insertion delay at SS, TT and FF, and the same check shown failing on a damaged set |
+| `make gate-timing` | The enable setup slack of every clock gate at SS, its clones taken together |
 | `make loop-report`, `make loop-report-bad` | The residue and total loops timed on the routed layout at SS and FF, and the check shown failing on a renamed register |
-| `make handoff` | The hand-off views in `build/batfish_pra/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, resolved SDC of each mode and corner, and the loop reports |
+| `make handoff` | The hand-off views in `build/batfish_pra/handoff/`: GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF with the block's derates, netlist, SPEF, resolved SDC of each mode and corner, and the loop reports |
+| `make pin-check`, `make pin-check-bad`, `make view-check-bad` | The hand-off LEF's pins against release 1.1's, the same check shown failing on a moved pin, and the derate check shown failing on a view as written |
+| `make power-report` | Power by group, unit, register and clock branch from the sign-off's per-instance power |
 | `make sim-bench`, `make sim-unit`, `make sim-xcheck` | The testbench, the unit benches and the reset check from four start states in the simulator |
+| `make cases` | The cases of `tests/cases/eco1` from the generator |
 | `make picture` | The placed and routed pictures in `runs/` |
-| `make eco-gds` | Release 1.1: ECO 1 on release 1.0's routed database in `build/batfish_pra_eco1/`, from the patched RTL to the GDS |
-| `make eco-check`, `eco-route-check`, `eco-clock-check`, `eco-loop-report`, `eco-scan-sim`, `eco-equiv` | The project's own checks on the ECO layout, the equivalence check against the patched RTL |
-| `make eco-function`, `eco-model-check`, `eco-sim` | The patched bench, coverage and mutants through the ECO configuration, the patched model against its cases, and the simulator runs on the patched RTL |
-| `make eco-handoff`, `eco-picture`, `eco-cases`, `eco-except` | The views of release 1.1, the ECO picture, the cases of `tests/cases/eco1` and the ECO configuration's frozen.except list |
+| `make eco-gds ECO=NAME` and the other `eco-` targets | A functional ECO on the released layout from `eco/NAME.patch`, defined only while such a patch exists (none now) |
 
 Each stage saves a database and a DEF and reruns only when the content of its
 inputs changes. `build/` may be a link to a scratch folder.
@@ -182,12 +181,11 @@ testbench and the project's own checks.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | The RTL, one module per file, and behavioral models of the three SRAMs |
-| `tb/`, `tests/` | The top-level testbench, unit and scan benches, the reset check, the floorplan outline test, the generated cases and their generator |
+| `tb/`, `tests/` | The top-level testbench (release 1.1's, locked), unit and scan benches, the reset check, the floorplan outline test, the generated cases and their generator |
 | `model/` | The Python reference model, the bit-accurate lane arithmetic with its sweep, and the vector writer of the fixed-width product bench |
 | `constraints/` | SDC for the functional, flow and shift modes |
-| `flow/`, `tools/`, `mk/` | The layout scripts, the tool layer, and the make includes of the scan simulation, the clock check and the loop reports |
+| `flow/`, `tools/`, `mk/` | The layout scripts with release 1.1's pin table, the tool layer, and the make includes of the scan simulation, the clock check, the loop reports, the hand-off and the functional ECO |
 | `scripts/` | The project's own checks and the hand-off scripts |
-| `eco/` | ECO 1: the patch of the RTL, model, testbench and case generator, and the ECO's design description |
-| `signoff/` | The sign-off configurations of release 1.0 and of ECO 1, the locked limits and the pending list |
+| `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table and the integration notes |
 | `runs/` | The run table, run records, the sign-off figures and the layout pictures |
