@@ -1248,8 +1248,9 @@ Release 1.1: the residue in the fill header
 -------------------------------------------
 
 Release 1.1 adds the pro-rata residue R to every fill header (bits 215:192,
-interface.rst). It is made as ECO 1 on release 1.0's routed database, so
-``rtl/`` keeps release 1.0's RTL and the change stands in ``eco/eco1.patch``.
+interface.rst). It was made as ECO 1 on release 1.0's routed database, with
+the change in a patch applied to a copy. From release 1.2 the change is part
+of ``rtl/``.
 
 The sequencer already holds R in its ``residue`` register at the measure
 step that follows the allocation pass, and that step is the only measure
