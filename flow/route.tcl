@@ -22,7 +22,14 @@ write_db $build/5_1_global.odb
 # Route in detail, then repair on extracted wires and route again where cells changed
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
 set repair_drc_report $build/reports/5_3_repair_drc.rpt
+file delete $repair_drc_report
 source $::env(ROUTE_REPAIR_HOOK)
+
+# Keep the first route's markers when the repair changed no cell and so routed nothing again
+if {![file exists $repair_drc_report]} {
+  file copy $build/reports/5_2_route_drc.rpt $repair_drc_report
+  puts "route: repair routed nothing again, markers of the first route kept"
+}
 write_db $build/5_route.odb
 write_def $build/5_route.def
 
