@@ -89,6 +89,8 @@ Records:
 - ``13_release12.rst``: release 1.2, the clock gates, their clones, the
   spare cells, the kept outline and pins, the power against release 1.1 and
   the sign-off.
+- ``14_release12.rst``: the release run of 1.2 from a fresh clone of
+  ``17d66ce``.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.

@@ -26,7 +26,10 @@ views carry the block's derates in every arc, and each corner has a view of
 the shift mode. One `make signoff SIGNOFF_FLAGS=--record` of commit
 `d136787` rebuilt the layout from synthesis (run 13), passed the project's
 own checks and ended in SIGNOFF PASS with 28 checks. The figures below come
-from that run unless the source column names another. The power work, the trials
+from that run unless the source column names another. **Release 1.2 is commit
+`17d66ce`**: a fresh clone of it ran `make signoff SIGNOFF_FLAGS=--release`,
+built the same layout byte for byte and ended in SIGNOFF PASS
+(`runs/14_release12.rst`, 47 minutes at 8 threads). The power work, the trials
 of the clock tree and the figures against release 1.1 are in
 `runs/13_release12.rst`.
 
