@@ -26,7 +26,7 @@ sim-bench:
 	@printf '%s\n' $(SIM_RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/bench.f
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(SIM_DIR)/$$run.log; \
+	  log=$(SIM_DIR)/$$(printf '%s' "$$run" | tr / _).log; \
 	  args=$$(printf '+%s' "$$run" | sed 's/,/ +/g'); \
 	  echo "sim-bench: $$run"; \
 	  $(SIM) sim -f $(SIM_DIR)/bench.f --top $(BENCH_TOP) $(SIM_OPTIONS) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
@@ -44,22 +44,24 @@ sim-bench:
 # Reset check from four start states: unknown, all ones, all zeros and random
 # The last three run the design in two states from that start, so they test
 # that the reset clears every control register, while the first tests that no
-# control output stays unknown.
+# control output stays unknown. Each seed of XCHECK_RANDOM_SEEDS is a random
+# start of its own, named random-SEED.
 XCHECK_STARTS ?= four-state ones zeros random
-XCHECK_RANDOM_SEED ?= 11
+XCHECK_RANDOM_SEEDS ?= 11
 XCHECK_TWO_STATE := --two-state-module batfish_pra
+XCHECK_RUNS = $(foreach start,$(XCHECK_STARTS),$(if $(filter random,$(start)),$(addprefix random-,$(XCHECK_RANDOM_SEEDS)),$(start)))
 
 sim-xcheck:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_RTL_FILES) $(XCHECK_FILES) > $(SIM_DIR)/xcheck.f
 	@status=0; \
-	for start in $(XCHECK_STARTS); do \
+	for start in $(XCHECK_RUNS); do \
 	  log=$(SIM_DIR)/xcheck.$$start.log; \
 	  case $$start in \
 	    four-state) options="" ;; \
 	    ones) options="--two-state=1 $(XCHECK_TWO_STATE)" ;; \
 	    zeros) options="--two-state=0 $(XCHECK_TWO_STATE)" ;; \
-	    random) options="--two-state=random:$(XCHECK_RANDOM_SEED) $(XCHECK_TWO_STATE)" ;; \
+	    random-*) options="--two-state=random:$${start#random-} $(XCHECK_TWO_STATE)" ;; \
 	    *) echo "sim-xcheck: unknown start state $$start"; status=1; continue ;; \
 	  esac; \
 	  echo "sim-xcheck: $(XCHECK_TOP) from $$start $$options"; \
@@ -101,3 +103,9 @@ sim-unit:
 	  fi; \
 	done; \
 	exit $$status
+
+# One bench run on a file list, seed and plusargs, for the make includes
+# Arguments: file list, top, seed, plusargs, log, cache folder. The log goes to the
+# output as well, and the simulator's exit code to the log's .exit file.
+sim_run = { $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(6) \
+  --seed $(3) $(4) +period_ns=$(SIM_PERIOD_NS) 2>&1; echo $$? > $(5).exit; } | tee $(5)
