@@ -1,0 +1,2 @@
+# ECO 2 settings
+ECO_KIND := metal
