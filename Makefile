@@ -7,6 +7,7 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/eco.mk
 include mk/scan.mk
 include mk/clock.mk
 include mk/loops.mk

@@ -28,13 +28,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/batfish_pra")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc", help="router report to count, by default the routing ECO's")
     args = parser.parse_args()
     build = pathlib.Path(args.build)
     pending = pending_keys(pathlib.Path(args.pending))
     failures = 0
 
     # Count the router's markers in its last report
-    drc = build / "reports" / "5_4_eco_drc.rpt"
+    drc = pathlib.Path(args.drc) if args.drc else build / "reports" / "5_4_eco_drc.rpt"
     if not drc.exists():
         print(f"check_route: FAIL no router report {drc}")
         return 1

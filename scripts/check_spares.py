@@ -91,6 +91,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="def", help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--used", help="spares and tied function pins of a metal-only ECO, as the ECO wrote them")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -106,6 +107,29 @@ def main():
         progress(f"FAIL, spare settings missing or unreadable in {args.settings}: {fault}")
         return 1
     report = Report()
+
+    # Read the spares that an ECO took into the logic and the function pins that it tied
+    used = {}
+    tied = set()
+    if args.used:
+        faults = []
+        try:
+            lines = open(args.used).read().splitlines()
+        except OSError as fault:
+            lines = []
+            faults.append(str(fault))
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "spare" and len(words) == 3 and words[1] not in used:
+                used[words[1]] = words[2]
+            elif words[0] == "tied" and len(words) == 2 and "/" in words[1]:
+                tied.add(tuple(words[1].rsplit("/", 1)))
+            else:
+                faults.append(f"line {number}: {line}")
+        report.item(not faults and bool(used), f"{len(used)} spares used and {len(tied)} function pins tied, read from {args.used}"
+                    + (f", unreadable: {faults[0]}" if faults else "") + ("" if used else ", no spare listed"))
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -165,6 +189,8 @@ def main():
             continue
         kind = match.group(2)
         sequential = kind.startswith("SDFH")
+        if name in used:
+            continue
         level = "low" if sequential else ("high" if kind in tie_high else "low")
         tie_name = f"spare_{match.group(1)}_{'TIELOx1' if level == 'low' else 'TIEHIx1'}"
         tie_net = tie_nets.get(tie_name, (None, None))[0]
@@ -183,17 +209,33 @@ def main():
                     flop_faults.append(f"{name}/{pin} drives {net}")
         if sequential:
             flops.append(name)
-    report.item(not untied, "every spare input on the tie net of its cluster" + (f", {len(untied)} not, such as {untied[0]}" if untied else ""))
-    report.item(not driven, "every spare output open" + (f", {len(driven)} not, such as {driven[0]}" if driven else ""))
+    # Used spares: every input on a net, the output driving loads
+    if args.used:
+        faults = []
+        for name, builds in sorted(used.items()):
+            if name not in spares or not CLUSTER.match(name) or CLUSTER.match(name).group(2) in TIES:
+                faults.append(f"{name} is no logic spare")
+                continue
+            master = spares[name][0]
+            for pin, direction in sorted(pins.get(master, {}).items()):
+                net = net_of.get((name, pin))
+                if direction == "INPUT" and net is None:
+                    faults.append(f"{name}/{pin} floats")
+                elif direction == "OUTPUT" and (net is None or len(design.nets[net]) < 2):
+                    faults.append(f"{name}/{pin} drives nothing")
+        report.item(not faults, f"{len(used)} used spares with every input on a net and a driven load"
+                    + (f", {len(faults)} faults, such as {faults[0]}" if faults else ""))
+    report.item(not untied, f"every {'unused ' if used else ''}spare input on the tie net of its cluster" + (f", {len(untied)} not, such as {untied[0]}" if untied else ""))
+    report.item(not driven, f"every {'unused ' if used else ''}spare output open" + (f", {len(driven)} not, such as {driven[0]}" if driven else ""))
     foreign = []
     for tie_name, (net, level) in sorted(tie_nets.items()):
         cluster = tie_name.rsplit("_", 1)[0] + "_"
         for inst, pin in design.nets.get(net, []) if net else []:
-            if not inst.startswith(cluster):
+            if not inst.startswith(cluster) and (inst, pin) not in tied:
                 foreign.append(f"{inst}/{pin} on {net}")
         if net is None:
             foreign.append(f"{tie_name} drives no net")
-    report.item(not foreign, f"{len(tie_nets)} tie nets hold only their own cluster" + (f", {len(foreign)} faults, such as {foreign[0]}" if foreign else ""))
+    report.item(not foreign, f"{len(tie_nets)} tie nets hold only their own cluster" + (f" and the {len(tied)} tied function pins" if tied else "") + (f", {len(foreign)} faults, such as {foreign[0]}" if foreign else ""))
     report.item(flops and not flop_faults,
                 f"{len(flops)} spare flops off the scan chains and the clock, with CLK, D, SI and SE on the low tie and QN open"
                 + (f", {len(flop_faults)} faults, such as {flop_faults[0]}" if flop_faults else ""))
