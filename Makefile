@@ -13,6 +13,7 @@ include mk/clock.mk
 include mk/loops.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/compare.mk
 
 # RTL sources from design.json, else every file in rtl/ after the package
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
