@@ -137,7 +137,7 @@ SIGNOFF_CONFIG := signoff/batfish_pra.toml
 SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
 ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim \
-  pin-check pin-check-bad
+  pin-check pin-check-bad eco-ci
 	@echo "ci: PASS"
 
 # Write the cases of tests/cases/eco1 with the generator
@@ -171,6 +171,7 @@ signoff: gds check route-check route-usage clock-check clock-check-bad loop-repo
   handoff pin-check-bad view-check-bad gate-timing
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
+	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)

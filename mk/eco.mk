@@ -27,7 +27,7 @@ ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wi
 
 .PHONY: eco-source eco-synth eco-plan eco-route eco-gds eco-check eco-route-check eco-clock-check \
   eco-loop-report eco-scan-sim eco-equiv eco-function eco-sim eco-xcheck eco-model-check eco-signoff eco-handoff \
-  eco-except eco-picture eco-spares-bad eco-pin-check eco-gate-timing eco-power-report
+  eco-except eco-picture eco-spares-bad eco-ci eco-pin-check eco-gate-timing eco-power-report
 
 eco-source: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -283,6 +283,9 @@ eco-xcheck: $(ECO_SRC)/applied
 # Hand-off views of the ECO layout
 eco-handoff: $(ECO_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) $(ECO_KEEP)
+
+# The ECO in continuous integration: patched bench, layout, its checks, equivalence and the comparison
+eco-ci: eco-model-check eco-function eco-gds eco-check eco-route-check eco-equiv compare compare-bad
 
 # The ECO from a clean checkout, with its own checks and the whole sign-off
 ifeq ($(ECO_KIND),metal)
