@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a fault in the plan that a worked case showed, before
-design work started (R1 to R11) or after a later change (R12 to R15), with its
+design work started (R1 to R11) or after a later change (R12 to R18), with its
 fix and the testbench run, flow stage or test that covers it. Run records are
 kept in ``runs/``.
 
@@ -171,6 +171,36 @@ kept in ``runs/``.
      - No design change. Every clock gate is open in reset, so the output
        register loads in the window, as in release 1.1. interface.rst now
        says that ``out_data`` holds outside the reset window only.
-     - A comparison of release 1.1 and release 1.2 at every port on the same
-       random streams with resets every 97 to 2,000 cycles, in which the two
-       agreed cycle for cycle (``runs/13_release12.rst``).
+     - ``make compare-release11``: release 1.1 against release 1.2 at every
+       port on the same random streams, with resets every 97 to 2,000 cycles.
+       They agree in every cycle but for ``out_data`` in the reset window and
+       while ``out_valid`` is low, where release 1.1 reloads it from the
+       queue and release 1.2 holds it. The strict run, which compares idle
+       ``out_data`` too, differs there and is listed
+       (``compare-release11-strict`` in ``signoff/pending``). The earlier
+       record of an agreement cycle for cycle (``runs/13_release12.rst``)
+       rested on a bench outside the repository that compared ``out_data``
+       only while ``out_valid`` was high.
+   * - R17
+     - Release 1.2. ``launch_source_hold`` fails from random two-state starts
+       (seeds 2, 17 and 26 of 1 to 30). The sequencer's local reset copy
+       takes random values before the pin's low reaches it, and the check,
+       whose disable reads current values, samples a reset of 1 and a busy
+       launch slot in the cycle before.
+     - low
+     - No design change. From release 1.3 (in ECO 2's patch) the check also
+       requires the local reset high in the cycle it samples, as the
+       module's other checks do. Release 1.2 keeps the listed miss.
+     - ``make eco-xcheck``: the reset check from 30 random starts, seeds 1 to
+       30, at the minimum reset length, on the patched RTL. A planted change
+       of ``desc_slot`` while the slot is full still fires the check.
+   * - R18
+     - Release 1.3 (ECO 2). The first spare choice put two tie nets on
+       neighbouring pins of one spare (``spare_21_AOI22xp5_0``, one pin
+       moved to the low tie, one left on the high tie). The router left three
+       end-of-line markers between them on M2, and two more detailed routing
+       rounds did not clear them.
+     - low
+     - The spare choice keeps every tied pin of a spare on one tie net.
+     - ``make eco-gds``: the changed nets route with no marker
+       (``reports/eco_route_drc.rpt``).

@@ -8,11 +8,43 @@ from its west edge to the gateway on its east edge. The ports and their
 behavior are specified in interface.rst, and the block itself in plan.rst.
 
 Every figure below comes from run 08, the layout of commit ``a24888a``, unless
-another run is named. It was built from a fresh clone by one ``make signoff``,
+another run is named. Release 1.3's figures come from run 15
+(``runs/15_eco2.rst``). It was built from a fresh clone by one ``make signoff``,
 which passed sign-off with 11.2 ps of setup slack at SS and 12.6 ps of hold
 slack at FF, and the views are those that ``make handoff`` built from the same
 routed database.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2, made in metal only. A level with a
+valid count and A = 0 is answered with status 3 in its fill header, where
+release 1.2 gives status 0 (interface.rst, Fill header). If your error
+handling reads the status, take 3 as a level that crossed with no aggressor
+quantity. Its fills are zero, as before. ``make eco-handoff`` builds the
+views of release 1.3 in ``build/batfish_pra_eco2/handoff/``, with the same
+names as those of release 1.2.
+
+The logic was built from 28 of the block's spare gates in clusters 12, 13,
+21, 22 and 59, beside the ingress's header registers (plan.rst, Spare cells,
+lists them by name and what is left). 812 spare cells remain, all 60 spare
+flops among them. The two cells that drove the status bits before stay in
+place, unloaded, with their inputs tied. The netlist and the SPEF show the
+used spares as connected cells and 69 nets with new wiring.
+
+What stays as in release 1.2:
+
+- every cell and its place, the fill, and so every base layer. No cell was
+  added, removed, moved or resized, which the ECO's sign-off holds
+  (``[frozen]`` with ``base_layers``, ``placement`` and ``clock_tree``).
+- the outline, every pin with its layer, shape and place, and the pin order.
+  ``make eco-pin-check`` compares the ECO's hand-off LEF with release 1.2's
+  and passed on 1,577 signal pins.
+- the port budgets, the clock tree and its insertion delays, and the power.
+  The Liberty views equal release 1.2's within 0.1 ps (``in_ready`` clock to
+  output at SS, 607.4 ps against 607.3 ps), and the logic power on the
+  workload is 26.70 mW in both.
 
 Release 1.2
 -----------

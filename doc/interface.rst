@@ -113,7 +113,8 @@ Fill header
 Bits       Field
 =========  ======================================================
 1:0        Kind, 1
-3:2        Status: 0 done, 1 rejected (N = 0 or N > 256)
+3:2        Status: 0 done, 1 rejected (N = 0 or N > 256), 3 zero
+           aggressor (A = 0, release 1.3)
 7:4        Product class, as received
 16:8       Order count N, as received
 55:32      Aggressor quantity A, as received
@@ -130,6 +131,14 @@ others     Zero
 
 A rejected level carries status 1, its class, count, aggressor and tag, and
 zero in every result field.
+
+From release 1.3 (ECO 2) a level with a valid count and A = 0 carries status
+3, so that you can tell a level that crossed with no aggressor quantity from
+one that filled. Its other fields and its record beats are those that release
+1.2 gives, every fill zero, also where T = 0 or the class grants a top-order
+fraction. A rejected level keeps status 1 whatever A, and A = 1 or more keeps
+status 0. Releases 1.0 to 1.2 give status 0 for a valid level with A = 0.
+Configuration answers and the answers to unknown kinds are unchanged.
 
 The residue R is A' less the sum of the shares after the minimum-lot rule,
 which is the quantity that the leftover passes hand out (step 5 of the

@@ -1034,6 +1034,119 @@ density elsewhere. The region of a unit is any region of the map that holds
 at least 10% of the unit's cells. The floorplan check and the scan chain
 trace count the spare flops apart from the scan flops.
 
+Spares used by ECO 2
+~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 (release 1.3) forms status 3 in the ingress's egress word from the
+24 aggressor bits of the header register. The ingress lies west of the level
+banks, where only the lattice clusters stand, so the spares were chosen from
+their placed positions beside the header registers and not from the lattice.
+``flow/spare_eco.py`` maps the changed logic onto the spare types and chooses
+28 spares in five clusters by annealing on wire and on an estimate of the
+worst slack. A spare of a wider type builds a narrower function with its
+spare pins on the cluster's ties, and every tied pin of one spare goes to one
+tie net. The ECO writes the spares that it uses, and the function pins that it
+ties, to ``build/batfish_pra_eco2/spares_used.txt``, from which
+``scripts/check_spares.py --used`` checks the ECO layout.
+
+.. list-table:: Spares used by ECO 2
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cluster
+     - Spares used (function built)
+     - Left in the cluster
+   * - 12
+     - ``NAND2xp5_0``, ``NAND2xp5_1``, ``NOR2xp33_0``, ``NOR2xp33_1``,
+       ``INVx1_1``, ``AOI21xp5_0``, ``OAI21xp5_0`` (NOR2),
+       ``AOI22xp5_0`` (AOI21), ``OAI22xp5_0`` (OAI21)
+     - 4: ``INVx1_0``, ``BUFx2_0``, ``XOR2xp5_0``, ``AO22x1_0``
+   * - 13
+     - ``NAND2xp5_0``, ``NAND2xp5_1``, ``NOR2xp33_0``,
+       ``AOI21xp5_0`` (NAND2), ``AOI22xp5_0`` (NAND2),
+       ``OAI22xp5_0`` (NAND2), ``OAI21xp5_0`` (NOR2)
+     - 6
+   * - 21
+     - ``AOI21xp5_0`` (NAND2), ``AOI22xp5_0`` (NAND2), ``NOR2xp33_0``
+     - 10
+   * - 22
+     - ``NAND2xp5_0``, ``NAND2xp5_1``, ``OAI21xp5_0`` (NOR2)
+     - 10
+   * - 59
+     - ``NAND2xp5_0``, ``NAND2xp5_1``, ``NOR2xp33_0``, ``NOR2xp33_1``,
+       ``OAI21xp5_0`` (NAND2), ``OAI22xp5_0`` (NAND2)
+     - 7
+
+Every other cluster keeps its 13 spare gates and its flop. The spare flops
+are all unused, and every spare cell name in the table is prefixed with
+``spare_NN_``.
+
+.. list-table:: Spares left after ECO 2
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Type
+     - Release 1.2
+     - Used
+     - Left
+   * - ``INVx1``
+     - 120
+     - 1
+     - 119
+   * - ``BUFx2``
+     - 60
+     - 0
+     - 60
+   * - ``NAND2xp5``
+     - 120
+     - 8
+     - 112
+   * - ``NOR2xp33``
+     - 120
+     - 6
+     - 114
+   * - ``AOI21xp5``
+     - 60
+     - 3
+     - 57
+   * - ``OAI21xp5``
+     - 60
+     - 4
+     - 56
+   * - ``AOI22xp5``
+     - 60
+     - 3
+     - 57
+   * - ``OAI22xp5``
+     - 60
+     - 3
+     - 57
+   * - ``XOR2xp5``
+     - 60
+     - 0
+     - 60
+   * - ``AO22x1``
+     - 60
+     - 0
+     - 60
+   * - ``SDFHx1``
+     - 60
+     - 0
+     - 60
+   * - Total
+     - 840
+     - 28
+     - 812
+
+The two cells that drove the status bits before, ``_105188_`` (AO21x1) and
+``_091126_`` (NOR2xp33), lost every load. They stay in place with their
+outputs open and their five inputs on the low tie net of cluster 12.
+
+With ``--used`` the spare check holds every listed spare to a net on each
+input and a load on its output, every unlisted spare to the plan above, and
+accepts on a tie net only its own cluster and the listed function pins.
+``make eco-spares-bad`` shows it failing on the list without its first spare.
+
 
 Power grid and IR drop
 ----------------------

@@ -203,6 +203,12 @@ release 1.2's, and compared every port cycle by cycle. They agreed in every
 run apart from ``out_data`` inside reset windows, where neither release
 defines it (design review R16).
 
+Correction, from release 1.3's records: that bench compared ``out_data`` only
+while ``out_valid`` was high. The committed bench (``make compare-release11``)
+also finds ``out_data`` differing while ``out_valid`` is low outside the reset
+windows, where release 1.1 reloads it from the queue and release 1.2 holds it
+(``runs/15_eco2.rst``).
+
 Equivalence: ``make equiv`` proves the routed netlist equal to the RTL in 15
 s. It folds each clone into its gate in the netlist copy first, after checking
 that the clone's clock, enable and test enable come from the gate's nets

@@ -34,6 +34,8 @@ Run  Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
 13g  sign-off   +12.9 [3]  0       +10.0  --         0       --          77,599
 13   routing    +12.5      0       +9.1   --         0       --          75,789
 13s  sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
+15   ECO 2      +12.5      0       +9.1   --         0       11,608      75,789
+15s  sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
 ===  =========  =========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -42,7 +44,7 @@ Run  Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
 die over capacity. Detailed routing closed it.
 
 [3] Sign-off's own timing on extracted parasitics of runs 03b, 06, 07, 08,
-11 and 13. Runs 13a to 13g were timed with ``--only power,slack``.
+11, 13 and 15. Runs 13a to 13g were timed with ``--only power,slack``.
 
 [4] Sign-off DRC markers outside the stock rules, on the grid's stacked vias
 (``04_signoff.rst``). Runs 05 and 06 have none.
@@ -91,12 +93,20 @@ Records:
   the sign-off.
 - ``14_release12.rst``: the release run of 1.2 from a fresh clone of
   ``17d66ce``.
+- ``15_eco2.rst``: ECO 2 in metal only on release 1.2's routed database,
+  the cone, the spare choice against timing, the routing of the changed nets
+  alone, the reset check's cause, the port comparison and the sign-off.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.
 ``batfish_pra_eco1.png`` shows the cells that it added in red and those that
 it removed in blue, over the cells of run 08 (drawn by ``make eco-picture``
 at commit ``5b217cc``).
+
+Run 15 is ECO 2 on the routed database of run 13 (``15_eco2.rst``): 28
+spares rewired, 69 nets rerouted, no cell added, removed, moved or resized.
+``batfish_pra_eco2.png`` shows the rerouted nets by layer, the spares used in
+yellow and the two cells left unloaded in cyan (``make eco-picture``).
 
 Run 13 is release 1.2, rebuilt from synthesis with ECO 1 in the RTL and the
 clock gates of ``13_release12.rst``. Runs 13a to 13h are the trials of the

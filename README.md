@@ -12,6 +12,20 @@ cycles. It is hardened as one flat ASAP7 block, `batfish_pra`, at 775.8 ps
 
 ![Routed layout with macros and clock](runs/batfish_pra_clock.png)
 
+**Release 1.3** is release 1.2 with ECO 2, made in metal only from release
+1.2's spare cells. A level with a valid count and an aggressor quantity of 0
+is now answered with status 3 in its fill header, where releases 1.0 to 1.2
+give status 0 (`doc/interface.rst`). The ECO rewired 28 of the 840 spare gates
+on release 1.2's routed database and rerouted 69 nets, and added, removed,
+moved or resized no cell, fill included. Every base layer, the clock tree, the
+outline and the pins are release 1.2's. The status bits keep 136.3 ps of setup
+at SS, and every slack and power figure of the block's sign-off is release 1.2's
+within 0.4 ps and 0.01 mW (`runs/15_eco2.rst`). One sign-off of
+`signoff/batfish_pra_eco2.toml` with `--record` at commit `587e8eb` ended in
+SIGNOFF PASS, and the project's own checks of the ECO layout passed.
+`make eco-gds` builds release 1.3 in `build/batfish_pra_eco2/` on the layout
+that `make` builds, and `make signoff` signs off both.
+
 **Release 1.2** is a power re-spin of release 1.1 with the same function,
 outline, pins and port budgets. Its logic power on the sign-off workload is
 26.70 mW against release 1.1's 35.60 mW (75%, against a goal of at most 80%,
@@ -21,17 +35,17 @@ on the free clock behind load enables: 1,102 flops stay on the free clock,
 against 7,111. The clock tree clones every gate over more than 64 registers,
 so the latest register arrives 355.2 ps after `clk` at SS. The block carries
 960 spare cells for metal-only fixes, which are counted apart from the
-function's cells below. ECO 1 is now part of the RTL. The hand-off Liberty
-views carry the block's derates in every arc, and each corner has a view of
-the shift mode. One `make signoff SIGNOFF_FLAGS=--record` of commit
-`d136787` rebuilt the layout from synthesis (run 13), passed the project's
-own checks and ended in SIGNOFF PASS with 28 checks. The figures below come
-from that run unless the source column names another. **Release 1.2 is commit
-`17d66ce`**: a fresh clone of it ran `make signoff SIGNOFF_FLAGS=--release`,
-built the same layout byte for byte and ended in SIGNOFF PASS
-(`runs/14_release12.rst`, 47 minutes at 8 threads). The power work, the trials
-of the clock tree and the figures against release 1.1 are in
-`runs/13_release12.rst`.
+function's cells below. The hand-off Liberty views carry the block's derates
+in every arc, and each corner has a view of the shift mode. One `make signoff
+SIGNOFF_FLAGS=--record` of commit `d136787` rebuilt the layout from synthesis
+(run 13), passed the project's own checks and ended in SIGNOFF PASS with 28
+checks. The figures below come from that run unless the source column names
+another, and release 1.3's are the same but where the section on release 1.3
+names them. **Release 1.2 is commit `17d66ce`**: a fresh clone of it ran
+`make signoff SIGNOFF_FLAGS=--release`, built the same layout byte for byte
+and ended in SIGNOFF PASS (`runs/14_release12.rst`). At the current commit
+`make` still builds that layout byte for byte (DEF MD5 `61482a98...`), since
+ECO 2 changes no file of its flow.
 
 **Earlier releases.** Release 1.1 is commit `5b217cc` (release 1.0 with ECO 1,
 made as an ECO on release 1.0's routed database), and release 1.0 is commit
@@ -39,7 +53,7 @@ made as an ECO on release 1.0's routed database), and release 1.0 is commit
 (`runs/12_release11.rst`, `runs/10_release.rst`). To rebuild one, check out
 its commit and run `make signoff` there: `make` builds release 1.0's layout,
 and at `5b217cc` `make eco-gds` builds release 1.1 on it in
-`build/batfish_pra_eco1/`.
+`build/batfish_pra_eco1/`. At `17d66ce`, `make` builds release 1.2.
 
 ## Targets and results
 
@@ -65,7 +79,7 @@ and at `5b217cc` `make eco-gds` builds release 1.1 on it in
 | Pins | as release 1.1: ingress, clock, reset north; egress south; market data west in, east out | every pin, shape and order as in release 1.1 | `make pin-check`, `make check` |
 | Layers | M1 to M7 signal, M8 and M9 power | met | sign-off routing, `make check` |
 | Vt mix | SLVT at most 35% of cells | 12.2% of the routed netlist | `scripts/vt_mix.py` in `make route-check` |
-| Static IR drop | 3% per rail | 1.43% (VDD, 10.0 mV), 1.36% (VSS) at 94.9 mW | sign-off ir |
+| Static IR drop | 3% per rail | 1.43% (VDD, 10.0 mV), 1.36% (VSS) at 94.9 mW, computed at the sign-off's total with the SRAMs' views and the locked SRAM estimate both counted, so high rather than low | sign-off ir |
 | DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules (sign-off's draw of windows); LVS passes | sign-off drc, lvs |
 | Scan | full scan, 16 chains | 16 chains of 1,105 or 1,106 flops, in clock-leaf order, all shift; spare flops on none | `make scan-sim`, `make check` |
 | Spare cells | a mix for small metal-only fixes, tied, out of the chains | 60 clusters, 840 spares and 120 tie cells, denser beside the sequencer, egress and residue unit | `scripts/check_spares.py` in `make check`, `doc/plan.rst` |
@@ -73,6 +87,30 @@ and at `5b217cc` `make eco-gds` builds release 1.1 on it in
 | Reset | no unknown control output, class table at its defaults | passes from four-state, all-ones, all-zeros and random starts | `make sim-xcheck` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% (four survivors, none visible at a port) | sign-off mutants, `runs/13_release12.rst` |
+
+## Release 1.3 against release 1.2
+
+ECO 2's figures come from its sign-off at commit `587e8eb` and the project's
+checks of the ECO layout, release 1.2's from run 13 (`runs/15_eco2.rst`).
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Status of a valid level with A = 0 | 0 | 3 |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 (goals, at most 0) |
+| Spares used, by type | | 8 NAND2, 6 NOR2, 4 OAI21, 3 AOI21, 3 AOI22, 3 OAI22, 1 INV in clusters 12, 13, 21, 22, 59 |
+| Spares left | 840 | 812, every flop among them |
+| Nets rerouted | | 69 (goal at most 77, bounded from the mapped cone) |
+| Setup SS, setup FF | +16.1 ps, +195.8 ps | +16.1 ps, +196.2 ps |
+| Hold FF, hold SS | +9.1 ps, +23.6 ps | +9.1 ps, +23.6 ps |
+| Shift setup SS | +7.595 ns | +7.596 ns |
+| Status bits, setup SS and hold FF (flow timer) | +259.8 ps, +77.1 ps | +136.3 ps, +100.0 ps |
+| Residue loop, SS setup and hold | +72.2 ps, +64.8 ps | +72.2 ps, +64.8 ps |
+| Total loop, SS setup and hold | +91.3 ps, +94.8 ps | +91.3 ps, +94.8 ps |
+| Logic power (goal at most 28.477 mW) | 26.70 mW | 26.70 mW |
+| IR drop, SLVT share | 1.43%, 12.2% | 1.43%, 12.2% |
+| Scan chains, router markers | 1,105 or 1,106 flops, 0 | 1,105 or 1,106 flops, 0 |
+
+![Rerouted nets and spares of ECO 2](runs/batfish_pra_eco2.png)
 
 ## Release 1.2 against release 1.1
 
@@ -116,9 +154,23 @@ release 1.2's from run 13. The breakdown is `make power-report`'s
   caught by RTL assertions in every testbench run. 102 is caught by nothing,
   because the register reloads the value it already holds
   (`runs/08_verification.rst`, `runs/13_release12.rst`).
-- The release 1.0 check `launch_source_hold` can fail from a random
-  two-state start that holds the local reset for one cycle only (seeds 2, 17
-  and 26 of 1 to 30). `make sim-xcheck` uses seed 11, which passes.
+- Release 1.2's check `launch_source_hold` fails from random two-state
+  starts 2, 17 and 26 of 1 to 30, and `make sim-xcheck` uses seed 11, which
+  passes. The check was wrong, not the design: it sampled a random local
+  reset before the pin's low reached it (design review R17). Release 1.3's
+  patch fixes the check, and `make eco-xcheck` passes from all 30 starts.
+  Release 1.2 keeps the miss.
+- Release 1.1 and release 1.2 differ at `out_data` while `out_valid` is low
+  outside the reset window, where release 1.1 reloads the register from its
+  queue and release 1.2 holds it. The interface left the value undefined
+  there before release 1.2. `make compare-release11` allows it and passes,
+  and the strict run (`make compare-release11-strict`) fails and is listed in
+  `signoff/pending`. The earlier claim that the two agreed cycle for cycle
+  rested on a bench outside the repository that compared `out_data` only
+  with `out_valid` high (design review R16).
+- ECO 2's rerouted nets lie in the ingress corner. The sign-off's DRC judges
+  a sample of the die's windows, which need not hold them. The router
+  reported no marker on them.
 - The flow holds the market-data bus in its band by placement and by the
   level banks' blockage of M1 to M4, not by a routing rule. A rule holding
   the bus to M6 alone overfilled M6 in the band and was dropped
@@ -130,9 +182,11 @@ release 1.2's from run 13. The breakdown is `make power-report`'s
 - The loops lost hold margin against release 1.1 (residue 20.9 ps, total
   21.5 ps at SS), because the clones end the gated tree one level earlier
   than the free branches that feed the loops' adders. Both keep over 60 ps.
-- The ECO scripts (`mk/eco.mk`, `flow/functional_eco.tcl`) were last run on
-  release 1.0's database for ECO 1. They leave the spare flops out, but they
-  have not met cloned clock gates.
+- The base-layer ECO scripts (`flow/eco_cones.py`,
+  `flow/functional_eco.tcl`, used when `eco/NAME.mk` does not set
+  `ECO_KIND` to `metal`) were last run on release 1.0's database for ECO 1.
+  They leave the spare flops out, but they have not met cloned clock gates.
+  The metal-only scripts were run on release 1.2's database for ECO 2.
 - The hand-off Liberty views get their clock-tree and clock-to-output
   derates from `scripts/view_derate.py`, which edits the written views and is
   held to the timer within 1 ps, because the timing-model writer leaves those
@@ -148,14 +202,16 @@ release 1.1's ECO patch to `rtl/` (byte for byte release 1.1's patched RTL),
 `1a1823e` added the clock gates for the power goal, and `ab00ed0` moved the
 gated entries into their generate blocks so that the sign-off's RTL reader
 maps them.
+Release 1.3 leaves `rtl/` as it is. Its change is `eco/eco2.patch`, which
+make applies to a copy under `build/`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: the model checks, lock, design, bench, coverage and mutants, the unit benches and the reset check, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan, scan and spare-cell checks, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence, the scan shift simulation, and the pin check with its failing run |
+| `make ci` | The test command that CI runs: the model checks, lock, design, bench, coverage and mutants, the unit benches and the reset check, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan, scan and spare-cell checks, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence, the scan shift simulation, and the pin check with its failing run; then ECO 2's patched model, bench, coverage and mutants, its layout, floorplan, spare and route checks, its equivalence and the port comparison |
 | `make` | Synthesis, floorplan, placement with the spare cells, clock tree, routing, the routing ECO and GDS in `build/batfish_pra/` |
-| `make signoff` | Release 1.2 from a clean checkout, the project's own checks, the hand-off views, the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` to pass on) and the power breakdown |
+| `make signoff` | Release 1.2 from a clean checkout, the project's own checks, the hand-off views, the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` to pass on) and the power breakdown, then the same for ECO 2 (`make eco-signoff`) |
 | `make check` | Floorplan, kept outline and scan targets, the Vt mix and the spare cells of the placed design |
 | `make route-check`, `make route-usage` | Router markers and slack against `signoff/pending`, the Vt mix and spare cells of the routed netlist, and the routed track usage over the allocation banks and the market-data band |
 | `make clock-check`, `make clock-check-bad` | Port-register skew and insertion delay at SS, TT and FF, and the same check shown failing on a damaged set |
@@ -166,8 +222,15 @@ maps them.
 | `make power-report` | Power by group, unit, register and clock branch from the sign-off's per-instance power |
 | `make sim-bench`, `make sim-unit`, `make sim-xcheck` | The testbench, the unit benches and the reset check from four start states in the simulator |
 | `make cases` | The cases of `tests/cases/eco1` from the generator |
+| `make compare`, `make compare-bad` | The port comparison of release 1.2 against ECO 2 and of release 1.1 against release 1.2, and the same bench shown failing on five planted faults |
 | `make picture` | The placed and routed pictures in `runs/` |
-| `make eco-gds ECO=NAME` and the other `eco-` targets | A functional ECO on the released layout from `eco/NAME.patch`, defined only while such a patch exists (none now) |
+| `make eco-gds` | Release 1.3: ECO 2 (`eco/eco2.patch`, metal only) on release 1.2's routed layout in `build/batfish_pra_eco2/` |
+| `make eco-check`, `make eco-route-check`, `make eco-spares-bad` | Floorplan, Vt mix and spares of the ECO layout against the ECO's list of used spares, its router markers and slack, and the spare check shown failing on a damaged list |
+| `make eco-clock-check`, `make eco-loop-report`, `make eco-scan-sim`, `make eco-equiv`, `make eco-gate-timing` | The release's checks on the ECO layout |
+| `make eco-handoff`, `make eco-pin-check` | The hand-off views of the ECO layout, and its pins against release 1.2's LEF |
+| `make eco-sim`, `make eco-xcheck`, `make eco-function`, `make eco-model-check` | The patched bench, unit benches and reset check in the simulator, the reset check from 30 random starts, the sign-off's function checks through the ECO configuration, and the patched model |
+| `make eco-signoff`, `make eco-power-report` | The ECO's checks and its whole sign-off, then its power breakdown |
+| `make eco-picture` | The picture of the ECO's rerouted nets and spares in `runs/` |
 
 Each stage saves a database and a DEF and reruns only when the content of its
 inputs changes. `build/` may be a link to a scratch folder.
@@ -184,11 +247,12 @@ testbench and the project's own checks.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | The RTL, one module per file, and behavioral models of the three SRAMs |
-| `tb/`, `tests/` | The top-level testbench (release 1.1's, locked), unit and scan benches, the reset check, the floorplan outline test, the generated cases and their generator |
+| `tb/`, `tests/` | The top-level testbench (release 1.1's, locked), unit and scan benches, the reset check, the floorplan outline test, the generated cases and their generator, and the port comparison bench with release 1.1's RTL as a patch |
 | `model/` | The Python reference model, the bit-accurate lane arithmetic with its sweep, and the vector writer of the fixed-width product bench |
 | `constraints/` | SDC for the functional, flow and shift modes |
-| `flow/`, `tools/`, `mk/` | The layout scripts with release 1.1's pin table, the tool layer, and the make includes of the scan simulation, the clock check, the loop reports, the hand-off and the functional ECO |
+| `flow/`, `tools/`, `mk/` | The layout scripts with release 1.1's pin table, the tool layer, and the make includes of the scan simulation, the clock check, the loop reports, the hand-off, the functional ECO and the port comparison |
 | `scripts/` | The project's own checks and the hand-off scripts |
-| `signoff/` | The sign-off configuration, the locked limits and the pending list |
+| `signoff/` | The sign-off configurations of release 1.2 and ECO 2, the locked limits and the pending list |
+| `eco/` | ECO 2's patch of the RTL, model, testbench and cases, its design description and its settings |
 | `doc/` | The specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table and the integration notes |
 | `runs/` | The run table, run records, the sign-off figures and the layout pictures |
