@@ -26,10 +26,23 @@ quantity. Its fills are zero, as before. ``make eco-handoff`` builds the
 views of release 1.3 in ``build/batfish_pra_eco2/handoff/``, with the same
 names as those of release 1.2.
 
-The logic was built from 28 of the block's spare gates in clusters 12, 13,
-21, 22 and 59, beside the ingress's header registers (plan.rst, Spare cells,
-lists them by name and what is left). 812 spare cells remain, all 60 spare
-flops among them. The two cells that drove the status bits before stay in
+The logic was built from 28 of the block's spare gates beside the ingress's
+header registers, each named ``spare_NN_TYPE_K``:
+
+- cluster 12: ``NAND2xp5_0``, ``NAND2xp5_1``, ``NOR2xp33_0``, ``NOR2xp33_1``,
+  ``INVx1_1``, ``AOI21xp5_0``, ``OAI21xp5_0``, ``AOI22xp5_0``, ``OAI22xp5_0``
+- cluster 13: ``NAND2xp5_0``, ``NAND2xp5_1``, ``NOR2xp33_0``, ``AOI21xp5_0``,
+  ``AOI22xp5_0``, ``OAI22xp5_0``, ``OAI21xp5_0``
+- cluster 21: ``AOI21xp5_0``, ``AOI22xp5_0``, ``NOR2xp33_0``
+- cluster 22: ``NAND2xp5_0``, ``NAND2xp5_1``, ``OAI21xp5_0``
+- cluster 59: ``NAND2xp5_0``, ``NAND2xp5_1``, ``NOR2xp33_0``, ``NOR2xp33_1``,
+  ``OAI21xp5_0``, ``OAI22xp5_0``
+
+812 spare cells remain: 119 INVx1, 60 BUFx2, 112 NAND2xp5, 114 NOR2xp33, 57
+AOI21xp5, 56 OAI21xp5, 57 AOI22xp5, 57 OAI22xp5, 60 XOR2xp5, 60 AO22x1 and
+all 60 SDFHx1. Clusters 12, 13, 21, 22 and 59 keep 4, 6, 10, 10 and 7 of
+their 13 spare gates and their flop, and every other cluster keeps all of
+its spares (plan.rst, Spare cells). The two cells that drove the status bits before stay in
 place, unloaded, with their inputs tied. The netlist and the SPEF show the
 used spares as connected cells and 69 nets with new wiring.
 

@@ -1055,7 +1055,7 @@ ties, to ``build/batfish_pra_eco2/spares_used.txt``, from which
 
    * - Cluster
      - Spares used (function built)
-     - Left in the cluster
+     - Spare gates left, of 13
    * - 12
      - ``NAND2xp5_0``, ``NAND2xp5_1``, ``NOR2xp33_0``, ``NOR2xp33_1``,
        ``INVx1_1``, ``AOI21xp5_0``, ``OAI21xp5_0`` (NOR2),

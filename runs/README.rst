@@ -93,6 +93,8 @@ Records:
   the sign-off.
 - ``14_release12.rst``: the release run of 1.2 from a fresh clone of
   ``17d66ce``.
+- ``16_release13.rst``: the release run of 1.3 from a fresh clone of
+  ``09ca15d``.
 - ``15_eco2.rst``: ECO 2 in metal only on release 1.2's routed database,
   the cone, the spare choice against timing, the routing of the changed nets
   alone, the reset check's cause, the port comparison and the sign-off.

@@ -23,6 +23,10 @@ at SS, and every slack and power figure of the block's sign-off is release 1.2's
 within 0.4 ps and 0.01 mW (`runs/15_eco2.rst`). One sign-off of
 `signoff/batfish_pra_eco2.toml` with `--record` at commit `587e8eb` ended in
 SIGNOFF PASS, and the project's own checks of the ECO layout passed.
+**Release 1.3 is commit `09ca15d`**: a fresh clone of it ran `make signoff
+SIGNOFF_FLAGS=--release`, rebuilt both layouts byte for byte and ended in
+SIGNOFF PASS for release 1.2 (28 checks) and for ECO 2 (29 checks)
+(`runs/16_release13.rst`, 88 minutes at 8 threads).
 `make eco-gds` builds release 1.3 in `build/batfish_pra_eco2/` on the layout
 that `make` builds, and `make signoff` signs off both.
 
