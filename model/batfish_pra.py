@@ -12,6 +12,7 @@ KIND_CONFIG = 2
 STATUS_OK = 0
 STATUS_REJECTED = 1
 STATUS_UNKNOWN = 2
+STATUS_ZERO_AGGRESSOR = 3
 
 
 @dataclass(frozen=True)
@@ -174,6 +175,10 @@ ANSWER_ECHO = place(0x3, 1, 0) | place(0xf, 7, 4) | place(0xffffffff, 95, 64)
 
 # Egress beats
 
+def level_status(aggressor: int) -> int:
+    return STATUS_ZERO_AGGRESSOR if aggressor == 0 else STATUS_OK
+
+
 def fill_header(header: int, status: int, allocation: Allocation | None) -> int:
     beat = (header & LEVEL_ECHO) | place(KIND_LEVEL, 1, 0) | place(status, 3, 2)
     if allocation is None:
@@ -240,7 +245,7 @@ class Engine:
                 entry = self.table[product_class]
                 allocation = allocate(quantities, bits(header, 55, 32), entry)
                 self.levels.append(LevelResult(header, entry, quantities, slots, allocation))
-                egress.append(fill_header(header, STATUS_OK, allocation))
+                egress.append(fill_header(header, level_status(bits(header, 55, 32)), allocation))
                 egress += fill_beats(slots, allocation.fills)
 
             # configuration packet

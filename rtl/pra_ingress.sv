@@ -368,7 +368,14 @@ module pra_ingress
     push_word[95:64] = header_tag;
     case (header_kind)
       KIND_LEVEL: begin
-        push_word[3:2] = header_level_ok ? STATUS_OK : STATUS_REJECTED;
+        // A valid level with no aggressor quantity is answered apart from a normal fill
+        if (!header_level_ok) begin
+          push_word[3:2] = STATUS_REJECTED;
+        end else if (header_aggressor == '0) begin
+          push_word[3:2] = STATUS_ZERO_AGGRESSOR;
+        end else begin
+          push_word[3:2] = STATUS_OK;
+        end
         push_word[16:8] = header_count;
         push_word[55:32] = header_aggressor;
       end

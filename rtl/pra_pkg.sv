@@ -31,5 +31,6 @@ package pra_pkg;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_REJECTED = 2'd1;
   localparam logic [1:0] STATUS_UNKNOWN = 2'd2;
+  localparam logic [1:0] STATUS_ZERO_AGGRESSOR = 2'd3;
 
 endpackage

@@ -647,8 +647,10 @@ module pra_sequencer
       && $stable(recip_top_quantity) && $stable(recip_fraction) && $stable(launch_rows_last)
       && $stable(launch_min_lot) && $stable(launch_quantum) && $stable(launch_top_position));
 
+  // Sample the local reset at both edges. The disable reads rst_n after the edge, so at an edge where the
+  // reset acts it can already see the next value, which a random start state sets high after one low cycle.
   launch_source_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    $past(rst_n === 1'b1 && launch_state != LAUNCH_EMPTY) && launch_state != LAUNCH_EMPTY |->
+    $past(rst_n === 1'b1 && launch_state != LAUNCH_EMPTY) && rst_n === 1'b1 && launch_state != LAUNCH_EMPTY |->
       $stable(desc_aggressor) && $stable(desc_total) && $stable(desc_top_found)
       && $stable(desc_top_quantity) && $stable(desc_fraction) && $stable(desc_count)
       && $stable(desc_min_lot) && $stable(desc_quantum) && $stable(desc_top_position));

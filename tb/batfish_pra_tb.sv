@@ -94,6 +94,8 @@ module batfish_pra_tb;
   beat_t in_fire_beat;
   bit use_model;
   bit trace;
+  beat_t reset_probe[$];
+  int preloaded;
 
   // egress receiver
   pra_packet expected[$];
@@ -107,6 +109,7 @@ module batfish_pra_tb;
   longint out_beats;
   int packets_checked;
   int levels_checked;
+  int zero_levels_checked;
   int overlaps;
 
   // market-data bus, its driver and its two-stage model
@@ -266,6 +269,8 @@ module batfish_pra_tb;
       packets_checked++;
       if (packet.is_level)
         levels_checked++;
+      if (packet.zero_aggressor)
+        zero_levels_checked++;
       finished.push_back(packet);
       void'(expected.pop_front());
       out_index = 0;
@@ -394,12 +399,13 @@ module batfish_pra_tb;
     for (int i = 0; i < orders; i++)
       level.quantity[i] = rnd.chance(50) ? int'(rnd.range(1, 2000)) : rnd.quantity();
     total = level.total();
-    case (rnd.range(0, 9))
+    case (rnd.range(0, 11))
       0: level.aggressor = rnd.range(total, 24'hFFFFFF);
       1: level.aggressor = total;
       2: level.aggressor = total > 0 ? total - 1 : 0;
       3: level.aggressor = rnd.range(0, 3);
       4: level.aggressor = rnd.range(0, total / 16);
+      10, 11: level.aggressor = 0;
       default: level.aggressor = total > 0 ? rnd.range(0, total - 1) : 0;
     endcase
     return level;
@@ -478,13 +484,15 @@ module batfish_pra_tb;
 
   // Pulse rst_n for the minimum length. The sender and receiver share the
   // reset, so the sender abandons its packet and the receiver drops a partial
-  // one. A read-back of probe_class is offered from inside the window and must
-  // move at edge e1 + 4. Market-data beats are offered across the release.
+  // one. A read-back of probe_class, or else the beats in reset_probe, are
+  // offered from inside the window, and the first must move at edge e1 + 4.
+  // Market-data beats are offered across the release.
   task automatic pulse_reset(int probe_class);
     longint start_edge;
     longint release_edge;
     int saved_density = md_density;
     int saved_gap = in_gap_percent;
+    bit probing = probe_class >= 0 || reset_probe.size() > 0;
 
     // pins change now, half a cycle before edge e
     rst_drive = 0;
@@ -509,8 +517,14 @@ module batfish_pra_tb;
 
     // hold the pin low, offer the probe from edge e + 4, release for edge e1
     while (edge_count < release_edge - 1) begin
-      if (edge_count == start_edge + 2 && probe_class >= 0) begin
-        read_back(probe_class);
+      if (edge_count == start_edge + 2 && probing) begin
+        if (reset_probe.size() > 0) begin
+          foreach (reset_probe[i])
+            in_queue.push_back(reset_probe[i]);
+          reset_probe.delete();
+        end else begin
+          read_back(probe_class);
+        end
         in_hold = 0;
       end
       if (edge_count == release_edge - 2) begin
@@ -528,7 +542,7 @@ module batfish_pra_tb;
     // the engine runs from e1 + 3, so the probe moves at e1 + 4
     while (edge_count < release_edge + RESET_DEPTH + 1)
       tick();
-    if (probe_class >= 0 && last_accept_edge != release_edge + RESET_DEPTH + 1)
+    if (probing && last_accept_edge != release_edge + RESET_DEPTH + 1)
       fail($sformatf("first ingress beat after reset moved at edge %0d, expected edge %0d (e1 + 4)",
                      last_accept_edge, release_edge + RESET_DEPTH + 1));
     in_hold = 0;
@@ -552,8 +566,9 @@ module batfish_pra_tb;
     if (in_queue.size() > 0 || expected.size() > 0)
       fail($sformatf("run ended with %0d ingress beats and %0d egress packets outstanding",
                      in_queue.size(), expected.size()));
-    $display("summary: %0d cycles, %0d packets checked (%0d levels), %0d egress beats, %0d ingress beats, %0d market-data beats out of %0d sent (%0d offered in reset windows)",
-             edge_count, packets_checked, levels_checked, out_beats, in_accepted, md_received, md_sent, md_dropped);
+    $display("summary: %0d cycles, %0d packets checked (%0d levels, %0d with A = 0), %0d egress beats, %0d ingress beats, %0d market-data beats out of %0d sent (%0d offered in reset windows)",
+             edge_count, packets_checked, levels_checked, zero_levels_checked, out_beats, in_accepted, md_received,
+             md_sent, md_dropped);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -572,6 +587,7 @@ module batfish_pra_tb;
   // Test: directed cases of the allocation rule, fields and malformed packets
   task automatic test_directed();
     pra_level level;
+    int zero_counts[3] = '{1, 8, 256};
 
     // class defaults right after reset
     $display("[directed] level on an unwritten class right after reset");
@@ -725,6 +741,27 @@ module batfish_pra_tb;
     level.aggressor = 77;
     send_level(level);
     drain(3000);
+
+    // zero aggressor against A = 1 and rejected counts
+    $display("[directed] zero aggressor");
+    send_config(14, 1, 3, 128);
+    drain(2000);
+    foreach (zero_counts[c]) begin
+      level = make_level(14, zero_counts[c], 0);
+      for (int i = 0; i < zero_counts[c]; i++)
+        level.quantity[i] = int'(rnd.range(1, 65535));
+      send_level(level);
+      level.tag = new_tag();
+      level.aggressor = 1;
+      send_level(level);
+      level = make_level(0, zero_counts[c], 0);
+      send_level(level);
+    end
+    send_level(make_level(14, 0, 0));
+    send_level(make_level(14, 257, 0));
+    send_level(make_level(14, 511, 0));
+    send_level(make_level(14, 0, 1));
+    drain(6000);
 
     // ordering on one class
     $display("[directed] configuration order on one class");
@@ -900,6 +937,7 @@ module batfish_pra_tb;
     pra_level level;
     longint base;
     int delays[10] = '{1, 4, 12, 30, 45, 60, 80, 110, 150, 200};
+    int zero_positions[8] = '{0, 1, 16, 32, 33, 60, 120, 200};
 
     md_density = 40;
     $display("[reset] reset after each beat of a 256-order level");
@@ -948,6 +986,32 @@ module batfish_pra_tb;
     pulse_reset(6);
     out_ready_percent = 100;
     drain(2000);
+
+    // Cut a zero-aggressor level at a header, a record beat and its end, and
+    // reset while it runs, each time with another such level as the first
+    // packet after the reset
+    $display("[reset] reset in and after a zero-aggressor level");
+    for (int i = 0; i < 8; i++) begin
+      int position = zero_positions[i];
+      send_config(3, 1, 4, 30);
+      drain(2000);
+      level = make_level(3, 256, 0);
+      for (int j = 0; j < 256; j++)
+        level.quantity[j] = int'(rnd.range(1, 65535));
+      base = in_accepted;
+      in_stop_after = base + (position < 33 ? position + 1 : 33);
+      send_level(level);
+      while (in_accepted < in_stop_after)
+        tick();
+      if (position > 32)
+        cycles(position - 32);
+      level = make_level(3, i % 2 == 0 ? 8 : 1, 0);
+      for (int j = 0; j < level.orders; j++)
+        level.quantity[j] = int'(rnd.range(0, 100));
+      level.beats(rnd, reset_probe);
+      pulse_reset(-1);
+      drain(2000);
+    end
 
     // reset with no traffic at all
     md_density = 0;
@@ -1275,10 +1339,14 @@ module batfish_pra_tb;
 
   // Test: case files written by the reference model
   task automatic test_cases();
-    string folder = "tests/cases/eco1/";
+    string folder = "tests/cases/eco2/";
     string names[$];
     string name;
     int list;
+
+    // take the case folder from +cases, relative to the run's folder
+    if ($value$plusargs("cases=%s", folder) && folder.substr(folder.len() - 1, folder.len() - 1) != "/")
+      folder = {folder, "/"};
 
     // read the case list that the generator writes beside the cases
     list = $fopen({folder, "cases.txt"}, "r");
@@ -1290,8 +1358,8 @@ module batfish_pra_tb;
       names.push_back(name);
     $fclose(list);
     $display("[cases] %0d cases listed in %scases.txt", names.size(), folder);
-    if (names.size() < 11)
-      fail($sformatf("case list holds %0d names, expected at least 11", names.size()));
+    if (names.size() < 16)
+      fail($sformatf("case list holds %0d names, expected at least 16", names.size()));
 
     for (int n = 0; n < names.size(); n++) begin
       string stem = {folder, names[n]};
@@ -1323,7 +1391,8 @@ module batfish_pra_tb;
       $readmemh({stem, ".out.hex"}, case_out);
 
       // Segments: ingress beats, egress beats and a control word each
-      // (bits 15:0 stall cycles, bit 16 reset). Every segment has ingress
+      // (bits 15:0 stall cycles, bit 16 reset, bit 17 the next segment's
+      // beats offered from inside the reset window). Every segment has ingress
       // beats, so the list ends at the first zero count. Without a .ctl.hex
       // file the case is one segment with egress always ready.
       foreach (case_control[i])
@@ -1390,7 +1459,8 @@ module batfish_pra_tb;
       position = 0;
       for (int s = 0; s < segments; s++)
         run_case_segment(names[n], s, position, case_control[3 * s], case_control[3 * s + 1],
-                         case_control[3 * s + 2], s == last_reset ? packet : null);
+                         case_control[3 * s + 2], s + 1 < segments ? case_control[3 * s + 3] : 0,
+                         s == last_reset ? packet : null);
       drain(40000);
       use_model = 1;
       out_ready_percent = 100;
@@ -1404,20 +1474,25 @@ module batfish_pra_tb;
   // answers must then leave back to back, which shows that every level of
   // the segment, leftover passes included, finished while egress waited. A
   // reset segment keeps out_ready low and pulses the reset instead, and the
-  // case's expected beats are queued after the last one.
+  // case's expected beats are queued after the last one. With bit 17 the
+  // reset offers the next segment's beats from inside its window, so that the
+  // first of them moves at edge e1 + 4.
   task automatic run_case_segment(string name, int number, inout int position, input logic [31:0] count,
-                                  input logic [31:0] answers, input logic [31:0] control, input pra_packet after);
+                                  input logic [31:0] answers, input logic [31:0] control,
+                                  input logic [31:0] next_count, input pra_packet after);
     int stall = int'(control[15:0]);
     bit reset = control[16];
+    bit early = control[17];
     longint first_beat = out_beats;
     longint release_edge;
     int waited = 0;
 
     if (reset || stall > 0)
       out_ready_percent = 0;
-    for (int i = position; i < position + int'(count); i++)
+    for (int i = position + preloaded; i < position + int'(count); i++)
       in_queue.push_back(case_in[i]);
     position += int'(count);
+    preloaded = 0;
     while (in_queue.size() > 0 || in_offering) begin
       tick();
       if (++waited > 40000) begin
@@ -1427,8 +1502,13 @@ module batfish_pra_tb;
     end
     cycles(stall);
     if (reset) begin
-      $display("[cases] %s segment %0d: reset %0d cycles after its last ingress beat, egress stalled", name, number,
-               stall);
+      $display("[cases] %s segment %0d: reset %0d cycles after its last ingress beat, egress stalled%s", name, number,
+               stall, early ? ", next segment offered in the window" : "");
+      if (early) begin
+        for (int i = position; i < position + int'(next_count); i++)
+          reset_probe.push_back(case_in[i]);
+        preloaded = int'(next_count);
+      end
       pulse_reset(-1);
       use_model = 0;
       out_ready_percent = 100;
@@ -1550,6 +1630,8 @@ module batfish_pra_tb;
     out_beats = 0;
     packets_checked = 0;
     levels_checked = 0;
+    zero_levels_checked = 0;
+    preloaded = 0;
     md_density = 0;
     md_known = 0;
     md_stage1_valid = 0;

@@ -15,6 +15,7 @@ package pra_tb_pkg;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_REJECTED = 2'd1;
   localparam logic [1:0] STATUS_UNKNOWN = 2'd2;
+  localparam logic [1:0] STATUS_ZERO_AGGRESSOR = 2'd3;
 
   // class table reset entry
   localparam int DEFAULT_MIN_LOT = 1;
@@ -297,6 +298,7 @@ package pra_tb_pkg;
     string text;
     beat_t beats[$];
     bit is_level;
+    bit zero_aggressor;
     int orders;
     int passes;
     longint residue;
@@ -435,7 +437,7 @@ package pra_tb_pkg;
     function pra_packet level_packet(pra_result result);
       pra_packet packet = new();
       int record_beats = (level.orders + 7) / 8;
-      packet.beats.push_back(fill_header(header, STATUS_OK, result));
+      packet.beats.push_back(fill_header(header, level.aggressor == 0 ? STATUS_ZERO_AGGRESSOR : STATUS_OK, result));
       for (int b = 0; b < record_beats; b++) begin
         beat_t record = '0;
         for (int k = 0; k < 8; k++) begin
@@ -448,6 +450,7 @@ package pra_tb_pkg;
         packet.beats.push_back(record);
       end
       packet.is_level = 1;
+      packet.zero_aggressor = level.aggressor == 0;
       packet.orders = level.orders;
       packet.passes = result.passes;
       packet.residue = result.residue;

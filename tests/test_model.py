@@ -19,12 +19,15 @@ FAULTS = {
     "residue-field": ("fill_header",
                       lambda header, status, allocation, plain=model.fill_header:
                       plain(header, status, allocation) & ~(0xffffff << 192)),
+    "zero-status": ("level_status", lambda aggressor: model.STATUS_OK),
 }
 
 CASES = ["config", "directed", "division", "passes", "random"]
 RESIDUE_CASES = ["cover", "exact", "hardest", "quantum", "rejected", "top", "stalled", "midreset"]
-SEGMENTED_CASES = ["stalled", "midreset"]
+ZERO_CASES = ["zero", "zerostall", "zeroreset"]
+SEGMENTED_CASES = ["stalled", "midreset", "zerostall", "zeroreset"]
 RESIDUE_FIELD = 0xffffff << 192
+STATUS_FIELD = 0x3 << 2
 
 failures: list[str] = []
 checked = {"levels": 0, "packets": 0}
@@ -377,7 +380,8 @@ def check_egress(where, packets, egress):
             reference = reference_level(quantities, aggressor, min_lot, quantum, fraction)
             passes = len(grouped_passes(reference["states"], quantum)[0])
             top = reference["top"]
-            expected = (1 | (product_class << 4) | (len(orders) << 8) | (aggressor << 32) | (tag << 64)
+            status = 3 if aggressor == 0 else 0
+            expected = (1 | (status << 2) | (product_class << 4) | (len(orders) << 8) | (aggressor << 32) | (tag << 64)
                         | (min(aggressor, sum(quantities)) << 96) | (sum(quantities) << 120) | (passes << 144)
                         | (reference["residue"] << 192))
             if top is not None:
@@ -472,6 +476,25 @@ def run_streams(seed):
         fail("malformed", "a stream cut inside a level packet gave no error")
     except ValueError:
         pass
+
+    # check the zero-aggressor status beside A = 1 and rejected counts
+    print("stream: zero aggressor")
+    stream = Stream(rng)
+    stream.config(2, 1, 3, 128)
+    for count in [1, 8, 256]:
+        orders = orders_of(rng, count)
+        stream.level(0, orders, 2)
+        stream.level(1, orders, 2)
+        stream.level(0, [(0, slot) for _, slot in orders], 0)
+    for count in [0, 257, 511]:
+        stream.level(0, [], rng.randrange(16), count=count)
+    check_stream("zero aggressor", stream)
+    egress = model_egress("zero aggressor", stream.beats) or []
+    packets = parse_packets(stream.beats)
+    statuses = [field(egress[position], 3, 2) for position, packet in zip(header_positions(packets), packets)
+                if position < len(egress) and packet[0] != "config"]
+    if statuses != [3, 0, 3] * 3 + [1] * 3:
+        fail("zero aggressor", f"level statuses {statuses}, expected 3, 0, 3 for each count and 1 when rejected")
 
     # check random mixed streams
     print("stream: random packets")
@@ -579,6 +602,55 @@ def compare_release(folder, release):
         print(f"  {name}: {len(headers)} fill headers, {carried} with a residue")
 
 
+def reset_cut(path):
+    """Ingress beats up to the last reset of a case's segment file, 0 without one"""
+    if not path.exists():
+        return 0
+    values = [int(line, 16) for line in path.read_text().split()]
+    kept = position = 0
+    for count, _, control in zip(values[0::3], values[1::3], values[2::3]):
+        position += count
+        if control >> 16 & 1:
+            kept = position
+    return kept
+
+
+def compare_zero_status(folder, previous):
+    print(f"previous cases: {previous} against {folder}, bits 3:2 of fill headers with A = 0 aside")
+    for name in CASES + RESIDUE_CASES:
+        where = f"previous case {name}"
+        try:
+            ingress = read_hex(previous / f"{name}.in.hex")
+            egress = read_hex(previous / f"{name}.out.hex")
+            same_ingress = read_hex(folder / f"{name}.in.hex")
+            new_egress = read_hex(folder / f"{name}.out.hex")
+            kept = reset_cut(previous / f"{name}.ctl.hex")
+            packets = parse_packets(ingress[kept:])
+        except (OSError, ValueError) as error:
+            fail(where, str(error))
+            continue
+        for suffix in ("len", "ctl"):
+            old_path, new_path = previous / f"{name}.{suffix}.hex", folder / f"{name}.{suffix}.hex"
+            if old_path.exists() != new_path.exists() or (old_path.exists()
+                                                         and old_path.read_text() != new_path.read_text()):
+                fail(where, f"{name}.{suffix}.hex differs")
+        if ingress != same_ingress:
+            fail(where, "ingress beats differ")
+            continue
+        if len(egress) != len(new_egress):
+            fail(where, f"{len(egress)} egress beats before, {len(new_egress)} now")
+            continue
+        zero = {position for position, packet in zip(header_positions(packets), packets)
+                if packet[0] == "level" and packet[1] == 0}
+        for index, (old, new) in enumerate(zip(egress, new_egress)):
+            if index in zero:
+                if field(old, 3, 2) != 0 or field(new, 3, 2) != 3 or old != new & ~STATUS_FIELD:
+                    fail(where, f"fill header {index} of a level with A = 0 is {new:064x}, was {old:064x}")
+            elif old != new:
+                fail(where, f"egress beat {index} differs, only the status of a level with A = 0 may change")
+        print(f"  {name}: {len(zero)} fill headers with A = 0")
+
+
 def check_segments(where, path, ingress, egress, wanted):
     """Check a case's segment file against its beats. Returns the number of
     ingress beats up to the last reset (0 without one), or None on a fault."""
@@ -599,9 +671,9 @@ def check_segments(where, path, ingress, egress, wanted):
     engine = model.Engine()
     position = answered = kept = 0
     for number, (count, answers, control) in enumerate(segments):
-        stall, reset = control & 0xffff, control >> 16
+        stall, reset, early = control & 0xffff, control >> 16 & 1, control >> 17
         label = f"{where} segment {number}"
-        if count == 0 or reset not in (0, 1) or (reset and stall == 0):
+        if count == 0 or early not in (0, 1) or (early and not reset) or (early and number == len(segments) - 1):
             fail(label, f"ingress beats {count}, control {control:x} out of range")
             return None
         result = model_egress(label, ingress[position:position + count], engine)
@@ -622,14 +694,14 @@ def check_segments(where, path, ingress, egress, wanted):
     if position != len(ingress) or answered != len(egress):
         fail(where, f"segments cover {position} ingress and {answered} egress beats of {len(ingress)} and {len(egress)}")
         return None
-    print(f"  {where}: {len(segments)} segments, {sum(control >> 16 for _, _, control in segments)} resets")
+    print(f"  {where}: {len(segments)} segments, {sum(control >> 16 & 1 for _, _, control in segments)} resets")
     return kept
 
 
 def run_case_files(folder):
     names = sorted(path.name[:-len(".in.hex")] for path in folder.glob("*.in.hex"))
     print(f"case files: {', '.join(names)} in {folder}")
-    missing = sorted(set(CASES + RESIDUE_CASES) - set(names))
+    missing = sorted(set(CASES + RESIDUE_CASES + ZERO_CASES) - set(names))
     if missing:
         fail("case files", f"no {', '.join(missing)} in {folder}")
     try:
@@ -676,10 +748,12 @@ def main():
     parser.add_argument("--seed", type=int, default=20261)
     parser.add_argument("--levels", type=int, default=4000)
     parser.add_argument("--fault", choices=sorted(FAULTS), help="plant a fault in the model")
-    parser.add_argument("--cases", type=Path, default=Path(__file__).resolve().parent / "cases" / "eco1",
+    parser.add_argument("--cases", type=Path, default=Path(__file__).resolve().parent / "cases" / "eco2",
                         help="folder of generated cases to check")
+    parser.add_argument("--previous", type=Path, default=Path(__file__).resolve().parent / "cases" / "eco1",
+                        help="folder of the release 1.1 and 1.2 cases, which differ only in the zero-aggressor status")
     parser.add_argument("--release", type=Path, default=Path(__file__).resolve().parent / "cases",
-                        help="folder of the release cases that the generated ones must extend")
+                        help="folder of the release 1.0 cases, which the release 1.1 and 1.2 cases must extend")
     arguments = parser.parse_args()
 
     # plant the fault
@@ -692,7 +766,8 @@ def main():
     run_levels(arguments.seed, arguments.levels)
     run_streams(arguments.seed + 1)
     run_case_files(arguments.cases)
-    compare_release(arguments.cases, arguments.release)
+    compare_zero_status(arguments.cases, arguments.previous)
+    compare_release(arguments.previous, arguments.release)
     print(f"checked {checked['levels']} levels and {checked['packets']} packets in {time.time() - started:.1f} s")
     print(f"most leftover passes: {most_passes['passes']} at N = {most_passes['orders']},"
           f" most passes less N: {most_passes['excess']}")
