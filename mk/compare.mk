@@ -8,27 +8,62 @@ COMPARE_CYCLES ?= 500000
 COMPARE_PROGRESS ?= 100000
 COMPARE_BAD_CYCLES ?= 50000
 
-# Versions under comparison
-COMPARE_ECO_SRC := build/$(DESIGN)_eco2/src
-COMPARE_RELEASE11 := $(COMPARE_DIR)/release11
-COMPARE_ECO_OPTIONS := +allow_zero_aggressor +old=release_1.2 +new=eco2
-COMPARE_RELEASE11_OPTIONS := +window_data_undefined +idle_data_undefined +old=release_1.1 +new=release_1.2
+# Mode of release 1.3 against rtl/, strict or stream
+# Strict compares every port in every cycle. Set stream when a change to rtl/
+# moves the latency of a level. Stream compares the egress packet stream in
+# order, leaves in_ready and the egress timing free, and still compares the
+# market-data bus and scan_out in every cycle.
+COMPARE_RELEASE13_MODE := strict
 
-# Planted faults, each a replacement in the ingress of the new side
+# Old versions, each from a generated patch on a copy of rtl/, release 1.1 on release 1.2's copy
+COMPARE_PATCH := sh tests/compare/rtl_patch.sh
+COMPARE_COMMIT_release13 := c7e1e8d
+COMPARE_COMMIT_release12 := 17d66ce
+COMPARE_COMMIT_release11 := 4eb9f7c
+COMPARE_RELEASE13 := $(COMPARE_DIR)/release13
+COMPARE_RELEASE12 := $(COMPARE_DIR)/release12
+COMPARE_RELEASE11 := $(COMPARE_DIR)/release11
+
+# Options of each pair
+COMPARE_RELEASE11_OPTIONS := +window_data_undefined +idle_data_undefined +old=release_1.1 +new=release_1.2
+COMPARE_RELEASE12_OPTIONS := +allow_zero_aggressor +old=release_1.2 +new=release_1.3
+COMPARE_RELEASE13_OPTIONS := +old=release_1.3 +new=rtl
+COMPARE_MODE_strict :=
+COMPARE_MODE_stream := +stream
+
+# Planted faults, each a replacement in the new side
+# The first three go into release 1.3's ingress, the others into rtl/.
 COMPARE_PLANT_tag := pra_ingress.sv 'push_word[95:64] = header_tag;' \
   'push_word[95:64] = header_tag ^ (header_aggressor == 0);'
 COMPARE_PLANT_rejected := pra_ingress.sv 'push_word[3:2] = STATUS_REJECTED;' \
   'push_word[3:2] = (header_aggressor == 0) ? STATUS_ZERO_AGGRESSOR : STATUS_REJECTED;'
 COMPARE_PLANT_missing := pra_ingress.sv 'push_word[3:2] = STATUS_ZERO_AGGRESSOR;' 'push_word[3:2] = STATUS_OK;'
+COMPARE_PLANT_record := pra_egress.sv 'fb_read_data[return_bank*BEAT_W +: BEAT_W] : beat;' \
+  'fb_read_data[return_bank*BEAT_W +: BEAT_W] ^ (return_bank << 32) : beat;'
+COMPARE_PLANT_md_late := batfish_pra.sv 'pra_md_pipe u_md_pipe (' \
+  'logic md_valid_late = 0; logic [MD_W-1:0] md_data_late = 0; always_ff @(posedge clk) md_valid_late <= md_in_valid; always_ff @(posedge clk) md_data_late <= md_in_data; pra_md_pipe u_md_pipe (' \
+  --plant batfish_pra.sv '.in_valid  (md_in_valid),' '.in_valid  (md_valid_late),' \
+  --plant batfish_pra.sv '.in_data   (md_in_data),' '.in_data   (md_data_late),'
+COMPARE_PLANT_drop := pra_egress.sv 'assign fifo_write = beat_go || bank_return;' \
+  'assign fifo_write = (beat_go && !(state == EGRESS_ANSWER && packet_word[64])) || bank_return;'
+COMPARE_PLANT_latency := pra_egress.sv 'assign level_ready = levels_done != levels_released;' \
+  'logic [3:0] levels_done_late; always_ff @(posedge clk) levels_done_late <= levels_done; assign level_ready = levels_done_late != levels_released;'
 
 # Report line that each planted fault must give
 COMPARE_CAUGHT_tag := out_data differs. zero-aggressor header outside bits 3:2
 COMPARE_CAUGHT_rejected := out_data differs. header beat
 COMPARE_CAUGHT_missing := out_data differs. zero-aggressor header gives status 0 and 0
+COMPARE_CAUGHT_record_strict := out_data differs. record beat
+COMPARE_CAUGHT_record_stream := out_data differs in egress beat [0-9]*. record beat
+COMPARE_CAUGHT_md_late_strict := md_out_valid differs
+COMPARE_CAUGHT_md_late_stream := md_out_valid differs
+COMPARE_CAUGHT_drop_stream := out_data differs in egress beat [0-9]*. header beat
+COMPARE_CAUGHT_latency_strict := out_valid differs
 
-.PHONY: compare compare-eco2 compare-release11 compare-release11-strict compare-bad compare-patch
+.PHONY: compare compare-release11 compare-release11-strict compare-release12 compare-release13 compare-release13-latency \
+  compare-bad compare-patch
 
-compare: compare-eco2 compare-release11
+compare: compare-release11 compare-release12 compare-release13 compare-release13-latency
 
 # Write prefixed copies of two versions and their file list
 # Arguments: pair, old files, new files, plant on the new files
@@ -61,31 +96,32 @@ define compare_seeds
 	exit $$status
 endef
 
-# Release 1.2 against the ECO 2 patched RTL
-compare-eco2: $(COMPARE_ECO_SRC)/applied
-	$(call compare_sources,eco2,$(RTL_FILES),$(addprefix $(COMPARE_ECO_SRC)/,$(RTL_FILES)))
-	$(call compare_seeds,eco2,$(COMPARE_ECO_OPTIONS))
-
-# Release 1.1 against release 1.2, from the committed patch on a copy of rtl/
-$(COMPARE_RELEASE11)/applied: tests/compare/release11.patch $(wildcard rtl/*.sv)
-	@rm -rf $(COMPARE_RELEASE11)
-	@mkdir -p $(COMPARE_RELEASE11)
-	@cp -r rtl $(COMPARE_RELEASE11)/
-	@patch -p1 -s -d $(COMPARE_RELEASE11) --no-backup-if-mismatch -i $(abspath tests/compare/release11.patch)
-	@if find $(COMPARE_RELEASE11) -name '*.rej' | grep -q .; then echo "compare: FAIL, release11.patch left rejects"; exit 1; fi
-	@echo "compare: release 1.1 RTL in $(COMPARE_RELEASE11)/rtl"
+# Old versions' trees
+# A tree is written again whenever rtl/ or its patch changes, and its rule
+# fails when the patch no longer gives the tree recorded in its header.
+$(COMPARE_RELEASE13)/applied: tests/compare/release13.patch tests/compare/rtl_patch.sh rtl $(wildcard rtl/*)
+	@$(COMPARE_PATCH) apply $< . $(@D)
 	@touch $@
 
-compare-release11: $(COMPARE_RELEASE11)/applied
-	$(call compare_sources,release11_release12,$(addprefix $(COMPARE_RELEASE11)/,$(RTL_FILES)),$(RTL_FILES))
+$(COMPARE_RELEASE12)/applied: tests/compare/release12.patch tests/compare/rtl_patch.sh rtl $(wildcard rtl/*)
+	@$(COMPARE_PATCH) apply $< . $(@D)
+	@touch $@
+
+$(COMPARE_RELEASE11)/applied: tests/compare/release11.patch tests/compare/rtl_patch.sh $(COMPARE_RELEASE12)/applied
+	@$(COMPARE_PATCH) apply $< $(COMPARE_RELEASE12) $(@D)
+	@touch $@
+
+# Release 1.1 against release 1.2
+compare-release11: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied
+	$(call compare_sources,release11_release12,$(COMPARE_RELEASE11)/rtl/*.sv,$(COMPARE_RELEASE12)/rtl/*.sv)
 	$(call compare_seeds,release11_release12,$(COMPARE_RELEASE11_OPTIONS))
 
 # Release 1.1 against release 1.2 with out_data compared while out_valid is low too
 # Release 1.1 reloads out_data from the queue in idle cycles, where release 1.2
 # holds it, so this run differs outside the reset window. It stays as a listed
 # miss under compare-release11-strict in signoff/pending.
-compare-release11-strict: $(COMPARE_RELEASE11)/applied
-	$(call compare_sources,release11_strict,$(addprefix $(COMPARE_RELEASE11)/,$(RTL_FILES)),$(RTL_FILES))
+compare-release11-strict: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied
+	$(call compare_sources,release11_strict,$(COMPARE_RELEASE11)/rtl/*.sv,$(COMPARE_RELEASE12)/rtl/*.sv)
 	@log=$(COMPARE_DIR)/release11_strict/seed1.log; \
 	echo "compare: release11_strict, seed 1, $(COMPARE_BAD_CYCLES) cycles"; \
 	$(call sim_run,$(COMPARE_DIR)/release11_strict/files.f,$(COMPARE_TOP),1,+cycles=$(COMPARE_BAD_CYCLES) \
@@ -100,10 +136,29 @@ compare-release11-strict: $(COMPARE_RELEASE11)/applied
 	  exit 1; \
 	fi
 
+# Release 1.2 against release 1.3, whose zero-aggressor status alone may differ
+compare-release12: $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied
+	$(call compare_sources,release12_release13,$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_RELEASE13)/rtl/*.sv)
+	$(call compare_seeds,release12_release13,$(COMPARE_RELEASE12_OPTIONS))
+
+# Release 1.3 against rtl/ in the mode set above
+compare-release13: $(COMPARE_RELEASE13)/applied
+	@case "$(COMPARE_RELEASE13_MODE)" in \
+	  strict|stream) echo "compare: release13_rtl in $(COMPARE_RELEASE13_MODE) mode" ;; \
+	  *) echo "compare: FAIL, COMPARE_RELEASE13_MODE is '$(COMPARE_RELEASE13_MODE)', not strict or stream"; exit 1 ;; \
+	esac
+	$(call compare_sources,release13_rtl,$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES))
+	$(call compare_seeds,release13_rtl,$(COMPARE_MODE_$(COMPARE_RELEASE13_MODE)) $(COMPARE_RELEASE13_OPTIONS))
+
+# Stream mode on rtl/ with one more cycle before each fill header, which it must pass
+compare-release13-latency: $(COMPARE_RELEASE13)/applied
+	$(call compare_sources,release13_latency,$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES),$(COMPARE_PLANT_latency))
+	$(call compare_seeds,release13_latency,$(COMPARE_MODE_stream) +old=release_1.3 +new=rtl_late_header)
+
 # Show the comparison failing on each planted fault
 # The tag fault is also planted in release 1.2 against release 1.1, so the
 # undefined-data rules of that pair are seen to pass a real difference on. The
-# last run puts release 1.1 on the new side, whose out_data must hold.
+# hold run puts release 1.1 on the new side, whose out_data must hold.
 # Arguments: pair, plusargs, report line expected
 define compare_bad_run
 	@log=$(COMPARE_DIR)/$(1)/bad.log; \
@@ -119,19 +174,33 @@ define compare_bad_run
 	fi
 endef
 
-compare-bad: $(COMPARE_ECO_SRC)/applied $(COMPARE_RELEASE11)/applied
-	$(foreach plant,tag rejected missing,$(call compare_sources,bad_$(plant),$(RTL_FILES),$(addprefix \
-	  $(COMPARE_ECO_SRC)/,$(RTL_FILES)),$(COMPARE_PLANT_$(plant)))$(newline)$(call \
-	  compare_bad_run,bad_$(plant),$(COMPARE_ECO_OPTIONS),$(COMPARE_CAUGHT_$(plant)))$(newline))
-	$(call compare_sources,bad_release11_tag,$(addprefix $(COMPARE_RELEASE11)/,$(RTL_FILES)),$(RTL_FILES),$(COMPARE_PLANT_tag))
+# One planted fault in rtl/ against release 1.3
+# Arguments: fault, mode
+define compare_bad_release13
+	$(call compare_sources,bad_$(1)_$(2),$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES),$(COMPARE_PLANT_$(1)))
+	$(call compare_bad_run,bad_$(1)_$(2),$(COMPARE_MODE_$(2)) $(COMPARE_RELEASE13_OPTIONS),$(COMPARE_CAUGHT_$(1)_$(2)))
+endef
+
+compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied
+	$(foreach plant,tag rejected missing,$(call compare_sources,bad_$(plant),$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_RELEASE13)/rtl/*.sv,$(COMPARE_PLANT_$(plant)))$(newline)$(call \
+	  compare_bad_run,bad_$(plant),$(COMPARE_RELEASE12_OPTIONS),$(COMPARE_CAUGHT_$(plant)))$(newline))
+	$(call compare_sources,bad_release11_tag,$(COMPARE_RELEASE11)/rtl/*.sv,$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_PLANT_tag))
 	$(call compare_bad_run,bad_release11_tag,$(COMPARE_RELEASE11_OPTIONS),out_data differs. zero-aggressor header$$)
-	$(call compare_sources,bad_hold,$(RTL_FILES),$(addprefix $(COMPARE_RELEASE11)/,$(RTL_FILES)))
+	$(call compare_sources,bad_hold,$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_RELEASE11)/rtl/*.sv)
 	$(call compare_bad_run,bad_hold,$(COMPARE_RELEASE11_OPTIONS),out_data differs. new version does not hold)
+	$(call compare_bad_release13,record,strict)
+	$(call compare_bad_release13,record,stream)
+	$(call compare_bad_release13,md_late,strict)
+	$(call compare_bad_release13,md_late,stream)
+	$(call compare_bad_release13,drop,stream)
+	$(call compare_bad_release13,latency,strict)
 	@echo "compare-bad: every planted fault was caught"
 
-# Regenerate the release 1.1 patch, which needs the git history
+# Write the version patches again, from the git history and the working tree's rtl/
 compare-patch:
-	@sh tests/compare/release11_patch.sh tests/compare/release11.patch
+	@$(COMPARE_PATCH) write tests/compare/release13.patch "release 1.3" $(COMPARE_COMMIT_release13)
+	@$(COMPARE_PATCH) write tests/compare/release12.patch "release 1.2" $(COMPARE_COMMIT_release12)
+	@$(COMPARE_PATCH) write tests/compare/release11.patch "release 1.1" $(COMPARE_COMMIT_release11) $(COMPARE_COMMIT_release12)
 
 define newline
 

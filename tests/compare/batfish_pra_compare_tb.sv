@@ -12,13 +12,17 @@ module batfish_pra_compare_tb;
   // shared inputs
   logic clk;
   logic rst_n;
-  logic in_valid;
-  logic [255:0] in_data;
   logic out_ready;
   logic md_in_valid;
   logic [511:0] md_in_data;
   logic scan_en;
   logic [15:0] scan_in;
+
+  // ingress of each version, the same beats in strict mode
+  logic old_in_valid;
+  logic [255:0] old_in_data;
+  logic new_in_valid;
+  logic [255:0] new_in_data;
 
   // outputs of each version
   logic old_in_ready;
@@ -37,9 +41,9 @@ module batfish_pra_compare_tb;
   old_batfish_pra old_dut (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(in_valid),
+    .in_valid(old_in_valid),
     .in_ready(old_in_ready),
-    .in_data(in_data),
+    .in_data(old_in_data),
     .out_valid(old_out_valid),
     .out_ready(out_ready),
     .out_data(old_out_data),
@@ -55,9 +59,9 @@ module batfish_pra_compare_tb;
   new_batfish_pra new_dut (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(in_valid),
+    .in_valid(new_in_valid),
     .in_ready(new_in_ready),
-    .in_data(in_data),
+    .in_data(new_in_data),
     .out_valid(new_out_valid),
     .out_ready(out_ready),
     .out_data(new_out_data),
@@ -78,12 +82,15 @@ module batfish_pra_compare_tb;
   bit allow_zero_aggressor;
   bit window_data_undefined;
   bit idle_data_undefined;
+  bit stream;
+  int drain_limit;
   string old_name;
   string new_name;
 
   // counts
   int cycle;
   int differences;
+  int reported[string];
   int resets;
   int levels;
   int rejected_levels;
@@ -97,10 +104,21 @@ module batfish_pra_compare_tb;
   int window_cycles;
   int window_data_differences;
   int idle_data_differences;
+  int stream_beats;
+  int stream_tail_beats;
+  int stream_tail_most;
+  int in_ready_differences;
+  int drains;
 
   // stimulus state
+  // In stream mode each version takes the offered beats at its own pace, and
+  // a beat leaves the queue once both have taken it.
   logic [255:0] offered[$];
-  bit in_fire;
+  bit offered_headers[$];
+  int old_position;
+  int new_position;
+  bit old_in_fire;
+  bit new_in_fire;
   int reset_gap;
   int reset_left;
   int reset_age;
@@ -110,6 +128,25 @@ module batfish_pra_compare_tb;
 
   // egress framing, followed on the old version's stream
   int records_left;
+
+  // egress beats taken and not yet compared, in stream mode
+  logic [255:0] old_beats[$];
+  bit old_beat_headers[$];
+  logic [255:0] new_beats[$];
+  bit was_in_window;
+
+  // packets taken and answered by each version since the last reset, in stream mode
+  // Before half of the resets and at the end the bench stops offering new
+  // packets and waits until both versions have answered every packet taken.
+  int old_packets_in;
+  int new_packets_in;
+  int old_packets_out;
+  int new_packets_out;
+  int new_records_left;
+  bit draining;
+  bit epoch_drained;
+  bit final_drain;
+  int drain_cycles;
 
   // last beat of the new version, which holds it from release 1.2 on
   logic [255:0] new_last_beat;
@@ -131,13 +168,15 @@ module batfish_pra_compare_tb;
     return word[1:0] === 2'd1 && word[16:8] >= 9'd1 && word[16:8] <= 9'd256 && word[55:32] === 24'd0;
   endfunction
 
+  // Report a difference, the first few of each port in full
   function automatic void report(string port, logic [511:0] old_value, logic [511:0] new_value, string note);
     differences++;
-    if (differences <= report_limit)
+    reported[port] = reported.exists(port) ? reported[port] + 1 : 1;
+    if (reported[port] <= report_limit)
       $error("compare: cycle %0d, %s differs%s\n  %s %h\n  %s %h\n  xor %h", cycle, port, note, old_name,
              old_value, new_name, new_value, old_value ^ new_value);
-    else if (differences == report_limit + 1)
-      $display("compare: further differences are counted only");
+    else if (reported[port] == report_limit + 1)
+      $display("compare: further differences of %s are counted only", port);
   endfunction
 
   // Compare one control port in every cycle
@@ -145,6 +184,18 @@ module batfish_pra_compare_tb;
     if (old_value !== new_value)
       report(port, 512'(old_value), 512'(new_value), "");
   endtask
+
+  // Compare a zero-aggressor fill header, allowing its status alone
+  function automatic void compare_zero_aggressor_header(logic [255:0] old_beat, logic [255:0] new_beat, string where);
+    if (allow_zero_aggressor && (old_beat[3:2] !== 2'd0 || new_beat[3:2] !== 2'd3))
+      report("out_data", 512'(old_beat), 512'(new_beat),
+             $sformatf("%s, zero-aggressor header gives status %0d and %0d, expected 0 and 3", where,
+                       old_beat[3:2], new_beat[3:2]));
+    else if (allow_zero_aggressor && (old_beat & ~STATUS_MASK) !== (new_beat & ~STATUS_MASK))
+      report("out_data", 512'(old_beat), 512'(new_beat), {where, ", zero-aggressor header outside bits 3:2"});
+    else if (!allow_zero_aggressor && old_beat !== new_beat)
+      report("out_data", 512'(old_beat), 512'(new_beat), {where, ", zero-aggressor header"});
+  endfunction
 
   // Compare the egress beat, allowing the zero-aggressor status alone
   task automatic compare_out_data(bit in_window);
@@ -158,14 +209,7 @@ module batfish_pra_compare_tb;
       zero_aggressor_level(old_out_data) && old_out_data[3:2] === 2'd0 && new_out_data[3:2] === 2'd3;
 
     if (old_out_valid === 1'b1 && header && zero_aggressor_level(old_out_data)) begin
-      if (allow_zero_aggressor && (old_out_data[3:2] !== 2'd0 || new_out_data[3:2] !== 2'd3))
-        report("out_data", 512'(old_out_data), 512'(new_out_data),
-               $sformatf(", zero-aggressor header gives status %0d and %0d, expected 0 and 3",
-                         old_out_data[3:2], new_out_data[3:2]));
-      else if (allow_zero_aggressor && !allowed)
-        report("out_data", 512'(old_out_data), 512'(new_out_data), ", zero-aggressor header outside bits 3:2");
-      else if (!allow_zero_aggressor && !same)
-        report("out_data", 512'(old_out_data), 512'(new_out_data), ", zero-aggressor header");
+      compare_zero_aggressor_header(old_out_data, new_out_data, "");
       return;
     end
 
@@ -189,13 +233,77 @@ module batfish_pra_compare_tb;
            old_out_valid === 1'b1 ? (header ? ", header beat" : ", record beat") : ", out_valid low");
   endtask
 
+  // Compare the next beat of both egress streams
+  function automatic void compare_stream_beat();
+    logic [255:0] old_beat;
+    logic [255:0] new_beat;
+    bit header;
+    string where;
+
+    old_beat = old_beats.pop_front();
+    header = old_beat_headers.pop_front();
+    new_beat = new_beats.pop_front();
+    stream_beats++;
+    where = $sformatf(" in egress beat %0d", stream_beats);
+    if (header && zero_aggressor_level(old_beat))
+      compare_zero_aggressor_header(old_beat, new_beat, where);
+    else if (old_beat !== new_beat)
+      report("out_data", 512'(old_beat), 512'(new_beat), {where, header ? ", header beat" : ", record beat"});
+  endfunction
+
+  // Close the streams at a reset or at the end
+  // After a drain both streams must have the same length. Without one, a
+  // version with a longer latency is cut by the reset a few beats earlier, and
+  // the beats that the other sent past it are dropped and counted.
+  function automatic void end_stream_epoch(bit drained);
+    int tail;
+    tail = old_beats.size() + new_beats.size();
+    if (drained) begin
+      drains++;
+      if (tail > 0) begin
+        differences++;
+        $error("compare: cycle %0d, egress stream of %s has %0d beat%s more after both versions drained", cycle,
+               old_beats.size() > 0 ? old_name : new_name, tail, (tail == 1) ? "" : "s");
+      end
+    end else begin
+      stream_tail_beats += tail;
+      if (tail > stream_tail_most)
+        stream_tail_most = tail;
+    end
+    old_beats.delete();
+    old_beat_headers.delete();
+    new_beats.delete();
+    old_packets_in = 0;
+    new_packets_in = 0;
+    old_packets_out = 0;
+    new_packets_out = 0;
+  endfunction
+
+  // Tell whether both versions have answered every packet that they took
+  function automatic bit drained();
+    return rst_n === 1'b1 && !was_in_window && offered.size() == 0 && old_packets_in == old_packets_out &&
+      new_packets_in == new_packets_out;
+  endfunction
+
+  function automatic void drain_timeout();
+    differences++;
+    $error("compare: cycle %0d, no drain in %0d cycles, %s answered %0d of %0d packets and %s %0d of %0d", cycle,
+           drain_limit, old_name, old_packets_out, old_packets_in, new_name, new_packets_out, new_packets_in);
+  endfunction
+
   // Compare every port after an edge
+  // Stream mode leaves in_ready, out_valid and out_data to the stream comparison.
   task automatic compare_ports();
     bit in_window;
 
     in_window = sampled_rst_n[RESET_DEPTH] === 1'b0;
     if (in_window)
       window_cycles++;
+    if (stream && in_window && !was_in_window) begin
+      end_stream_epoch(epoch_drained);
+      epoch_drained = 1'b0;
+    end
+    was_in_window = in_window;
 
     // Hold both versions to the window's low controls
     if (in_window && cycle > RESET_DEPTH + 1 &&
@@ -203,11 +311,17 @@ module batfish_pra_compare_tb;
       differences++;
       $error("compare: cycle %0d, a control output is not low in the reset window", cycle);
     end
-    compare_control("in_ready", 16'(old_in_ready), 16'(new_in_ready));
-    compare_control("out_valid", 16'(old_out_valid), 16'(new_out_valid));
+    if (stream) begin
+      if (!in_window && old_in_ready !== new_in_ready)
+        in_ready_differences++;
+    end else begin
+      compare_control("in_ready", 16'(old_in_ready), 16'(new_in_ready));
+      compare_control("out_valid", 16'(old_out_valid), 16'(new_out_valid));
+    end
     compare_control("md_out_valid", 16'(old_md_out_valid), 16'(new_md_out_valid));
     compare_control("scan_out", old_scan_out, new_scan_out);
-    compare_out_data(in_window);
+    if (!stream)
+      compare_out_data(in_window);
 
     // Check that the new version holds its last beat outside the window
     if (in_window) begin
@@ -224,8 +338,10 @@ module batfish_pra_compare_tb;
       end else
         report("md_out_data", old_md_out_data, new_md_out_data, "");
     end
-    if (in_window)
+    if (in_window) begin
       records_left = 0;
+      new_records_left = 0;
+    end
   endtask
 
   // Follow the egress framing as beats are taken
@@ -326,8 +442,11 @@ module batfish_pra_compare_tb;
     header[16:8] = 9'(count);
     header[55:32] = 24'(aggressor);
     offered.push_back(header);
-    foreach (records[row])
+    offered_headers.push_back(1'b1);
+    foreach (records[row]) begin
       offered.push_back(records[row]);
+      offered_headers.push_back(1'b0);
+    end
   endtask
 
   // Build a configuration packet, some of them rejected
@@ -339,6 +458,7 @@ module batfish_pra_compare_tb;
     header[47:32] = ($urandom_range(7) == 0) ? 16'd0 : 16'($urandom_range(40, 1));
     header[55:48] = ($urandom_range(7) == 0) ? 8'($urandom_range(255, 129)) : 8'($urandom_range(128));
     offered.push_back(header);
+    offered_headers.push_back(1'b1);
   endtask
 
   // Offer the next packet
@@ -354,13 +474,51 @@ module batfish_pra_compare_tb;
       header = random_beat();
       header[1:0] = ($urandom_range(1) == 0) ? 2'd0 : 2'd3;
       offered.push_back(header);
+      offered_headers.push_back(1'b1);
     end
   endtask
 
+  // Offer a version the beat at its position, held until taken
+  // In stream mode both versions share the cycle's choice and idle data, so
+  // that they see the same ingress timing while their in_ready agree.
+  task automatic offer_beat(int position, bit fire, bit offer, logic [255:0] idle_data, inout logic valid,
+                            output logic [255:0] data);
+    if (!(valid === 1'b1 && !fire) || position >= offered.size())
+      valid = position < offered.size() && (stream ? offer : $urandom_range(99) < 85);
+    data = (position < offered.size()) ? offered[position] : (stream ? idle_data : random_beat());
+  endtask
+
+  // Start a reset, abandoning the packets on offer
+  function automatic void start_reset();
+    rst_n = 1'b0;
+    resets++;
+    reset_age = 0;
+    reset_left = ($urandom_range(1) == 0) ? RESET_CYCLES : $urandom_range(3 * RESET_CYCLES, RESET_CYCLES + 1);
+    offered.delete();
+    offered_headers.delete();
+    old_position = 0;
+    new_position = 0;
+  endfunction
+
   // Drive the inputs for the next edge
   task automatic drive_inputs();
-    if (in_fire && offered.size() > 0)
+    bit offer;
+    logic [255:0] idle_data;
+
+    if (old_in_fire && old_position < offered.size()) begin
+      old_packets_in += int'(offered_headers[old_position]);
+      old_position++;
+    end
+    if (new_in_fire && new_position < offered.size()) begin
+      new_packets_in += int'(offered_headers[new_position]);
+      new_position++;
+    end
+    while (old_position > 0 && new_position > 0) begin
       void'(offered.pop_front());
+      void'(offered_headers.pop_front());
+      old_position--;
+      new_position--;
+    end
 
     // reset schedule
     if (reset_left > 0) begin
@@ -370,26 +528,47 @@ module batfish_pra_compare_tb;
         rst_n = 1'b1;
         reset_gap = $urandom_range(RESET_GAP_MAX, RESET_GAP_MIN);
       end
-    end else if (--reset_gap == 0) begin
-      rst_n = 1'b0;
-      resets++;
-      reset_age = 0;
-      reset_left = ($urandom_range(1) == 0) ? RESET_CYCLES : $urandom_range(3 * RESET_CYCLES, RESET_CYCLES + 1);
-      offered.delete();
+    end else if (!final_drain && --reset_gap == 0) begin
+      if (stream && !draining && $urandom_range(1) == 0) begin
+        draining = 1'b1;
+        drain_cycles = 0;
+        reset_gap = 1;
+      end else if (draining && !drained() && differences == 0 && drain_cycles < drain_limit) begin
+        drain_cycles++;
+        reset_gap = 1;
+      end else begin
+        if (draining && !drained() && differences == 0)
+          drain_timeout();
+        epoch_drained = draining && drained();
+        draining = 1'b0;
+        start_reset();
+      end
     end
 
-    // ingress beat, held until taken, and noise inside the reset window
+    // ingress beats, and noise inside the reset window
     if (rst_n === 1'b0) begin
-      in_valid = reset_age > RESET_DEPTH && $urandom_range(1) == 0;
-      in_data = random_beat();
+      old_in_valid = reset_age > RESET_DEPTH && $urandom_range(1) == 0;
+      old_in_data = random_beat();
+      new_in_valid = old_in_valid;
+      new_in_data = old_in_data;
     end else begin
-      if (offered.size() == 0 && $urandom_range(9) != 0)
+      if (!draining && offered.size() == ((old_position > new_position) ? old_position : new_position) &&
+          $urandom_range(9) != 0)
         push_packet();
-      if (!(in_valid === 1'b1 && !in_fire) || offered.size() == 0)
-        in_valid = offered.size() > 0 && $urandom_range(99) < 85;
-      in_data = (offered.size() > 0) ? offered[0] : random_beat();
+      if (stream) begin
+        offer = $urandom_range(99) < 85;
+        idle_data = random_beat();
+      end
+      offer_beat(old_position, old_in_fire, offer, idle_data, old_in_valid, old_in_data);
+      if (stream) begin
+        offer_beat(new_position, new_in_fire, offer, idle_data, new_in_valid, new_in_data);
+      end else begin
+        new_in_valid = old_in_valid;
+        new_in_data = old_in_data;
+      end
     end
-    in_fire = in_valid === 1'b1 && old_in_ready === 1'b1;
+    old_in_fire = old_in_valid === 1'b1 && old_in_ready === 1'b1;
+    new_in_fire = stream ? new_in_valid === 1'b1 && new_in_ready === 1'b1 : old_in_fire;
 
     // egress backpressure in phases
     if (--ready_phase <= 0) begin
@@ -401,15 +580,31 @@ module batfish_pra_compare_tb;
         default: ready_percent = 3;
       endcase
     end
-    out_ready = $urandom_range(99) < ready_percent;
+    out_ready = draining ? 1'b1 : $urandom_range(99) < ready_percent;
     if (old_out_valid === 1'b1 && out_ready !== 1'b1)
       stalled_cycles++;
-    if (old_out_valid === 1'b1 && out_ready === 1'b1)
+    if (old_out_valid === 1'b1 && out_ready === 1'b1) begin
+      if (stream) begin
+        old_beats.push_back(old_out_data);
+        old_beat_headers.push_back(records_left == 0);
+      end
       take_beat(old_out_data);
+      old_packets_out += int'(records_left == 0);
+    end
     if (new_out_valid === 1'b1 && out_ready === 1'b1) begin
       new_last_beat = new_out_data;
       new_last_valid = 1'b1;
+      if (stream) begin
+        new_beats.push_back(new_out_data);
+        if (new_records_left > 0)
+          new_records_left--;
+        else if (new_out_data[1:0] === 2'd1 && new_out_data[16:8] >= 9'd1 && new_out_data[16:8] <= 9'd256)
+          new_records_left = (int'(new_out_data[16:8]) + 7) / 8;
+        new_packets_out += int'(new_records_left == 0);
+      end
     end
+    while (old_beats.size() > 0 && new_beats.size() > 0)
+      compare_stream_beat();
 
     // market-data bus
     md_in_valid = $urandom_range(1);
@@ -426,6 +621,10 @@ module batfish_pra_compare_tb;
                        configurations, unknown_kinds, stalled_cycles, window_cycles, window_data_differences),
              $sformatf("idle out_data differences %0d, hold checks %0d, differences %0d", idle_data_differences,
                        held_cycles, differences));
+    if (stream)
+      $display("compare: %s cycle %0d, egress beats compared %0d, drains %0d, %s", label, cycle, stream_beats, drains,
+               $sformatf("beats past the other version at other resets %0d (most %0d), in_ready differences %0d",
+                         stream_tail_beats, stream_tail_most, in_ready_differences));
   endfunction
 
   initial begin
@@ -442,16 +641,29 @@ module batfish_pra_compare_tb;
     allow_zero_aggressor = $test$plusargs("allow_zero_aggressor");
     window_data_undefined = $test$plusargs("window_data_undefined");
     idle_data_undefined = $test$plusargs("idle_data_undefined");
+    stream = $test$plusargs("stream");
+    drain_limit = 40000;
+    void'($value$plusargs("drain_limit=%d", drain_limit));
 
     rst_n = 1'b0;
-    in_valid = 1'b0;
-    in_data = '0;
+    old_in_valid = 1'b0;
+    old_in_data = '0;
+    new_in_valid = 1'b0;
+    new_in_data = '0;
     out_ready = 1'b1;
     md_in_valid = 1'b0;
     md_in_data = '0;
     scan_en = 1'b0;
     scan_in = '0;
-    in_fire = 1'b0;
+    old_in_fire = 1'b0;
+    new_in_fire = 1'b0;
+    old_position = 0;
+    new_position = 0;
+    was_in_window = 1'b0;
+    draining = 1'b0;
+    epoch_drained = 1'b0;
+    final_drain = 1'b0;
+    new_records_left = 0;
     sampled_rst_n = '0;
     reset_left = RESET_CYCLES;
     reset_age = RESET_DEPTH;
@@ -465,6 +677,9 @@ module batfish_pra_compare_tb;
                        allow_zero_aggressor ? "allowed" : "compared",
                        window_data_undefined ? "not compared" : "compared",
                        idle_data_undefined ? "not compared" : "compared"));
+    if (stream)
+      $display("compare: stream mode, egress beats compared in order, ingress offered to each version apart, %s",
+               "in_ready not compared, a drain before half of the resets and at the end");
 
     // Compare after each edge, then drive the next inputs
     for (cycle = 1; cycle <= cycles; cycle++) begin
@@ -474,12 +689,30 @@ module batfish_pra_compare_tb;
       if (cycle % progress_every == 0)
         progress("at");
     end
+
+    // Drain both versions and close the streams
+    if (stream) begin
+      final_drain = 1'b1;
+      draining = 1'b1;
+      drain_cycles = 0;
+      while (!drained() && differences == 0 && drain_cycles < drain_limit) begin
+        @(negedge clk);
+        compare_ports();
+        drive_inputs();
+        cycle++;
+        drain_cycles++;
+      end
+      if (!drained() && differences == 0)
+        drain_timeout();
+      end_stream_epoch(drained());
+    end
     progress("end,");
 
     // Fail a run that never met the cases it is meant to compare
     if (levels == 0 || rejected_levels == 0 || zero_aggressor_headers == 0 || zero_aggressor_rejected == 0 ||
         zero_aggressor_zero_total == 0 || configurations == 0 || unknown_kinds == 0 || resets == 0 ||
-        stalled_cycles == 0 || held_cycles == 0) begin
+        stalled_cycles == 0 || held_cycles == 0 ||
+        (stream && (stream_beats == 0 || (drains < 2 && differences == 0)))) begin
       $error("compare: the run met too few cases to count");
       differences++;
     end
