@@ -137,8 +137,13 @@ SIGNOFF_CONFIG := signoff/batfish_pra.toml
 SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
 ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim \
-  pin-check pin-check-bad eco-ci
+  pin-check pin-check-bad compare compare-bad
 	@echo "ci: PASS"
+
+# Reset check from 30 random start states
+.PHONY: xcheck-starts
+xcheck-starts:
+	$(MAKE) --no-print-directory sim-xcheck XCHECK_STARTS=random XCHECK_RANDOM_SEEDS="$(shell seq 1 30)"
 
 # Write the cases of tests/cases/eco1 with the generator
 .PHONY: cases
@@ -168,7 +173,7 @@ route-usage: $(BUILD)/6_final.gds
 
 # Full sign-off from a clean checkout, with the project's own checks
 signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck \
-  handoff pin-check-bad view-check-bad gate-timing
+  xcheck-starts handoff pin-check-bad view-check-bad gate-timing compare compare-bad
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)

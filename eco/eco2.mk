@@ -1,2 +1,0 @@
-# ECO 2 settings
-ECO_KIND := metal
