@@ -35,7 +35,7 @@ link_design $top
 # Time against the functional constraints, or a bare period for a unit alone
 if {$::env(SYNTH_SDC) ne ""} {
   read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-  synthesize
+  synthesize -effort high
 } else {
   synthesize -period $::env(SYNTH_PERIOD)
 }
