@@ -55,6 +55,19 @@ proc split_sinks {pins size} {
   concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_sinks [lrange $sorted $cut end] $size]
 }
 
+# Take every clock gate in SLVT
+# A gate sits a tree level or more above its registers, so its enable has the least time of any
+# path from the same register or port. The SLVT gate needs 25 to 30 ps less enable setup at SS.
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set swapped 0
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [$gate getMaster] ne $gate_master} {
+    $gate swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "clock: $swapped clock gates taken to $gate_cell"
+
 # Clone each clock gate, one gate per compact group of its registers, placed at the group's centre
 # A gate over hundreds of registers needs two or three tree levels below it, and the tree
 # builder delays every free branch to match the deepest gated one. A clone over one group
@@ -213,9 +226,11 @@ estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for extraction
 repair_timing -setup
-unset_dont_use $delay_cells
+unset_dont_use $hold_cells
+set_dont_use $plain_buffers
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
+unset_dont_use $plain_buffers
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

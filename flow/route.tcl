@@ -12,9 +12,11 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-unset_dont_use $delay_cells
+unset_dont_use $hold_cells
+set_dont_use $plain_buffers
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
+unset_dont_use $plain_buffers
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 write_db $build/5_1_global.odb

@@ -42,6 +42,7 @@ set clock_taps 3
 set gate_group_size 64
 set early_gate_pattern u_md_pipe.u_gate1.u_cell*
 set trunk_buffer BUFx16f_ASAP7_75t_R
+set gate_cell ICGx1_ASAP7_75t_SL
 set macro_clock_lead 2
 set hold_margin 7
 

@@ -62,8 +62,20 @@ set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG*}
 
 # Keep the delay cells for hold repair alone
 # Setup and slew repair otherwise size port buffers down to them, which costs setup once routed.
-set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Each is named in full, because a name taken off the list does not lift a pattern's entry.
+set delay_cells {}
+foreach size {1 2 3 4} {
+  foreach vt {R L SL} {
+    lappend delay_cells HB${size}xp67_ASAP7_75t_$vt
+  }
+}
 set_dont_use $delay_cells
+
+# Repair hold with SLVT delay cells alone
+# Their SS delay is 1.7 times their FF delay, against 2.0 for RVT, so a hold fix at FF costs
+# the least setup at SS. Each leaks about 2 nW at TT.
+set hold_cells [lsearch -all -inline $delay_cells *_SL]
+set plain_buffers [lsort -unique [lmap cell [get_lib_cells */BUFx*] { get_name $cell }]]
 
 # Keep signals to M7, below the power mesh, once tracks exist
 if {[info exists from_stage]} {

@@ -14,7 +14,7 @@ SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT, \
 SCAN_MACRO_LIBERTY := $(sort $(wildcard $(SCAN_LIB_DIR)/fakeram*.lib))
 
 # Models that the Liberty cannot give: the clock gate and the SRAMs
-SCAN_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard macros/*.sv))
+SCAN_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/ICGx1_ASAP7_75t_SL.sv $(sort $(wildcard macros/*.sv))
 
 # Compile the model at -O1, which builds in half the time of -Os; the shift itself runs in under a second.
 SCAN_VERILATOR_OPTIONS := --binary --timing -j $(SCAN_THREADS) --top-module scan_shift_tb --timescale 1ns/1ps \

@@ -1,0 +1,20 @@
+// Clock gate cell model for unit benches
+module ICGx1_ASAP7_75t_SL (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
