@@ -2,6 +2,7 @@
 
 set build $::env(FLOW_BUILD)
 set corner $::env(CLOCK_CORNER)
+set grade $::env(PRA_GRADE)
 set out_dir $::env(CLOCK_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -42,11 +43,11 @@ foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
   }
   dict incr copies $gate
 }
-set file [open $out_dir/gate_timing_$corner.csv w]
+set file [open $out_dir/gate_timing_${corner}_$grade.csv w]
 puts $file "gate,copies,enable_setup_slack_ps,worst_copy"
 foreach gate [lsort [dict keys $worst]] {
   lassign [dict get $worst $gate] slack name
   puts $file [format "%s,%d,%.1f,%s" $gate [dict get $copies $gate] $slack $name]
 }
 close $file
-puts "gate: $corner, [dict size $worst] gates with [llength [get_cells -filter "ref_name =~ ICG*" *]] cells written to $out_dir/gate_timing_$corner.csv"
+puts "gate: $corner, grade $grade, period [get_property [get_clocks clk] period] ps, [dict size $worst] gates with [llength [get_cells -filter "ref_name =~ ICG*" *]] cells written to $out_dir/gate_timing_${corner}_$grade.csv"

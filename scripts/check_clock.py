@@ -8,8 +8,8 @@ import pathlib
 import statistics
 import sys
 
-# Sign-off port-skew bar on ASAP7, 5% of the 775.8 ps period
-PORT_SKEW_LIMIT_PS = 38.79
+# Sign-off port-skew bar on ASAP7, 5% of the period
+PORT_SKEW_SHARE = 0.05
 # Longest flop clock arrival at SS, so the 5% clock-path derate stays within 20 ps
 INSERTION_LIMIT_PS = 400.0
 
@@ -42,7 +42,7 @@ def read_arrivals(path):
     return rows, faults
 
 
-def check_corner(corner, rows):
+def check_corner(corner, rows, limit):
     failures = []
     flops = [arrival for _, kind, arrival in rows if kind in ("flop", "port flop")]
     ports = [(pin, arrival) for pin, kind, arrival in rows if kind in ("port flop", "port macro")]
@@ -67,9 +67,9 @@ def check_corner(corner, rows):
     print(f"check_clock: {corner}, mean arrival {mean:.1f} ps over all clock pins")
     print(f"check_clock: {corner}, {len(ports)} port registers from {earliest:.1f} to {last:.1f} ps,"
           f" spread {last - earliest:.1f} ps, worst {worst - mean:+.1f} ps from the mean at {worst_pin}")
-    over = [pin for pin, arrival in ports if abs(arrival - mean) > PORT_SKEW_LIMIT_PS]
+    over = [pin for pin, arrival in ports if abs(arrival - mean) > limit]
     if over:
-        failures.append(f"{corner} {len(over)} of {len(ports)} port registers more than {PORT_SKEW_LIMIT_PS:.1f} ps"
+        failures.append(f"{corner} {len(over)} of {len(ports)} port registers more than {limit:.1f} ps"
                         f" from the mean {mean:.1f} ps, worst {worst_pin} at {worst - mean:+.1f} ps")
 
     # Clock gates on port paths, outside the port-register bar
@@ -88,7 +88,9 @@ def check_corner(corner, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with clock_ss.csv, clock_tt.csv and clock_ff.csv")
+    parser.add_argument("--period", type=float, required=True, help="clock period in ps, the shortest grade's")
     args = parser.parse_args()
+    limit = PORT_SKEW_SHARE * args.period
     folder = pathlib.Path(args.folder)
     failures = []
     pin_counts = {}
@@ -104,7 +106,7 @@ def main():
         if faults:
             continue
         pin_counts[corner] = len(rows)
-        failures.extend(check_corner(corner, rows))
+        failures.extend(check_corner(corner, rows, limit))
 
     # Compare the pin lists of the corners
     if len(set(pin_counts.values())) > 1:
@@ -116,7 +118,7 @@ def main():
     if failures:
         print(f"check_clock: FAIL ({len(failures)})")
         return 1
-    print(f"check_clock: PASS, port registers within {PORT_SKEW_LIMIT_PS:.1f} ps of the mean,"
+    print(f"check_clock: PASS, port registers within {limit:.1f} ps of the mean,"
           f" SS insertion delay within {INSERTION_LIMIT_PS:.0f} ps")
     return 0
 
