@@ -36,24 +36,24 @@ if {$::env(HANDOFF_STEP) eq "abstract"} {
   exit
 }
 
-# Copy this mode's resolved constraints at this corner without their input drivers
+# Copy the resolved constraints of this view without their input drivers
 # A view's arcs would otherwise carry the delay of the driver on clk, which the top's own tree replaces.
-set mode $::env(HANDOFF_MODE)
-set file [open $views/batfish_pra_${mode}_$corner.sdc]
+set name $::env(HANDOFF_VIEW)
+set file [open $::env(HANDOFF_SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set view_sdc $views/work/batfish_pra_${mode}_${corner}_views.sdc
+set view_sdc $views/work/${name}_views.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $text
 close $file
 
-# Write the timing view of this mode and corner
+# Write the timing view of this mode, grade and corner
 # The clock-tree and clock-to-output arcs come out without the derates, so
 # scripts/view_derate.py scales this raw view into the hand-off folder.
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-set name [expr {$mode eq "func" ? "batfish_pra_$corner" : "batfish_pra_${mode}_$corner"}]
+puts "handoff: $name from $::env(HANDOFF_SDC), clk period [get_property [get_clocks clk] period] ps"
 write_timing_model -library_name $name $views/work/${name}_raw.lib
 puts "handoff: $views/work/${name}_raw.lib"
 

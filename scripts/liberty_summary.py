@@ -211,6 +211,18 @@ def mode_name(library):
     return "shift" if re.search(r"_shift_(ss|tt|ff)$", library.args[0]) else "func"
 
 
+def grade_name(library, mode, path):
+    """The speed grade in a functional view's name; a shift view serves every grade."""
+    match = re.search(r"_(\d{4})_(ss|tt|ff)$", library.args[0])
+    if mode == "shift":
+        if match:
+            fail(f"{path}: a shift view named for grade {match.group(1)}")
+        return "both"
+    if not match:
+        fail(f"{path}: no speed grade in the library name {library.args[0]}")
+    return match.group(1)
+
+
 def summarize(path):
     library = parse(path)
     templates = templates_of(library)
@@ -220,9 +232,11 @@ def summarize(path):
     pins = pins_of(cells[0])
     corner = corner_name(library, path)
     mode = mode_name(library)
+    grade = grade_name(library, mode, path)
     print(f"liberty_summary: {path}, library {library.args[0]}, {len(pins)} pins")
     point_check = {"related_pin_transition": CLOCK_TRANSITION_PS, "constrained_pin_transition": DATA_TRANSITION_PS}
-    result = {"corner": corner, "mode": mode, "view": f"{mode} {corner}", "groups": {}}
+    view = f"{mode} {corner}" if mode == "shift" else f"{mode} {grade} {corner}"
+    result = {"corner": corner, "mode": mode, "grade": grade, "view": view, "groups": {}}
 
     # Clock insertion and minimum period
     clock = pins.get(CLOCK)
@@ -303,22 +317,22 @@ def main():
     faults = []
 
     # Clock
-    print("liberty_summary: view      insertion min max  minimum period")
+    print("liberty_summary: view           insertion min max  minimum period")
     for result in results:
         insertion = "none in the view" if result["insertion"] is None else \
             f"{result['insertion'][0]:7.1f} {result['insertion'][1]:7.1f}"
         period = "none" if result["period"] is None else f"{result['period']:.1f}"
-        print(f"liberty_summary: {result['view']:8}  {insertion:17}  {period}")
+        print(f"liberty_summary: {result['view']:13}  {insertion:17}  {period}")
 
     # Inputs: typical (median) and worst pin
-    print("liberty_summary: inputs            view      pins  setup typ worst  hold typ worst")
+    print("liberty_summary: inputs            view           pins  setup typ worst  hold typ worst")
     for label, direction, _ in GROUPS:
         if direction != "input":
             continue
         for result in results:
             figures = result["groups"][label]
             setup, hold = figures["setup_rising"], figures["hold_rising"]
-            print(f"liberty_summary: {label:17} {result['view']:8} {figures['pins']:5}  {spread(setup):15}  {spread(hold)}"
+            print(f"liberty_summary: {label:17} {result['view']:13} {figures['pins']:5}  {spread(setup):15}  {spread(hold)}"
                   + ("" if len(setup) == figures["pins"] else f"  ({len(setup)} pins checked)"))
             # Each mode holds scan_en constant, and only the shift view must check scan_in
             optional = ("scan_en", "scan_in") if result["mode"] == "func" else ("scan_en",)
@@ -326,7 +340,7 @@ def main():
                 faults.append(f"{result['view']} {label}: setup on {len(setup)} and hold on {len(hold)} of {figures['pins']} pins")
 
     # Outputs: typical and worst late arc, earliest early arc
-    print("liberty_summary: outputs           view      pins  clock to output typ worst  earliest")
+    print("liberty_summary: outputs           view           pins  clock to output typ worst  earliest")
     for label, direction, _ in GROUPS:
         if direction != "output":
             continue
@@ -334,7 +348,7 @@ def main():
             figures = result["groups"][label]
             late, early = figures["late"], figures["early"]
             earliest = f"{min(early):7.1f}" if early else "none"
-            print(f"liberty_summary: {label:17} {result['view']:8} {figures['pins']:5}  {spread(late):25}  {earliest}")
+            print(f"liberty_summary: {label:17} {result['view']:13} {figures['pins']:5}  {spread(late):25}  {earliest}")
             if len(late) != figures["pins"]:
                 faults.append(f"{result['view']} {label}: clock-to-output on {len(late)} of {figures['pins']} pins")
 
@@ -342,7 +356,9 @@ def main():
         for fault in faults:
             print(f"liberty_summary:   {fault}")
         fail(f"{len(faults)} groups without their arcs")
-    print(f"liberty_summary: PASS, {len(GROUPS)} interface groups and {CLOCK} in {len(results)} views")
+    grades = sorted({result["grade"] for result in results if result["mode"] == "func"})
+    print(f"liberty_summary: PASS, {len(GROUPS)} interface groups and {CLOCK} in {len(results)} views,"
+          f" functional views of grade {' and '.join(grades) or 'none'}")
 
 
 if __name__ == "__main__":

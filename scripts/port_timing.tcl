@@ -8,6 +8,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macros {fakeram7_256x32 fakeram_256x128 fakeram7_64x256}
 
+# Take the speed grade from the caller alone, since the functional constraints fall back on one
+if {![info exists ::env(PRA_GRADE)]} {
+  error "port_timing: PRA_GRADE is not set"
+}
+set grade $::env(PRA_GRADE)
+
 # Read the abstracts, so that the mean arrival knows the macros and leaves them out
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -57,7 +63,7 @@ read_spef $views/batfish_pra.spef
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-puts "port_timing: $corner, $sdc_file"
+puts "port_timing: $corner, grade $grade, period [get_property [get_clocks clk] period] ps, $sdc_file"
 
 # Record the register that the port delays count from
 # OpenSTA times a delay with a reference pin from that pin's late arrival on
@@ -72,6 +78,7 @@ if {[info exists ::env(PORT_FIGURES)]} {
   set pin [lindex $words $at+1]
   set file [open $::env(PORT_FIGURES) w]
   puts $file "corner $corner"
+  puts $file "grade $grade"
   puts $file "sdc $sdc_file"
   puts $file "reference [get_full_name $pin]"
   puts $file "late_ps [get_property $pin arrival_max_rise]"
