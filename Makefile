@@ -123,7 +123,10 @@ picture: $(BUILD)/3_place.odb $(BUILD)/6_final.gds
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/batfish_pra_clock.png PICTURE_CLOCK=1 PICTURE_RESOLUTION=0.4 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture_clock.log 2>&1
-	@echo "picture: runs/batfish_pra_placed.png, runs/batfish_pra_clock.png"
+	python3 scripts/density_map.py $(BUILD)/6_final.def --png runs/batfish_pra_density.png \
+	  --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+	@echo "picture: runs/batfish_pra_placed.png, runs/batfish_pra_clock.png, runs/batfish_pra_density.png"
 
 # One unit alone at the clock period, for its own timing
 UNIT ?= pra_lane
@@ -134,6 +137,7 @@ unit:
 
 # Continuous integration: function, the flow through detailed routing, and its checks
 SIGNOFF_CONFIG := signoff/batfish_pra.toml
+SIGNOFF_CONFIG_1406 := signoff/batfish_pra_1406.toml
 SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
 ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim \
@@ -175,12 +179,16 @@ route-usage: $(BUILD)/6_final.gds
 signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck \
   xcheck-starts handoff pin-check-bad view-check-bad gate-timing compare compare-bad
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG_1406) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
+	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.4-1406
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+POWER_LABEL ?= 1.4-1289
 .PHONY: power-report
 power-report:
 	python3 scripts/power_report.py --power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
-	  --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --label 1.2 --json $(BUILD)/reports/power_report.json
+	  --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --label $(POWER_LABEL) \
+	  --json $(BUILD)/reports/power_report_$(POWER_LABEL).json
