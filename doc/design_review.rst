@@ -3,8 +3,9 @@ Design review
 
 Each row below is a fault in the plan that a worked case showed, before
 design work started (R1 to R11) or after a later change (R12 to R18), with its
-fix and the testbench run, flow stage or test that covers it. Run records are
-kept in ``runs/``.
+fix and the testbench run, flow stage or test that covers it. S1 to S4 are
+the faults found in the plan of the 711.1 ps speed grade (release 1.4). Run
+records are kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,48 @@ kept in ``runs/``.
      - The spare choice keeps every tied pin of a spare on one tie net.
      - ``make eco-gds``: the changed nets route with no marker
        (``reports/eco_route_drc.rpt``).
+   * - S1
+     - Market-data inputs short at 358 ps. The plan took them as the +16.1 ps
+       path at 775.8 ps and expected about -16.6 ps at 711.1 ps, because the
+       FF hold padding does not shrink with the period.
+     - high
+     - The window is derived at 711.1 ps (``doc/plan.rst``, Release 1.4). In
+       release 1.3 the +16.1 ps path is a lane multiplier; the inputs keep
+       +59.8 ps at 775.8 ps and +27.1 ps at 711.1 ps. The first layout at
+       711.1 ps left them at -0.7 ps. Hold repair now uses SLVT delay cells
+       alone, which cost 1.7 ps at SS for each ps at FF against about 2 for
+       RVT.
+     - Baseline and run 17c (``runs/17_speed_grade.rst``): setup at SS
+       +75.7 ps (711.1 ps) and +108.4 ps (775.8 ps), hold at FF +18.1 ps, by
+       the sign-off under both configurations.
+   * - S2
+     - Stage-1 gate enable from ``md_in_valid`` fails (-2.7 ps expected) and
+       competes with S1 for the clock. The first ingress FIFO gate falls near
+       zero too.
+     - high
+     - Measured -2.3 ps and +3.0 ps on release 1.3. The gates keep their
+       place in the tree, the stage-1 clones one level early, and every gate
+       is taken in SLVT, which needs 25 to 30 ps less enable setup. No flop
+       left its gate.
+     - ``make gate-timing`` at both periods on run 17c: worst +34.3 ps at
+       711.1 ps (egress output gate), stage 1 +44.3 ps; sign-off +27.5 and
+       +39.7 ps. Power of the gates 0.46 mW against 0.36 mW.
+   * - S3
+     - Logic-power bound stated wrongly. 31.07 mW is release 1.2's goal
+       scaled, and never binds, since the 28.477 mW goal at 775.8 ps on the
+       same layout implies it.
+     - medium
+     - Both goals stand, each in its configuration. The 1.78 mW of headroom
+       at 775.8 ps is budgeted over hold cells, gates, clock buffers and
+       sizing (``doc/plan.rst``).
+     - Run 17c: 27.92 mW at 775.8 ps and 30.42 mW at 711.1 ps, by the
+       sign-off's power of each configuration, with the split against
+       release 1.3's.
+   * - S4
+     - SRAM input setup under the early tap, expected -21.7 to +17.9 ps at
+       711.1 ps from runs 07 and 08.
+     - medium
+     - The window is restated (711.1 - 23 - 55 ps less the tap). Release 1.3
+       keeps +72.1 ps at 711.1 ps, so the tap stays.
+     - Baseline and run 17c, setup at SS and hold at FF of each bank's
+       inputs: +91.2 to +123.9 ps and +26.1 to +34.3 ps in run 17c.

@@ -2,17 +2,80 @@ Integration notes
 =================
 
 ``batfish_pra`` is a flat hard block in ASAP7 with one clock, ``clk``, at
-775.8 ps. It sits between the book partition on its north edge and the egress
-receiver on its south edge, and it carries the feed encoder's market-data bus
-from its west edge to the gateway on its east edge. The ports and their
-behavior are specified in interface.rst, and the block itself in plan.rst.
+775.8 ps or, in release 1.4's faster grade, 711.1 ps. It sits between the
+book partition on its north edge and the egress receiver on its south edge,
+and it carries the feed encoder's market-data bus from its west edge to the
+gateway on its east edge. The ports and their behavior are specified in
+interface.rst, and the block itself in plan.rst.
 
-Every figure below comes from run 08, the layout of commit ``a24888a``, unless
-another run is named. Release 1.3's figures come from run 15
-(``runs/15_eco2.rst``). It was built from a fresh clone by one ``make signoff``,
-which passed sign-off with 11.2 ps of setup slack at SS and 12.6 ps of hold
-slack at FF, and the views are those that ``make handoff`` built from the same
-routed database.
+Release 1.4's figures come from run 17c (``runs/17_speed_grade.rst``). The
+sections after Release 1.4 describe the releases before it. Their figures
+come from run 08, the layout of commit ``a24888a``, unless another run is
+named, and release 1.3's come from run 15 (``runs/15_eco2.rst``).
+
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function on release 1.3's outline, pins and
+pin order, rebuilt from the RTL so that one layout meets two speed grades.
+Use the grade of your clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Grade 1289
+     - Grade 1406
+   * - ``clk``
+     - 775.8 ps (1.2890625 GHz)
+     - 711.1 ps (1.40625 GHz)
+   * - Book ingress, ``rst_n``, ``in_ready``
+     - 310 ps
+     - 285 ps
+   * - Fill egress, ``out_ready``
+     - 350 ps
+     - 321 ps
+   * - Market-data bus in and out
+     - 390 ps
+     - 358 ps
+   * - Setup slack at SS, worst
+     - +63.2 ps
+     - +20.0 ps
+   * - Hold slack at FF and SS, worst
+     - +9.8 and +24.1 ps
+     - +9.8 and +24.1 ps
+   * - Logic power on the workload (TT)
+     - 27.92 mW
+     - 30.42 mW
+   * - Functional timing views and constraints
+     - ``batfish_pra_1289_CORNER.lib``, ``batfish_pra_func_1289_CORNER.sdc``
+     - ``batfish_pra_1406_CORNER.lib``, ``batfish_pra_func_1406_CORNER.sdc``
+
+The minimum port delays stay 0 ps in both grades, and the budgets count from
+the mean clock arrival at the registers, as before. Status 3 for a level
+with A = 0 is part of the RTL now, so the fill header is release 1.3's. No
+latency moved: the lanes, the throughput of 98 cycles a level and the
+two-cycle market-data bus are release 1.3's, cycle for cycle at every port
+(``make compare``).
+
+What changed for you:
+
+- the insertion delay. The latest register is clocked 380.0 ps after
+  ``clk`` at SS, against 355.2 ps, and the mean arrival is 347.1 ps. Every
+  clock gate is an SLVT cell now.
+- the hand-off names carry the grade (Hand-off views below). The functional
+  views of the two grades are the same apart from the library name, because
+  no arc of the block depends on the period or the port budgets. Time the
+  block with the resolved SDC of your grade.
+- the spares. The layout was rebuilt, so all 960 spare cells in their 60
+  clusters are free again, and the names that ECO 2 used (Release 1.3 below)
+  are unconnected spares in release 1.4.
+
+The die, the pins with their layers, shapes and places, the pin order, the
+macros and their places are release 1.3's. ``make pin-check`` compares the
+hand-off LEF with release 1.2's pins.
 
 
 Release 1.3
@@ -332,6 +395,9 @@ and every output comes straight from a register.
      - ``scan_en``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
      - N, S
      - 2.0 ns
+
+These are grade 1289's budgets. Grade 1406 takes 285, 321 and 358 ps, and the
+scan budgets are the same in both (Release 1.4).
 
 The block's own constraints find the mean at run time, with a procedure of the
 sign-off tool, which you do not have. ``make handoff`` therefore writes
@@ -756,8 +822,8 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/batfish_pra/handoff/`` from
 the routed database, without rebuilding the layout. The recipe stands in
-``mk/handoff.mk``. It took about 12 minutes on 4 threads for run 08, and 10
-minutes on 4 threads for release 1.1's layout with the shift views added. It
+``mk/handoff.mk``. It took about 12 minutes on 4 threads for run 08, and
+23 minutes on 4 threads with both grades (release 1.2's layout as a trial). It
 fails if a loop check fails, if a resolved SDC changes a port slack, if a
 Liberty arc differs from the timer by more than 1 ps, if a pin differs from
 release 1.1's, or if the LEF or a Liberty view misses a pin, an edge, the
@@ -765,7 +831,7 @@ obstructions, a supply or an interface group. Its logs, the compared slack
 lists, the views as the tool wrote them (``*_raw.lib``) and the timer's
 arrivals (``*_arrivals.txt``) are in ``work/``.
 
-.. list-table:: Views (run 08, the timing views of release 1.1's layout)
+.. list-table:: Views (release 1.4, run 17c, both speed grades)
    :header-rows: 1
    :widths: 22 38 28 12
 
@@ -776,7 +842,7 @@ arrivals (``*_arrivals.txt``) are in ``work/``.
    * - Layout
      - ``batfish_pra.gds``
      - ``make gds``, copied
-     - 117.0 MB
+     - 111 MB
    * - Abstract
      - ``batfish_pra.lef``
      - ``flow/handoff.tcl``
@@ -784,30 +850,48 @@ arrivals (``*_arrivals.txt``) are in ``work/``.
    * - Netlist
      - ``batfish_pra.v``, routed, chains stitched
      - ``flow/handoff.tcl``
-     - 20.4 MB
+     - 20 MB
    * - Parasitics
      - ``batfish_pra.spef``
      - ``flow/handoff.tcl``
-     - 61.6 MB
-   * - Timing, functional mode
-     - ``batfish_pra_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``flow/handoff.tcl``, one session a mode and corner, then
+     - 58 MB
+   * - Timing, functional mode, grade 1289 (775.8 ps)
+     - ``batfish_pra_1289_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``flow/handoff.tcl``, one session a grade, mode and corner, then
        ``scripts/view_derate.py``
-     - 4.2 to 4.3 MB each
-   * - Timing, shift mode
-     - ``batfish_pra_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - 4.3 MB each
+   * - Timing, functional mode, grade 1406 (711.1 ps)
+     - ``batfish_pra_1406_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the same
-     - 4.2 to 4.3 MB each
-   * - Constraints
-     - ``batfish_pra_func_ss.sdc`` to ``batfish_pra_shift_ff.sdc``, six
-       files
+     - 4.3 MB each
+   * - Timing, shift mode, both grades
+     - ``batfish_pra_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the same, written at each grade and kept once when both agree
+     - 4.3 MB each
+   * - Constraints, functional mode, grade 1289
+     - ``batfish_pra_func_1289_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
      - ``scripts/handoff_sdc.py``
-     - 1.6 to 2.7 kB
+     - 2.8 kB each
+   * - Constraints, functional mode, grade 1406
+     - ``batfish_pra_func_1406_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+     - ``scripts/handoff_sdc.py``
+     - 2.8 kB each
+   * - Constraints, shift mode, both grades
+     - ``batfish_pra_shift_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+     - ``scripts/handoff_sdc.py``, resolved at each grade and kept once
+       when both agree
+     - 1.7 kB each
    * - Loop timing
-     - ``loops/residue_ss.rpt``, ``residue_ff.rpt``, ``total_ss.rpt``,
-       ``total_ff.rpt``
+     - ``loops/1289/`` and ``loops/1406/``, each with ``residue_ss.rpt``,
+       ``residue_ff.rpt``, ``total_ss.rpt``, ``total_ff.rpt``
      - ``flow/loop_report.tcl``
-     - 0.35 MB each
+     - 0.35 to 0.40 MB each
+
+The functional views of the two grades are the same apart from the library
+name, because no arc of the block depends on the clock period or the port
+budgets. Use the view and the resolved SDC of your grade and corner together.
+Before release 1.4 the functional views were ``batfish_pra_CORNER.lib`` and
+the constraints ``batfish_pra_func_CORNER.sdc``.
 
 The netlist and the SPEF are the same at every corner, because the kit has
 one set of extraction rules. To time the block on its own, read the netlist,

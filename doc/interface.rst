@@ -12,7 +12,7 @@ Ports
 =================  =====  ======  ====  ============================================
 Port               Dir    Width   Edge  Use
 =================  =====  ======  ====  ============================================
-``clk``            in     1       N     The only clock, 775.8 ps (1.2890625 GHz)
+``clk``            in     1       N     The only clock, 775.8 ps or 711.1 ps [#]_
 ``rst_n``          in     1       N     Synchronous reset, active low
 ``in_valid``       in     1       N     Book ingress beat offered
 ``in_ready``       out    1       N     Book ingress beat accepted at this edge
@@ -28,6 +28,10 @@ Port               Dir    Width   Edge  Use
 ``scan_in``        in     16      N     Scan chain inputs
 ``scan_out``       out    16      S     Scan chain outputs
 =================  =====  ======  ====  ============================================
+
+.. [#] 775.8 ps (1.2890625 GHz) in every release, and 711.1 ps (1.40625 GHz)
+   from release 1.4, which is signed off at both. The function, the
+   latencies and the behavior at the ports are the same at both periods.
 
 Every output is driven straight from a register. A beat moves on a rising
 edge of ``clk`` at which both valid and ready are high. A sender must hold a

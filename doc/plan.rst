@@ -1197,7 +1197,8 @@ Timing budgets
    * - Item
      - Budget
    * - Clock
-     - ``clk``, 775.8 ps in ``func`` and 10 ns in ``shift``
+     - ``clk``, 775.8 ps in ``func`` and 10 ns in ``shift``. Release 1.4
+       adds a grade at 711.1 ps (Release 1.4 below)
    * - Setup
      - SS, 0.63 V, 100 C, 23 ps of uncertainty, which leaves 752.8 ps
    * - Hold
@@ -1212,8 +1213,8 @@ Timing budgets
      - SLVT cells (``*_ASAP7_75t_SL``) at most 35% of all cells, counted on
        the final netlist by a project script
    * - Port skew
-     - every register on a port path within 5% of the period (38.8 ps) of
-       the mean clock arrival, at every corner
+     - every register on a port path within 5% of the period (38.8 ps, and
+       35.6 ps at 711.1 ps) of the mean clock arrival, at every corner
    * - Insertion delay
      - at most 400 ps to the latest flop at SS, with the late derate
 
@@ -1383,3 +1384,233 @@ ECO layout all the same, since new wires run beside it. The 48 new registers
 are scan flops on existing clock leaves and in the existing chains, and the
 fill-queue registers of bits 215:192 get new data cones. Run 11 gives the
 method and its results.
+
+
+Release 1.4: the 1.40625 GHz speed grade
+----------------------------------------
+
+Release 1.4 adds a second speed grade for a 28.125 GBd order-entry lane. Its
+clock is one twentieth of that rate, 1.40625 GHz, which the limits take as
+711.1 ps. The function, the lanes, the macros, the outline, the pins and the
+spare clusters are release 1.3's, and one layout is signed off under both
+grades: ``signoff/batfish_pra.toml`` at 775.8 ps (grade 1289) and
+``signoff/batfish_pra_1406.toml`` at 711.1 ps (grade 1406), which includes
+the locked ``signoff/batfish_pra_1406.limits.toml``.
+
+.. list-table:: Grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - Grade 1289
+     - Grade 1406
+   * - Clock in ``func``
+     - 775.8 ps
+     - 711.1 ps
+   * - Book ingress, ``rst_n``, ``in_ready``
+     - 310 ps
+     - 285 ps
+   * - Fill egress, ``out_ready``
+     - 350 ps
+     - 321 ps
+   * - Market-data bus in and out
+     - 390 ps
+     - 358 ps
+   * - Time left inside the block on a market-data input
+     - 362.8 ps
+     - 330.1 ps
+   * - SRAM power at full access rate
+     - 1.2, 3.5, 4.0 mW
+     - 1.31, 3.82, 4.37 mW
+   * - Logic power on ``test=workload,seed=6``
+     - at most 28.477 mW
+     - at most 31.07 mW
+   * - Port-register skew
+     - 38.8 ps
+     - 35.6 ps
+
+The shift mode, the corners, the derates, the uncertainties, the minimum port
+delays of 0 ps, the throughput and latency goals, the SLVT share, the IR drop
+and the die are the same in both. ``constraints/batfish_pra.sdc`` takes the
+grade from ``PRA_GRADE`` and sets the period and port budgets from it. Each
+sign-off configuration names its grade. The layout flow closes the faster
+grade, because every check of grade 1406 is the tighter one.
+
+The 31.07 mW bound is release 1.2's goal scaled to the shorter period. It
+never binds alone: leakage does not scale with the clock, so the 28.477 mW
+goal at 775.8 ps on the same layout is the real limit. Release 1.3 draws
+26.70 mW there, which leaves 1.78 mW for Vt swaps, upsizing, new hold cells
+and any flop taken off a clock gate.
+
+Release 1.3 at 711.1 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layout, timed by the sign-off under the grade 1406
+limits (``runs/17_speed_grade.rst``), misses setup at SS on 630 of 37,454
+endpoints, by 10.74 ns in all. Hold is met, because nothing in it depends on
+the period. ``scripts/slack_classes.py`` groups the endpoints:
+
+.. list-table:: Release 1.3 at 711.1 ps, setup at SS
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Class
+     - Failing
+     - Worst (ps)
+     - Total (ps)
+   * - Register to register, lanes (the three multipliers)
+     - 489
+     - -48.6
+     - -8,547
+   * - Register to register, residue unit
+     - 88
+     - -38.7
+     - -1,444
+   * - Register to register, sequencer
+     - 22
+     - -29.4
+     - -395
+   * - Register to register, reciprocal unit
+     - 14
+     - -30.3
+     - -176
+   * - Register to register, ingress (prefix tree)
+     - 12
+     - -22.7
+     - -167
+   * - Clock-gate enable from ``md_in_valid`` (stage 1)
+     - 5
+     - -2.3
+     - -9
+   * - Clock-gate enable, first ingress FIFO gate
+     - 0
+     - +3.0
+     -
+   * - Market-data inputs
+     - 0
+     - +27.1
+     -
+   * - Residue loop, total loop (``make loop-report``)
+     - 0
+     - +7.5, +26.6
+     -
+   * - SRAM inputs (level, allocation, fill banks)
+     - 0
+     - +113.1, +72.1, +77.1
+     -
+
+Release 1.3's worst path at 775.8 ps (+16.1 ps) is a lane multiplier, not a
+market-data input: the inputs keep +59.8 ps there. They lose 32.7 ps to the
+shorter period and budget, as the plan expected, and keep +27.1 ps.
+
+Windows at 711.1 ps
+~~~~~~~~~~~~~~~~~~~
+
+A market-data input has 711.1 - 23 - 358 = 330.1 ps at SS from the mean clock
+arrival to its stage-1 register, less the register's setup time and its
+clock offset from the mean. At FF, with the 0 ps minimum delay, it must take
+longer than the register's hold time, 8 ps of uncertainty and the register's
+clock offset. Release 1.3's inputs meet the FF side with two or three RVT
+delay cells behind an input buffer and keep +18.8 ps of hold at FF and
++27.1 ps of setup at SS, so the window is open but narrow. An RVT delay cell
+takes 1.9 to 2.05 times its FF delay at SS, a plain RVT buffer 1.8 and an
+SLVT delay cell 1.7. Every picosecond of hold padding at FF therefore costs
+about 2 ps at SS with RVT cells and 1.7 ps with SLVT ones. The stage-1 gate
+clones hang one tree level early, so the registers behind them arrive early
+and need less padding.
+
+The stage-1 gate enable from ``md_in_valid`` has the same 358 ps from the
+mean, then an inverter and a NAND2 that drives the eight clones. The clones
+are clocked about 170 ps before the mean at SS (one level early), and the
+RVT gate needs 71 to 87 ps of enable setup at the enable slews of 50 to
+90 ps. That leaves -2.3 ps. An SLVT gate needs 25 to 30 ps less. The first
+ingress FIFO gate has a register-driven enable and keeps +3.0 ps for the
+same reason: its clones sit one or two tree levels above their registers.
+
+The SRAM inputs have 711.1 - 23 - 55 ps less the early tap of the SRAM
+clock, which is 20 to 45 ps at FF and about twice that at SS. Release 1.3
+keeps +72.1 ps at the allocation banks and more elsewhere at SS, and +19.9
+to +30.6 ps of hold at FF, so the tap stays as it is.
+
+Fixes
+~~~~~
+
+The register-to-register classes were taken first, as the plan orders, and
+the lanes' two spare stages were kept for them. The first layout closed at
+the 711.1 ps constraints with no RTL change (run 17a) left every register
+class with at least +3.2 ps at SS: synthesis and repair against the shorter
+clock meet what release 1.3's layout, closed at 775.8 ps, missed. A third
+multiplier stage in each lane would add about 270 flops a lane, near 2 mW at
+the workload's activity, beyond the 1.78 mW left. So the lane depth stays
+at 9 and the lane latency at 10 cycles, and no latency moved.
+
+What remained were three port paths, each fixed at its cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Path
+     - Cause
+     - Fix
+   * - ``out_ready`` and ``md_in_valid`` to their gates' enables (-4.8 and
+       -2.6 ps in run 17a)
+     - The RVT gate's enable setup (71 to 87 ps at SS) on a clock a tree
+       level or more ahead of its registers
+     - Every clock gate in SLVT (``gate_cell`` in ``flow/settings.tcl``),
+       swapped before the tree is built so that the tree balances with it
+   * - Market-data inputs (-0.7 ps in run 17a)
+     - FF hold padding with RVT delay cells, about 2 ps of SS delay for each
+       ps at FF, with the input buffer sized down to a delay cell
+     - Hold repair with SLVT delay cells alone, 1.7 ps at SS for each ps at
+       FF (``hold_cells`` in ``flow/setup.tcl``)
+   * - Register classes near zero (+3.2 ps in run 17a)
+     - Synthesis estimated the clock missed by 155 ps at medium effort
+     - Synthesis at high effort, 113 ps by the same estimate and 740 fewer
+       cells
+
+The plain buffers are barred while hold repair runs. With them allowed it
+took RVT buffers in place of SLVT delay cells (run 17b), which met timing but
+drew 1.8 mW more.
+
+Power budget
+~~~~~~~~~~~~
+
+The 1.78 mW between release 1.3's 26.70 mW and the 28.477 mW goal at
+775.8 ps is shared by the changes above. The figures are the sign-off power
+at TT on ``test=workload,seed=6`` (``runs/17_speed_grade.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Budget
+     - Run 17c
+   * - Hold cells, 3,219 RVT in release 1.3 and 4,914 SLVT
+     - 0.50 mW
+     - +0.25 mW
+   * - Clock gates in SLVT, 287 cells
+     - 0.20 mW
+     - +0.10 mW
+   * - Clock buffers, 1,783 and 2,155
+     - 0.50 mW
+     - +0.41 mW
+   * - Flops, logic and buffers, sized and swapped at 711.1 ps
+     - 0.58 mW
+     - +0.46 mW
+   * - Flops taken off a clock gate
+     - 0
+     - none
+   * - Logic power at 775.8 ps (goal at most 28.477 mW)
+     - 28.477 mW
+     - 27.92 mW
+   * - Logic power at 711.1 ps (goal at most 31.07 mW)
+     - 31.07 mW
+     - 30.42 mW
+
+The split comes from the per-instance power of the two sign-off runs,
+grouped by instance name and cell (the hold cells are the ``hold*``
+instances, the clock buffers ``clkbuf*`` and ``clock_*``). The tree of run
+17c has 372 more buffers than release 1.3's. Its cause was not traced
+further.

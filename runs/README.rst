@@ -36,6 +36,12 @@ Run  Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
 13s  sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
 15   ECO 2      +12.5      0       +9.1   --         0       11,608      75,789
 15s  sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
+17a  routing    -4.5 [6]   -95.1   +8.1   --         0       --          75,971
+17as sign-off   -4.8 [3]   -14.0   +8.0   --         --      --          75,971
+17b  routing    +5.1       0       +6.3   --         0       --          77,134
+17bs sign-off   +11.4 [3]  0       +9.6   --         --      --          77,134
+17c  routing    +12.7      0       +9.2   --         0       11,772      77,377
+17cs sign-off   +20.0 [3]  0       +9.8   --         --      --          77,377
 ===  =========  =========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -50,6 +56,11 @@ die over capacity. Detailed routing closed it.
 (``04_signoff.rst``). Runs 05 and 06 have none.
 
 [5] Router markers before the ECO stage, which cleared them (``08_outline.rst``).
+
+[6] Runs 17a to 17c are closed and timed at 711.1 ps, the others at 775.8 ps.
+The flow's worst path of run 17a is ``scan_en`` to a clock gate's test
+enable, which the sign-off's functional mode holds at 0. Runs 17as to 17cs
+were timed with ``--only timing`` (``17_speed_grade.rst``).
 
 Run 05 is run 03b with four-cut M5 to M8 stacks, and run 06 adds the denser
 power mesh that meets the IR-drop limit (``05_ir_drop.rst``). Run 07 keeps
@@ -98,6 +109,9 @@ Records:
 - ``15_eco2.rst``: ECO 2 in metal only on release 1.2's routed database,
   the cone, the spare choice against timing, the routing of the changed nets
   alone, the reset check's cause, the port comparison and the sign-off.
+- ``17_speed_grade.rst``: release 1.4, release 1.3 timed at 711.1 ps by
+  class, the three runs that closed the layout at 711.1 ps, the worst paths
+  before and after, and release 1.4 against release 1.3 at both grades.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.
@@ -112,12 +126,13 @@ yellow and the two cells left unloaded in cyan (``make eco-picture``).
 
 Run 13 is release 1.2, rebuilt from synthesis with ECO 1 in the RTL and the
 clock gates of ``13_release12.rst``. Runs 13a to 13h are the trials of the
-clock tree recorded there. ``batfish_pra_clock.png`` and
-``batfish_pra_placed.png`` show run 13.
+clock tree recorded there.
 
-``batfish_pra_clock.png`` shows the routed layout of run 08 with its macros
-and clock wires on M4 to M7. ``batfish_pra_placed.png`` shows run 08 after
-placement (``make picture``):
-the level banks in pairs along the north edge, the allocation-bank pair in
-the centre column, the fill banks on the south edge, and the two market-data
+Run 17c is release 1.4, rebuilt from synthesis with ECO 2 in the RTL and
+closed at 711.1 ps (``17_speed_grade.rst``). ``batfish_pra_clock.png`` shows
+its routed layout with the macros and clock wires on M4 to M7,
+``batfish_pra_placed.png`` its placed cells and ``batfish_pra_density.png``
+the cell density of its routed DEF in 2.16 um bins (``make picture``): the
+level banks in pairs along the north edge, the allocation-bank pair in the
+centre column, the fill banks on the south edge, and the two market-data
 regions in the north-west and north-east corners.
