@@ -181,14 +181,16 @@ signoff: gds check route-check route-usage clock-check clock-check-bad loop-repo
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_CONFIG_1406) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
-	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.4-1406
+	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.4-1406 \
+	  POWER_LIMITS=signoff/batfish_pra_1406.limits.toml
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 POWER_LABEL ?= 1.4-1289
+POWER_LIMITS ?= signoff/batfish_pra.limits.toml
 .PHONY: power-report
 power-report:
 	python3 scripts/power_report.py --power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
-	  --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --label $(POWER_LABEL) \
+	  --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --label $(POWER_LABEL) --limits $(POWER_LIMITS) \
 	  --json $(BUILD)/reports/power_report_$(POWER_LABEL).json

@@ -1510,8 +1510,8 @@ A market-data input has 711.1 - 23 - 358 = 330.1 ps at SS from the mean clock
 arrival to its stage-1 register, less the register's setup time and its
 clock offset from the mean. At FF, with the 0 ps minimum delay, it must take
 longer than the register's hold time, 8 ps of uncertainty and the register's
-clock offset. Release 1.3's inputs meet the FF side with two or three RVT
-delay cells behind an input buffer and keep +18.8 ps of hold at FF and
+clock offset. Release 1.3's inputs meet the FF side with RVT delay cells
+behind the input buffer and keep +18.8 ps of hold at FF and
 +27.1 ps of setup at SS, so the window is open but narrow. An RVT delay cell
 takes 1.9 to 2.05 times its FF delay at SS, a plain RVT buffer 1.8 and an
 SLVT delay cell 1.7. Every picosecond of hold padding at FF therefore costs
@@ -1524,11 +1524,11 @@ mean, then an inverter and a NAND2 that drives the eight clones. The clones
 are clocked about 170 ps before the mean at SS (one level early), and the
 RVT gate needs 71 to 87 ps of enable setup at the enable slews of 50 to
 90 ps. That leaves -2.3 ps. An SLVT gate needs 25 to 30 ps less. The first
-ingress FIFO gate has a register-driven enable and keeps +3.0 ps for the
-same reason: its clones sit one or two tree levels above their registers.
+ingress FIFO gate has a register-driven enable and keeps +3.0 ps. Its
+clones too are RVT gates clocked ahead of their registers.
 
 The SRAM inputs have 711.1 - 23 - 55 ps less the early tap of the SRAM
-clock, which is 20 to 45 ps at FF and about twice that at SS. Release 1.3
+clock, which is 20 to 45 ps at FF (``make clock-check``). Release 1.3
 keeps +72.1 ps at the allocation banks and more elsewhere at SS, and +19.9
 to +30.6 ps of hold at FF, so the tap stays as it is.
 
@@ -1540,8 +1540,9 @@ the lanes' two spare stages were kept for them. The first layout closed at
 the 711.1 ps constraints with no RTL change (run 17a) left every register
 class with at least +3.2 ps at SS: synthesis and repair against the shorter
 clock meet what release 1.3's layout, closed at 775.8 ps, missed. A third
-multiplier stage in each lane would add about 270 flops a lane, near 2 mW at
-the workload's activity, beyond the 1.78 mW left. So the lane depth stays
+multiplier stage in each lane would add an estimated 270 flops a lane, near
+2 mW at the workload's activity by the average flop power of release 1.3,
+beyond the 1.78 mW left. So the lane depth stays
 at 9 and the lane latency at 10 cycles, and no latency moved.
 
 What remained were three port paths, each fixed at its cause:

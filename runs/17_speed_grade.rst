@@ -155,44 +155,107 @@ same path.
 Release 1.4 against release 1.3
 -------------------------------
 
-Release 1.3's column is its layout timed at each grade (sign-off, ``--only
-timing``) and its power run at 775.8 ps; release 1.4's is run 17c. Loops from
+Release 1.3's column is its layout timed by the sign-off (``--only
+timing``) and its power run at 775.8 ps, and release 1.4's is run 17c. Loops from
 ``make loop-report``, gate enables from ``make gate-timing`` (flow timer on
 extracted wires), skew and insertion delay from ``make clock-check``.
 
-======================================  ===============  ===============  ===============
-Figure                                  Release 1.3,     Release 1.4,     Release 1.4,
-                                        775.8 ps         775.8 ps         711.1 ps
-======================================  ===============  ===============  ===============
-Setup SS, worst (func)                  +16.1 ps         +63.2 ps         +20.0 ps
-Setup SS, lanes                         +16.1 ps         +84.7 ps         +20.0 ps
-Setup SS, residue unit                  +26.0 ps         +85.5 ps         +20.8 ps
-Setup SS, market-data inputs            +59.8 ps         +108.4 ps        +75.7 ps
-Setup SS, SRAM inputs (alloc, fill,     +136.8, +141.8,  +155.9, +160.7,  +91.2, +96.0,
-level)                                  +177.8 ps        +188.6 ps        +123.9 ps
-Hold FF, SRAM inputs (level, alloc,     +19.9, +28.2,    +34.3, +30.0,    the same
-fill)                                   +30.6 ps         +26.1 ps
-Hold FF, SS (func)                      +9.1, +23.6 ps   +9.8, +24.1 ps   the same
-Hold FF, market-data inputs             +18.8 ps         +18.1 ps         the same
-Residue loop SS setup, hold             +72.2, +64.8 ps  +144.1, +73.1    +79.4, +73.1 ps
-Total loop SS setup, hold               +91.3, +94.8 ps  +117.3, +77.8    +52.6, +77.8 ps
-Residue, total loop FF hold             +33.2, +39.7 ps  +32.6, +33.6 ps  the same
-Worst gate enable                       +30.0 ps         +70.0 ps         +34.3 ps
-                                        (stage 1)        (egress out)     (egress out)
-Logic power                             26.70 mW         27.92 mW         30.42 mW
-Flops, clock buffers, clock gates       12.81, 7.54,     13.00, 7.95,     --
-                                        0.36 mW          0.46 mW
-Logic and buffers, hold cells           5.66, 0.33 mW    5.94, 0.59 mW    --
-SLVT share                              12.2%            22.6%            the same
-Placed cells, hold cells                75,789, 3,219    77,377, 4,914    the same
-Clock buffers, clock gate cells         1,783, 287       2,155, 287       the same
-Latest register at SS, mean             355.2, 338.3 ps  380.0, 347.1 ps  the same
-Port-register skew at SS (clock-check)  18.6 ps          31.3 ps          31.3 ps (bar
-                                                                          35.6)
-Port-register skew, clock skew at SS    17.2, 32.8 ps    26.9, 46.5 ps    the same
-(sign-off)
-IR drop, VDD (sign-off)                 1.43%            1.41%            1.54%
-======================================  ===============  ===============  ===============
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.3, 775.8 ps
+     - Release 1.4, 775.8 ps
+     - Release 1.4, 711.1 ps
+   * - Setup SS, worst (func)
+     - +16.1 ps
+     - +63.2 ps
+     - +20.0 ps
+   * - Setup SS, lanes
+     - +16.1 ps
+     - +84.7 ps
+     - +20.0 ps
+   * - Setup SS, residue unit
+     - +26.0 ps
+     - +85.5 ps
+     - +20.8 ps
+   * - Setup SS, market-data inputs
+     - +59.8 ps
+     - +108.4 ps
+     - +75.7 ps
+   * - Setup SS, SRAM inputs (allocation, fill, level banks)
+     - +136.8, +141.8, +177.8 ps
+     - +155.9, +160.7, +188.6 ps
+     - +91.2, +96.0, +123.9 ps
+   * - Hold FF, SRAM inputs (level, allocation, fill banks)
+     - +19.9, +28.2, +30.6 ps
+     - +34.3, +30.0, +26.1 ps
+     - the same
+   * - Hold FF, SS (func)
+     - +9.1, +23.6 ps
+     - +9.8, +24.1 ps
+     - the same
+   * - Hold FF, market-data inputs
+     - +18.8 ps
+     - +18.1 ps
+     - the same
+   * - Residue loop, SS setup and hold
+     - +72.2, +64.8 ps
+     - +144.1, +73.1 ps
+     - +79.4, +73.1 ps
+   * - Total loop, SS setup and hold
+     - +91.3, +94.8 ps
+     - +117.3, +77.8 ps
+     - +52.6, +77.8 ps
+   * - Residue and total loop, FF hold
+     - +33.2, +39.7 ps
+     - +32.6, +33.6 ps
+     - the same
+   * - Worst gate enable
+     - +30.0 ps (stage 1)
+     - +70.0 ps (egress output)
+     - +34.3 ps (egress output)
+   * - Logic power
+     - 26.70 mW
+     - 27.92 mW
+     - 30.42 mW
+   * - Flops, clock buffers, clock gates
+     - 12.81, 7.54, 0.36 mW
+     - 13.00, 7.95, 0.46 mW
+     - not split
+   * - Logic and buffers, hold cells
+     - 5.66, 0.33 mW
+     - 5.94, 0.59 mW
+     - not split
+   * - SLVT share
+     - 12.2%
+     - 22.6%
+     - the same
+   * - Placed cells, hold cells
+     - 75,789, 3,219
+     - 77,377, 4,914
+     - the same
+   * - Clock buffers, clock gate cells
+     - 1,783, 287
+     - 2,155, 287
+     - the same
+   * - Latest register at SS, mean
+     - 355.2, 338.3 ps
+     - 380.0, 347.1 ps
+     - the same
+   * - Port-register skew at SS (clock-check)
+     - 18.6 ps
+     - 31.3 ps
+     - 31.3 ps (bar 35.6 ps)
+   * - Port-register skew and clock skew at SS (sign-off)
+     - 17.2, 32.8 ps
+     - 26.9, 46.5 ps
+     - the same
+   * - IR drop, VDD (sign-off)
+     - 1.43%
+     - 1.41%
+     - 1.54%
 
 No latency moved: the lane depth is 9, the lane latency 10 cycles, the
 market-data bus two cycles, and the throughput 98 cycles a level. The

@@ -8,41 +8,41 @@ the clock tree, hold is timed with an ideal clock and is not repaired.
 Overflow is that of global routing, and DRC counts the router's violations.
 Area is standard-cell area without taps and fill.
 
-===  =========  =========  ======  =====  =========  ======  ==========  ======
-Run  Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
-===  =========  =========  ======  =====  =========  ======  ==========  ======
-01   synthesis  -36 [1]    --      --     --         --      9,351       65,009
-02a  placement  +13.7      0       -10.5  --         --      --          72,338
-02b  placement  +19.8      0       -10.1  --         --      --          73,029
-03a  routing    -162.8     -445.8  +10.2  not kept   0       --          81,211
-03b  routing    +2.3       0       +9.6   1,366 [2]  0       11,871      80,362
-04   sign-off   +8.9 [3]   0       +5.7   --         99 [4]  11,870      80,362
-05   routing    +12.2      0       +10.0  --         0       --          82,152
-06   routing    +1.2       0       +9.1   --         0       --          80,143
-06s  sign-off   +7.5 [3]   0       +8.1   --         0       11,829      80,143
-07   routing    +2.2       0       +10.2  --         0       11,722      77,814
-07s  sign-off   +7.0 [3]   0       +10.1  --         0       11,722      77,814
-08a  routing    +15.4      0       +10.6  --         4 [5]   --          77,691
-08b  routing    +15.4      0       +13.1  --         0       --          77,723
-08   routing    +7.5       0       +13.0  --         0       --          78,632
-08s  sign-off   +11.2 [3]  0       +12.6  --         0       11,779      78,632
-11   ECO 1      +7.0       0       +10.7  --         0       11,810      78,818
-11s  sign-off   +11.2 [3]  0       +10.2  --         0       11,810      78,818
-13a  sign-off   -3.0 [3]   -6.7    +15.0  --         0       --          75,860
-13b  sign-off   +15.8 [3]  0       +14.9  --         0       --          78,867
-13c  sign-off   +2.2 [3]   0       +13.2  --         0       --          78,492
-13g  sign-off   +12.9 [3]  0       +10.0  --         0       --          77,599
-13   routing    +12.5      0       +9.1   --         0       --          75,789
-13s  sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
-15   ECO 2      +12.5      0       +9.1   --         0       11,608      75,789
-15s  sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
-17a  routing    -4.5 [6]   -95.1   +8.1   --         0       --          75,971
-17as sign-off   -4.8 [3]   -14.0   +8.0   --         --      --          75,971
-17b  routing    +5.1       0       +6.3   --         0       --          77,134
-17bs sign-off   +11.4 [3]  0       +9.6   --         --      --          77,134
-17c  routing    +12.7      0       +9.2   --         0       11,772      77,377
-17cs sign-off   +20.0 [3]  0       +9.8   --         --      --          77,377
-===  =========  =========  ======  =====  =========  ======  ==========  ======
+====  =========  =========  ======  =====  =========  ======  ==========  ======
+Run   Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
+====  =========  =========  ======  =====  =========  ======  ==========  ======
+01    synthesis  -36 [1]    --      --     --         --      9,351       65,009
+02a   placement  +13.7      0       -10.5  --         --      --          72,338
+02b   placement  +19.8      0       -10.1  --         --      --          73,029
+03a   routing    -162.8     -445.8  +10.2  not kept   0       --          81,211
+03b   routing    +2.3       0       +9.6   1,366 [2]  0       11,871      80,362
+04    sign-off   +8.9 [3]   0       +5.7   --         99 [4]  11,870      80,362
+05    routing    +12.2      0       +10.0  --         0       --          82,152
+06    routing    +1.2       0       +9.1   --         0       --          80,143
+06s   sign-off   +7.5 [3]   0       +8.1   --         0       11,829      80,143
+07    routing    +2.2       0       +10.2  --         0       11,722      77,814
+07s   sign-off   +7.0 [3]   0       +10.1  --         0       11,722      77,814
+08a   routing    +15.4      0       +10.6  --         4 [5]   --          77,691
+08b   routing    +15.4      0       +13.1  --         0       --          77,723
+08    routing    +7.5       0       +13.0  --         0       --          78,632
+08s   sign-off   +11.2 [3]  0       +12.6  --         0       11,779      78,632
+11    ECO 1      +7.0       0       +10.7  --         0       11,810      78,818
+11s   sign-off   +11.2 [3]  0       +10.2  --         0       11,810      78,818
+13a   sign-off   -3.0 [3]   -6.7    +15.0  --         0       --          75,860
+13b   sign-off   +15.8 [3]  0       +14.9  --         0       --          78,867
+13c   sign-off   +2.2 [3]   0       +13.2  --         0       --          78,492
+13g   sign-off   +12.9 [3]  0       +10.0  --         0       --          77,599
+13    routing    +12.5      0       +9.1   --         0       --          75,789
+13s   sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
+15    ECO 2      +12.5      0       +9.1   --         0       11,608      75,789
+15s   sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
+17a   routing    -4.5 [6]   -95.1   +8.1   --         0       --          75,971
+17as  sign-off   -4.8 [3]   -14.0   +8.0   --         --      --          75,971
+17b   routing    +5.1       0       +6.3   --         0       --          77,134
+17bs  sign-off   +11.4 [3]  0       +9.6   --         --      --          77,134
+17c   routing    +12.7      0       +9.2   --         0       11,772      77,377
+17cs  sign-off   +20.0 [3]  0       +9.8   --         --      --          77,377
+====  =========  =========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
 
