@@ -112,6 +112,8 @@ Records:
 - ``17_speed_grade.rst``: release 1.4, release 1.3 timed at 711.1 ps by
   class, the three runs that closed the layout at 711.1 ps, the worst paths
   before and after, and release 1.4 against release 1.3 at both grades.
+- ``18_release14.rst``: the release run of 1.4 from a fresh clone of
+  ``611c376``, both grades signed off.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.

@@ -28,7 +28,11 @@ setup that their FF hold padding took (`runs/17_speed_grade.rst`,
 at most 31.07 mW). One whole sign-off of each configuration with
 `--record` (run 17, at commits `1b3f241` and `f04fba6`, which differ in a
 tools note only) ended in SIGNOFF PASS with 28 checks each, and the project's
-own checks of the layout passed.
+own checks of the layout passed. **Release 1.4 is commit `611c376`**: a fresh
+clone of it beside the shared folder ran `make signoff
+SIGNOFF_FLAGS=--release`, rebuilt the layout byte for byte and ended in
+SIGNOFF PASS for both grades with 29 checks each, the lock included
+(`runs/18_release14.rst`, 80 minutes at 8 threads).
 
 `make` builds the layout in `build/batfish_pra/`, and `make signoff` signs
 it off under `signoff/batfish_pra.toml` (grade 1289) and
