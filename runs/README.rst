@@ -104,11 +104,11 @@ Records:
   the sign-off.
 - ``14_release12.rst``: the release run of 1.2 from a fresh clone of
   ``17d66ce``.
-- ``16_release13.rst``: the release run of 1.3 from a fresh clone of
-  ``09ca15d``.
 - ``15_eco2.rst``: ECO 2 in metal only on release 1.2's routed database,
   the cone, the spare choice against timing, the routing of the changed nets
   alone, the reset check's cause, the port comparison and the sign-off.
+- ``16_release13.rst``: the release run of 1.3 from a fresh clone of
+  ``09ca15d``.
 - ``17_speed_grade.rst``: release 1.4, release 1.3 timed at 711.1 ps by
   class, the three runs that closed the layout at 711.1 ps, the worst paths
   before and after, and release 1.4 against release 1.3 at both grades.
