@@ -254,15 +254,24 @@ of this work, the level-bank port and the pass engine.
      -
    * - Allocation pass and drain
      - 32
-     - 32 + 10
+     - 32 + 11 + 2
+   * - Pass set-up (measure, rounds, residue start and ready)
+     -
+     - 6
    * - Leftover pass and drain
      - 32
-     - 32 + 8
+     - 32 + 8 + 2
+   * - Final measure
+     -
+     - 2
    * - Total
      - 96
-     - 82
+     - 95
 
-The level-bank port sets the rate at 96 cycles a level. Ingress writes in the
+The engine's column is counted from the sequencer as built, with the
+two-cycle sums of each pass and the steps between passes. An earlier count
+of 82 cycles left these out. The level-bank port sets the rate at 96 cycles a
+level, one cycle above the engine, so the engine's steps stay hidden. Ingress writes in the
 18 drain cycles and in the 14 cycles a level in which the pass engine waits
 for the next level, 32 in all. While the engine waits for a reciprocal, the
 port keeps serving ingress, so the wait costs no throughput as long as ingress
@@ -273,15 +282,14 @@ skid buffer already holds the beat behind it, otherwise each level loses one
 cycle (97). Egress sends 33 beats a level and does not bind.
 
 With p leftover passes the port needs 32 x (2 + p) cycles and the engine
-42 + 40p. The port sets the rate up to two leftover passes (128 against 122
-cycles) and the engine from three on (162 against 160).
+about 52 + 43p. The port sets the rate for one leftover pass (96 against 95
+cycles) and the engine from two on.
 
 The workload run of the testbench prints ``FIGURE level_cycles N``, the mean
 number of cycles between the first output beats of consecutive levels over at
 least 16 levels after warm-up. Sign-off reads it as ``bench_level_cycles``.
 The locked goal is at most 104 cycles at 8 lanes, against the 96 derived
-here. The drains can grow by 14 cycles a level before the engine sets the
-rate, and by 22 before the goal is missed.
+here.
 
 
 Leftover passes
@@ -1301,23 +1309,25 @@ Sizing parameter LANES
 ----------------------
 
 ``LANES`` sets the number of arithmetic lanes. 8 is planned and 4 to 8 are
-accepted. The RTL is built and verified at ``LANES`` = 8 only. Other values
-are specified here and not built yet.
+accepted. The RTL is built at 8 (``batfish_pra``) and at 4
+(``batfish_pra_l4``, see the four-lane derivative below), and its
+elaboration is to stop with a message at any other value.
 
 At every value of ``LANES`` the eight level banks and the eight-record rows
 stay as they are, so the memory map, ingress, egress and the residue unit do
 not change. With fewer lanes, each row of the allocation pass is served over
-k = ceil(8 / LANES) cycles. Lane j takes record j + LANES x c in cycle c of
-the row, and the fills of the row are collected into one word before the
-allocation-bank and fill-output writes. The row is read from the level banks
-once and held, so the level-bank port is free for ingress in the other k - 1
-cycles. The lane latency then runs from the row read to the write of the
-whole row, k + LANE_DEPTH cycles, so LANE_DEPTH must not exceed 12 - k.
+k = ceil(8 / LANES) cycles, and the row is read from the level banks once and
+held, so the level-bank port is free for ingress in the other k - 1 cycles.
+The fills of the row are collected into one word before the allocation-bank
+and fill-output writes. The lane latency then runs from the row read to the
+write of the whole row, k + LANE_DEPTH cycles, so LANE_DEPTH must not exceed
+12 - k. Four lanes (k = 2) are built, with lane j serving records 2j and
+2j + 1, the two banks of one pair. Five to seven lanes would leave some lanes
+idle in the second cycle and are not built.
 
-The allocation pass then takes 32k cycles and drains in 10 + (k - 1), and the
-pass engine needs 33k + 49 cycles a level on the sustained workload, against
-the port's 96. The goal keeps the 8 cycles of margin over the larger of the
-two.
+The allocation pass then reads a row every k cycles, and the pass engine
+needs 63 + 32k cycles a level on the sustained workload, against the port's
+96. The goal keeps 8 cycles of margin over the larger of the two.
 
 .. list-table::
    :header-rows: 1
@@ -1332,15 +1342,15 @@ two.
    * - 8
      - 1
      - 96
-     - 82
+     - 95
      - 96
      - 104 (locked)
-   * - 4 to 7
+   * - 4
      - 2
      - 96
-     - 115
-     - 115
-     - 123
+     - 127
+     - 127
+     - 136 (locked)
 
 If you build at another value, the goal in the locked limits must change
 with it. Sign-off fits
@@ -1615,3 +1625,106 @@ grouped by instance name and cell (the hold cells are the ``hold*``
 instances, the clock buffers ``clkbuf*`` and ``clock_*``). The tree of run
 17c has 372 more buffers than release 1.3's. Its cause was not traced
 further.
+
+
+Four-lane derivative (release 1.5)
+----------------------------------
+
+Release 1.5 adds a second block for matching partitions with less traffic.
+``batfish_pra_l4`` is the same engine at ``LANES`` = 4 on its own, smaller
+outline at 775.8 ps. Its top module is still ``batfish_pra``, with the same
+ports, macros and memory map, so that the same testbench runs on both blocks.
+``design_l4.json`` defines ``PRA_LANES=4``, which sets the default of
+``LANES``, and ``signoff/batfish_pra_l4.toml`` signs it off under the locked
+``signoff/batfish_pra_l4.limits.toml``. Release 1.4 (``batfish_pra``) is
+kept as released. Its netlist and layout rebuild byte for byte, because the
+four-lane logic sits in generate branches that do not elaborate at 8 lanes.
+
+.. list-table:: The two blocks
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - ``batfish_pra`` (release 1.4)
+     - ``batfish_pra_l4``
+   * - Lanes, records a lane and row
+     - 8, one
+     - 4, two
+   * - Clock
+     - 775.8 ps and 711.1 ps grades
+     - 775.8 ps
+   * - Allocation pass
+     - a row a cycle, 32 cycles
+     - a row every second cycle, 63 cycles
+   * - Lane latency, bank read to row write
+     - 10 cycles
+     - 11 cycles
+   * - Cycles a level on the workload
+     - 98 (goal at most 104)
+     - about 127 (goal at most 136)
+   * - Logic power on ``test=workload,seed=6``
+     - at most 28.477 mW
+     - at most 25.1 mW
+
+Lane mapping and row hold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane j serves records 2j and 2j + 1 of every row, record 2j + c in cycle c
+of the row. These are the banks LB 2j and LB 2j + 1 of one pair, so each lane
+sits under the pair whose pin channel it already faces (lanes 0 and 1 west,
+2 and 3 east). An earlier mapping, record j + LANES x c, would have had lane
+0 read LB0 and LB4 from opposite halves of the die.
+
+In the allocation pass the sequencer reads a row from all eight level banks
+every second cycle (``g_issue_pairs``). ``pra_lane_pair`` passes records 2j
+to the lanes in the row's data cycle, straight from the bank outputs, and
+holds the odd records and their top-order flags for the next cycle. Lane
+inputs are registered in the lane, as at 8 lanes. The level-bank port serves
+ingress in the cycle between reads. The leftover passes do not use the lanes
+and read a row a cycle through the residue unit, as at 8 lanes.
+
+The allocation banks have no write mask, so a row is written whole. The
+lanes return the fills of records 2j one cycle ahead of those of 2j + 1, and
+``pra_lane_pair`` holds the first ones until the second arrive. The row is
+then written to the allocation bank and the fill-output bank in one cycle,
+11 cycles after its bank read (one cycle of hold and the 10 of the lane and
+write), against the 12 allowed. ``row_latency`` in ``pra_lane_pair`` checks
+this distance and ``latency_valid`` in ``pra_lane`` the lane's own, so the
+latency is held by assertions at both sizes. The grant of each order does not
+depend on the lane that computes it, so the fills are those of 8 lanes.
+
+.. list-table:: Registers of ``pra_lane_pair``
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Register
+     - Clock
+     - Contents
+   * - ``second``
+     - free
+     - second cycle of a row at the lane inputs
+   * - ``odd_record``, ``odd_top``
+     - gated by the row's data cycle
+     - records 2j + 1 and their top-order flags
+   * - ``out_second``
+     - free
+     - second fill of each pair at the lane outputs
+   * - ``even_fill``, ``even_payload``
+     - gated by the first fill of a pair
+     - fills and records 2j until the row is written
+
+A reset of the sequencer's copy clears both marks, and the lanes' valid bits
+clear with the lanes' copies in the same cycle, so no half row is written
+after a reset in either cycle of a row.
+
+Cycles a level
+~~~~~~~~~~~~~~
+
+Stepped from a level's capture, the sequencer as built reads the allocation
+rows in cycles 1 to 32, writes the last row in 43, has the pass sums in 45,
+measures, forms the rounds and starts the residue unit in 46 to 48, reads
+the leftover rows in 52 to 83, writes the last in 91, measures in 94 and
+captures the next level in 95. The level-bank port's 96 cycles hide this at
+8 lanes. At 4 lanes the allocation reads end in cycle 63 and each write
+comes one cycle later, so a level takes 127 cycles and the engine sets the
+rate, against the locked goal of at most 136.
