@@ -28,8 +28,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the design
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# Read the design, with the level's defines
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 link_design $top
 
 # Time against the functional constraints, or a bare period for a unit alone
