@@ -13,6 +13,7 @@
     "rtl/pra_mul_low.sv",
     "rtl/pra_mul_fixed.sv",
     "rtl/pra_lane.sv",
+    "rtl/pra_lane_pair.sv",
     "rtl/pra_residue.sv",
     "rtl/pra_class_table.sv",
     "rtl/pra_prefix_tree.sv",

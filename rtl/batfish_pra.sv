@@ -1,8 +1,14 @@
 // batfish-pra pro-rata fill engine
+
+// Lane count of the level, eight unless its design file sets another
+`ifndef PRA_LANES
+`define PRA_LANES 8
+`endif
+
 module batfish_pra
   import pra_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = `PRA_LANES
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -33,11 +39,11 @@ module batfish_pra
   localparam int RESET_MARKET = 5;
   localparam int RESET_LANE = 6;
   localparam int RESET_COPIES = RESET_LANE + LANES;
-  localparam int ROW_W = LANES * QTY_W;
+  localparam int ROW_W = RECORDS * QTY_W;
 
-  // One lane serves one record position of a beat.
-  if (LANES != RECORDS) begin : g_lanes_unsupported
-    $error("batfish_pra supports LANES = %0d only", RECORDS);
+  // One lane serves one record of a row, or two in turn at four lanes.
+  if (LANES != RECORDS && LANES != RECORDS / 2) begin : g_lanes_unsupported
+    $error("batfish_pra supports LANES = %0d or %0d only, not %0d", RECORDS, RECORDS / 2, LANES);
   end
 
   logic [RESET_COPIES-1:0] local_rst_n;
@@ -47,7 +53,7 @@ module batfish_pra
   logic lb_write;
   logic [7:0] lb_address;
   logic [BEAT_W-1:0] lb_write_data;
-  logic [LANES*32-1:0] lb_read_data;
+  logic [RECORDS*32-1:0] lb_read_data;
   logic lb_read;
   logic [7:0] lb_read_address;
 
@@ -99,7 +105,7 @@ module batfish_pra
   // lanes
   logic lane_active;
   logic lane_valid;
-  logic [LANES-1:0] lane_top;
+  logic [RECORDS-1:0] lane_top;
   logic [QTY_W-1:0] lane_top_grant;
   logic [AGG_W-1:0] lane_rem_aggressor;
   logic [AGG_W-1:0] lane_rem_total;
@@ -107,8 +113,16 @@ module batfish_pra
   logic [QTY_W-1:0] lane_min_lot;
   logic lane_fill_all;
   logic [LANES-1:0] lane_out_valid;
-  logic [ROW_W-1:0] lane_fill;
+  logic [LANES*QTY_W-1:0] lane_fill;
   logic [LANES*32-1:0] lane_payload;
+
+  // lane pairs
+  logic pair_valid;
+  logic [LANES*32-1:0] pair_record;
+  logic [LANES-1:0] pair_top;
+  logic [LANES-1:0] pair_fill_valid;
+  logic [ROW_W-1:0] pair_fill_row;
+  logic [RECORDS*32-1:0] pair_payload_row;
 
   // residue unit
   logic residue_start;
@@ -192,7 +206,7 @@ module batfish_pra
   );
 
   // Hold the levels, one bank per lane
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_level_bank
+  for (genvar lane = 0; lane < RECORDS; lane++) begin : g_level_bank
     pra_lb_bank u_level_bank (
       .clk   (clk),
       .ce    (lb_enable),
@@ -254,9 +268,9 @@ module batfish_pra
     .lane_ratio           (lane_ratio),
     .lane_min_lot         (lane_min_lot),
     .lane_fill_all        (lane_fill_all),
-    .lane_out_valid       (lane_out_valid),
-    .lane_fill            (lane_fill),
-    .lane_payload         (lane_payload),
+    .lane_out_valid       (LANES == RECORDS ? lane_out_valid : pair_fill_valid),
+    .lane_fill            (LANES == RECORDS ? lane_fill : pair_fill_row),
+    .lane_payload         (LANES == RECORDS ? lane_payload : pair_payload_row),
     .residue_start        (residue_start),
     .residue_value        (residue_value),
     .residue_rounds       (residue_rounds),
@@ -301,23 +315,46 @@ module batfish_pra
     .ratio         (recip_ratio)
   );
 
-  // Allocate the shares, one lane per record
+  // Split each row over the lanes, two records a lane, at four lanes
+  if (LANES != RECORDS) begin : g_pair
+    pra_lane_pair #(
+      .LANES (LANES)
+    ) u_lane_pair (
+      .clk            (clk),
+      .rst_n          (local_rst_n[RESET_SEQUENCER]),
+      .scan_en        (scan_en),
+      .row_valid      (lane_valid),
+      .row_data       (lb_read_data),
+      .row_top        (lane_top),
+      .lane_valid     (pair_valid),
+      .lane_record    (pair_record),
+      .lane_top       (pair_top),
+      .lane_out_valid (lane_out_valid),
+      .lane_fill      (lane_fill),
+      .lane_payload   (lane_payload),
+      .fill_valid     (pair_fill_valid),
+      .fill_row       (pair_fill_row),
+      .payload_row    (pair_payload_row)
+    );
+  end
+
+  // Allocate the shares, one lane per record, or per bank pair at four lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pra_lane u_lane (
       .clk           (clk),
       .rst_n         (local_rst_n[RESET_LANE + lane]),
       .scan_en       (scan_en),
       .active        (lane_active),
-      .in_valid      (lane_valid),
-      .quantity      (lb_read_data[lane*32 +: QTY_W]),
-      .top           (lane_top[lane]),
+      .in_valid      (LANES == RECORDS ? lane_valid : pair_valid),
+      .quantity      (LANES == RECORDS ? lb_read_data[lane*32 +: QTY_W] : pair_record[lane*32 +: QTY_W]),
+      .top           (LANES == RECORDS ? lane_top[lane] : pair_top[lane]),
       .top_grant     (lane_top_grant),
       .rem_aggressor (lane_rem_aggressor),
       .rem_total     (lane_rem_total),
       .ratio         (lane_ratio),
       .min_lot       (lane_min_lot),
       .fill_all      (lane_fill_all),
-      .payload_in    (lb_read_data[lane*32 +: 32]),
+      .payload_in    (LANES == RECORDS ? lb_read_data[lane*32 +: 32] : pair_record[lane*32 +: 32]),
       .out_valid     (lane_out_valid[lane]),
       .fill          (lane_fill[lane*QTY_W +: QTY_W]),
       .payload_out   (lane_payload[lane*32 +: 32])
@@ -432,7 +469,7 @@ module batfish_pra
     gate_window : assert property (@(posedge clk)
       disable iff (local_rst_n[RESET_LANE + lane] !== 1'b1 || !checks_armed)
       $past(local_rst_n[RESET_LANE + lane] === 1'b1 && g_lane[lane].u_lane.u_gate.gate_enable, 2)
-        |-> lane_valid || (|g_lane[lane].u_lane.valid) || (|$past(g_lane[lane].u_lane.valid, 4)));
+        |-> g_lane[lane].u_lane.in_valid || (|g_lane[lane].u_lane.valid) || (|$past(g_lane[lane].u_lane.valid, 4)));
   end
 
 endmodule

@@ -35,7 +35,7 @@ module pra_sequencer
   // level-bank reads
   output logic                       lb_read,
   output logic [7:0]                 lb_read_address,
-  input  logic [LANES*32-1:0]        lb_read_data,
+  input  logic [RECORDS*32-1:0]      lb_read_data,
 
   // reciprocal unit
   output logic                       recip_start,
@@ -54,7 +54,7 @@ module pra_sequencer
   // lanes
   output logic                       lane_active,
   output logic                       lane_valid,
-  output logic [LANES-1:0]           lane_top,
+  output logic [RECORDS-1:0]         lane_top,
   output logic [QTY_W-1:0]           lane_top_grant,
   output logic [AGG_W-1:0]           lane_rem_aggressor,
   output logic [AGG_W-1:0]           lane_rem_total,
@@ -62,8 +62,8 @@ module pra_sequencer
   output logic [QTY_W-1:0]           lane_min_lot,
   output logic                       lane_fill_all,
   input  logic [LANES-1:0]           lane_out_valid,
-  input  logic [LANES*QTY_W-1:0]     lane_fill,
-  input  logic [LANES*32-1:0]        lane_payload,
+  input  logic [RECORDS*QTY_W-1:0]   lane_fill,
+  input  logic [RECORDS*32-1:0]      lane_payload,
 
   // residue unit
   output logic                       residue_start,
@@ -72,11 +72,11 @@ module pra_sequencer
   output logic [QTY_W-1:0]           residue_quantum,
   input  logic                       residue_ready,
   output logic                       residue_row_valid,
-  output logic [LANES*QTY_W-1:0]     residue_row_quantity,
-  output logic [LANES*QTY_W-1:0]     residue_row_fill,
+  output logic [RECORDS*QTY_W-1:0]   residue_row_quantity,
+  output logic [RECORDS*QTY_W-1:0]   residue_row_fill,
   output logic [63:0]                residue_row_payload,
   input  logic                       residue_out_valid,
-  input  logic [LANES*QTY_W-1:0]     residue_out_fill,
+  input  logic [RECORDS*QTY_W-1:0]   residue_out_fill,
   input  logic [63:0]                residue_out_payload,
   input  logic [AGG_W-1:0]           residue_left,
   input  logic [8:0]                 residue_open,
@@ -85,20 +85,20 @@ module pra_sequencer
   output logic [1:0]                 ab_enable,
   output logic [1:0]                 ab_write,
   output logic [2*8-1:0]             ab_address,
-  output logic [LANES*QTY_W-1:0]     ab_write_data,
-  input  logic [2*LANES*QTY_W-1:0]   ab_read_data,
+  output logic [RECORDS*QTY_W-1:0]   ab_write_data,
+  input  logic [2*RECORDS*QTY_W-1:0] ab_read_data,
 
   // fill-output banks
   output logic [1:0]                 fb_write,
   output logic [5:0]                 fb_address,
-  output logic [LANES*32-1:0]        fb_write_data
+  output logic [RECORDS*32-1:0]      fb_write_data
 );
 
-  localparam int ROW_W = LANES * QTY_W;
+  localparam int ROW_W = RECORDS * QTY_W;
   localparam int ROW_INDEX_W = $clog2(ROWS_PER_LEVEL);
   localparam int PAYLOAD_LANES = 64 / SLOT_W;
-  localparam int DELAYED_LANES = LANES - PAYLOAD_LANES;
-  localparam int SUM_W = QTY_W + $clog2(LANES + 1);
+  localparam int DELAYED_LANES = RECORDS - PAYLOAD_LANES;
+  localparam int SUM_W = QTY_W + $clog2(RECORDS + 1);
 
   typedef enum logic [1:0] {
     LAUNCH_EMPTY,
@@ -143,6 +143,7 @@ module pra_sequencer
 
   // row issue
   logic issue;
+  logic issue_read;
   logic [ROW_INDEX_W-1:0] issue_row;
   logic issue_last;
   logic fetch;
@@ -155,7 +156,7 @@ module pra_sequencer
   // residue rows
   logic [ROW_W-1:0] row_quantity;
   logic [ROW_W-1:0] row_fill;
-  logic [LANES*SLOT_W-1:0] row_slot;
+  logic [RECORDS*SLOT_W-1:0] row_slot;
   logic [DELAYED_LANES*SLOT_W-1:0] slot_delay [RESIDUE_DEPTH];
   logic [RESIDUE_DEPTH-1:1] slot_delay_busy;
   logic row_clk;
@@ -164,7 +165,7 @@ module pra_sequencer
   // writes
   logic write_valid;
   logic [ROW_W-1:0] write_fill;
-  logic [LANES*SLOT_W-1:0] write_slot;
+  logic [RECORDS*SLOT_W-1:0] write_slot;
   logic [ROW_INDEX_W-1:0] write_row;
   logic write_bank;
 
@@ -406,7 +407,7 @@ module pra_sequencer
   // Issue one row a cycle
   // The level bank sees the address one cycle after issue, its data and the
   // allocation-bank data arrive one cycle later.
-  assign issue_last = issue && issue_row == rows_last;
+  assign issue_last = issue_read && issue_row == rows_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -418,12 +419,31 @@ module pra_sequencer
     end
     if (pass_begin) begin
       issue_row <= '0;
-    end else if (issue) begin
+    end else if (issue_read) begin
       issue_row <= issue_row + 1'b1;
     end
   end
 
-  assign lb_read = issue;
+  // Read a row every cycle, or every second cycle of an allocation pass at four lanes
+  // A lane then takes the two records of its bank pair in two cycles, and the
+  // level banks serve ingress writes in the cycle between reads.
+  if (LANES == RECORDS) begin : g_issue_every_cycle
+    assign issue_read = issue;
+  end else begin : g_issue_pairs
+    logic issue_gap;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_gap <= 1'b0;
+      end else begin
+        issue_gap <= issue_read && allocating && !issue_last;
+      end
+    end
+
+    assign issue_read = issue && !issue_gap;
+  end
+
+  assign lb_read = issue_read;
   assign lb_read_address = {current_slot, issue_row};
 
   // Read the input allocation bank beside the level bank
@@ -435,8 +455,8 @@ module pra_sequencer
       residue_fetch <= 1'b0;
       residue_row_valid <= 1'b0;
     end else begin
-      fetch <= issue;
-      ab_fetch <= issue && !allocating;
+      fetch <= issue_read;
+      ab_fetch <= issue_read && !allocating;
       lane_valid <= fetch && allocating;
       residue_fetch <= fetch && !allocating;
       residue_row_valid <= residue_fetch;
@@ -447,7 +467,7 @@ module pra_sequencer
 
   // Flag the top order for its lane
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       lane_top[k] <= top_present && fetch_row == top_position[7:3] && 3'(k) == top_position[2:0];
     end
   end
@@ -462,7 +482,7 @@ module pra_sequencer
   );
 
   always_ff @(posedge row_clk) begin
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       row_quantity[k*QTY_W +: QTY_W] <= lb_read_data[k*32 +: QTY_W];
       row_slot[k*SLOT_W +: SLOT_W] <= lb_read_data[k*32 + QTY_W +: SLOT_W];
     end
@@ -505,7 +525,7 @@ module pra_sequencer
     if (allocating) begin
       write_valid = lane_out_valid[0];
       write_fill = lane_fill;
-      for (int k = 0; k < LANES; k++) begin
+      for (int k = 0; k < RECORDS; k++) begin
         write_slot[k*SLOT_W +: SLOT_W] = lane_payload[k*32 + QTY_W +: SLOT_W];
       end
     end else begin
@@ -535,7 +555,7 @@ module pra_sequencer
       ab_address[bank*8 +: 8] = ab_write[bank] ? {current_slot, write_row} : ab_fetch_address;
       fb_write[bank] = write_valid && current_level[0] == 1'(bank);
     end
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       fb_write_data[k*32 +: 32] = {write_slot[k*SLOT_W +: SLOT_W], write_fill[k*QTY_W +: QTY_W]};
     end
   end
@@ -547,7 +567,7 @@ module pra_sequencer
   always_comb begin
     write_sum = '0;
     write_open = '0;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       write_sum = write_sum + SUM_W'(write_fill[k*QTY_W +: QTY_W]);
       write_open = write_open + 4'(lane_fill[k*QTY_W +: QTY_W] < lane_payload[k*32 +: QTY_W]);
     end
