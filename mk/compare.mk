@@ -60,10 +60,39 @@ COMPARE_CAUGHT_md_late_stream := md_out_valid differs
 COMPARE_CAUGHT_drop_stream := out_data differs in egress beat [0-9]*. header beat
 COMPARE_CAUGHT_latency_strict := out_valid differs
 
-.PHONY: compare compare-release11 compare-release11-strict compare-release12 compare-release13 compare-release13-latency \
-  compare-bad compare-patch
+# Four-lane derivative, its sources and defines from its design file
+# Release 1.4 changed no RTL, so release 1.3's tree is release 1.4's RTL and
+# is the old side. Only the new side reads the defines, since that tree has no
+# PRA_LANES. The lane-pair define turns on the bench's cases of the derivative.
+COMPARE_L4_DESIGN := design_l4.json
+COMPARE_L4_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(COMPARE_L4_DESIGN)"))["files"] if f.startswith("rtl/")))')
+COMPARE_L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPARE_L4_DESIGN)")).get("defines", [])))') \
+  COMPARE_LANE_PAIR
+COMPARE_L4_SEEDS ?= 1 2 3 4 5 6 7 8
+COMPARE_L4_CYCLES ?= 2000000
+COMPARE_L4_OPTIONS := +stream +old=release_1.4 +new=rtl_l4
 
-compare: compare-release11 compare-release12 compare-release13 compare-release13-latency
+# Planted faults in the derivative's lane pair and row issue
+COMPARE_L4_PLANT_swap := pra_lane_pair.sv 'odd_record[lane*32 +: 32] <= row_data[(2*lane + 1)*32 +: 32];' \
+  'odd_record[lane*32 +: 32] <= row_data[2*lane*32 +: 32];' \
+  --plant pra_lane_pair.sv ': row_data[2*lane*32 +: 32];' ': row_data[(2*lane + 1)*32 +: 32];'
+COMPARE_L4_PLANT_lost := pra_lane_pair.sv 'even_fill <= lane_fill;' "even_fill <= '0;"
+COMPARE_L4_PLANT_early := pra_lane_pair.sv 'fill_valid[lane] = lane_out_valid[lane] && out_second;' \
+  'fill_valid[lane] = lane_out_valid[lane] && !out_second;'
+COMPARE_L4_PLANT_top := pra_lane_pair.sv 'odd_top[lane] <= row_top[2*lane + 1];' 'odd_top[lane] <= row_top[2*lane];'
+COMPARE_L4_PLANT_cadence := pra_sequencer.sv 'issue_gap <= issue_read && allocating;' 'issue_gap <= issue_read;'
+
+# Report line that each planted fault of the derivative must give
+COMPARE_L4_CAUGHT_swap := out_data differs in egress beat [0-9]*. record beat
+COMPARE_L4_CAUGHT_lost := out_data differs in egress beat [0-9]*. header beat
+COMPARE_L4_CAUGHT_early := no drain in [0-9]* cycles
+COMPARE_L4_CAUGHT_top := out_data differs in egress beat [0-9]*. header beat
+COMPARE_L4_CAUGHT_cadence := rtl_l4 does not read a row in this cycle of a leftover pass
+
+.PHONY: compare compare-release11 compare-release11-strict compare-release12 compare-release13 compare-release13-latency \
+  compare-l4 compare-bad compare-l4-bad compare-patch
+
+compare: compare-release11 compare-release12 compare-release13 compare-release13-latency compare-l4
 
 # Write prefixed copies of two versions and their file list
 # Arguments: pair, old files, new files, plant on the new files
@@ -150,6 +179,20 @@ compare-release13: $(COMPARE_RELEASE13)/applied
 	$(call compare_sources,release13_rtl,$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES))
 	$(call compare_seeds,release13_rtl,$(COMPARE_MODE_$(COMPARE_RELEASE13_MODE)) $(COMPARE_RELEASE13_OPTIONS))
 
+# Release 1.4 against the four-lane derivative, in stream mode
+# Arguments of compare_l4_sources: pair, plant on the new files
+define compare_l4_sources
+	$(call compare_sources,$(1),$(COMPARE_RELEASE13)/rtl/*.sv,$(COMPARE_L4_FILES),$(2))
+	@{ printf '+define+%s\n' $(COMPARE_L4_DEFINES); cat $(COMPARE_DIR)/$(1)/files.f; } > $(COMPARE_DIR)/$(1)/files.f.new
+	@mv $(COMPARE_DIR)/$(1)/files.f.new $(COMPARE_DIR)/$(1)/files.f
+endef
+
+compare-l4: COMPARE_SEEDS = $(COMPARE_L4_SEEDS)
+compare-l4: COMPARE_CYCLES = $(COMPARE_L4_CYCLES)
+compare-l4: $(COMPARE_RELEASE13)/applied
+	$(call compare_l4_sources,release14_l4)
+	$(call compare_seeds,release14_l4,$(COMPARE_L4_OPTIONS))
+
 # Stream mode on rtl/ with one more cycle before each fill header, which it must pass
 compare-release13-latency: $(COMPARE_RELEASE13)/applied
 	$(call compare_sources,release13_latency,$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES),$(COMPARE_PLANT_latency))
@@ -181,7 +224,7 @@ define compare_bad_release13
 	$(call compare_bad_run,bad_$(1)_$(2),$(COMPARE_MODE_$(2)) $(COMPARE_RELEASE13_OPTIONS),$(COMPARE_CAUGHT_$(1)_$(2)))
 endef
 
-compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied
+compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied compare-l4-bad
 	$(foreach plant,tag rejected missing,$(call compare_sources,bad_$(plant),$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_RELEASE13)/rtl/*.sv,$(COMPARE_PLANT_$(plant)))$(newline)$(call \
 	  compare_bad_run,bad_$(plant),$(COMPARE_RELEASE12_OPTIONS),$(COMPARE_CAUGHT_$(plant)))$(newline))
 	$(call compare_sources,bad_release11_tag,$(COMPARE_RELEASE11)/rtl/*.sv,$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_PLANT_tag))
@@ -195,6 +238,12 @@ compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE
 	$(call compare_bad_release13,drop,stream)
 	$(call compare_bad_release13,latency,strict)
 	@echo "compare-bad: every planted fault was caught"
+
+# Show the derivative's comparison failing on each fault planted in its lane pair or row issue
+compare-l4-bad: $(COMPARE_RELEASE13)/applied
+	$(foreach plant,swap lost early top cadence,$(call compare_l4_sources,bad_l4_$(plant),$(COMPARE_L4_PLANT_$(plant)))$(newline)$(call \
+	  compare_bad_run,bad_l4_$(plant),$(COMPARE_L4_OPTIONS),$(COMPARE_L4_CAUGHT_$(plant)))$(newline))
+	@echo "compare-l4-bad: every fault planted in the derivative was caught"
 
 # Write the version patches again, from the git history and the working tree's rtl/
 compare-patch:

@@ -142,6 +142,13 @@ module pra_lane_pair
   lanes_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     lane_out_valid == '0 || lane_out_valid == '1);
 
+  // Check the hold clocks run only for the registers they load
+  hold_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !row_valid |-> !u_hold_gate.gate_enable);
+
+  even_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    rst_n === 1'b1 && !(lane_out_valid[0] && !out_second) |-> !u_even_gate.gate_enable);
+
   // Check rows come at most every second cycle
   row_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     rst_n === 1'b1 && row_valid |=> !row_valid);

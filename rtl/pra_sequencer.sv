@@ -436,7 +436,7 @@ module pra_sequencer
       if (!rst_n) begin
         issue_gap <= 1'b0;
       end else begin
-        issue_gap <= issue_read && allocating && !issue_last;
+        issue_gap <= issue_read && allocating;
       end
     end
 

@@ -110,6 +110,11 @@ module batfish_pra_compare_tb;
   int in_ready_differences;
   int drains;
 
+  // levels that exercise the row split of the four-lane derivative
+  int top_even_levels;
+  int top_odd_levels;
+  int short_row_levels;
+
   // stimulus state
   // In stream mode each version takes the offered beats at its own pace, and
   // a beat leaves the queue once both have taken it.
@@ -147,6 +152,26 @@ module batfish_pra_compare_tb;
   bit epoch_drained;
   bit final_drain;
   int drain_cycles;
+
+`ifdef COMPARE_LANE_PAIR
+  // lane pair of the new version, which must be the four-lane derivative
+  // Some allocation passes run with egress stalled from their first row issue
+  // to past their last one.
+  bit pair_rst_n_before;
+  bit pair_issuing_before;
+  bit alloc_stall;
+  bit alloc_stall_beat;
+  int alloc_stall_tail;
+  int alloc_stall_passes;
+  int alloc_stall_cycles;
+  int pair_resets_first;
+  int pair_resets_second;
+  int pair_rows;
+  bit issue_read_before;
+  int allocation_reads;
+  int leftover_reads;
+  int cadence_errors;
+`endif
 
   // last beat of the new version, which holds it from release 1.2 on
   logic [255:0] new_last_beat;
@@ -355,6 +380,12 @@ module batfish_pra_compare_tb;
         levels++;
         if (beat[16:8] >= 9'd1 && beat[16:8] <= 9'd256) begin
           records_left = (int'(beat[16:8]) + 7) / 8;
+          if (beat[10:8] !== 3'd0 && beat[55:32] !== 24'd0)
+            short_row_levels++;
+          if (beat[184] === 1'b1 && beat[175:160] !== 16'd0 && beat[176] === 1'b1)
+            top_odd_levels++;
+          if (beat[184] === 1'b1 && beat[175:160] !== 16'd0 && beat[176] === 1'b0)
+            top_even_levels++;
           if (beat[55:32] === 24'd0)
             zero_aggressor_headers++;
           if (beat[55:32] === 24'd0 && beat[143:120] === 24'd0)
@@ -500,6 +531,72 @@ module batfish_pra_compare_tb;
     new_position = 0;
   endfunction
 
+`ifdef COMPARE_LANE_PAIR
+  // Count the resets that meet a row of the lane pair
+  // The pair resets at the edge after its local reset falls, so a row there
+  // is cut in its first cycle, or in its second when the odd records are held.
+  function automatic void watch_lane_pair();
+    bit pair_rst_n;
+    pair_rst_n = new_dut.g_pair.u_lane_pair.rst_n === 1'b1;
+    if (!pair_rst_n && pair_rst_n_before) begin
+      pair_resets_first += int'(new_dut.g_pair.u_lane_pair.row_valid === 1'b1);
+      pair_resets_second += int'(new_dut.g_pair.u_lane_pair.second === 1'b1);
+    end
+    pair_rows += int'(pair_rst_n && new_dut.g_pair.u_lane_pair.row_valid === 1'b1);
+    pair_rst_n_before = pair_rst_n;
+  endfunction
+
+  // Check the level banks are read every second cycle of an allocation pass and every cycle of a leftover pass
+  // Stream mode leaves the pass timing free, so a slower cadence would pass the port comparison.
+  function automatic void watch_row_reads();
+    bit issuing;
+    bit allocating;
+    bit read;
+    bit expected;
+    issuing = new_dut.u_sequencer.rst_n === 1'b1 && new_dut.u_sequencer.issue === 1'b1;
+    allocating = new_dut.u_sequencer.allocating === 1'b1;
+    read = new_dut.lb_read === 1'b1;
+    if (issuing) begin
+      expected = !(allocating && issue_read_before);
+      allocation_reads += int'(allocating && read);
+      leftover_reads += int'(!allocating && read);
+      if (read != expected) begin
+        differences++;
+        if (cadence_errors++ < report_limit)
+          $error("compare: cycle %0d, %s %s a row in this cycle of %s pass", cycle, new_name,
+                 read ? "reads" : "does not read", allocating ? "an allocation" : "a leftover");
+      end
+    end
+    issue_read_before = issuing && read;
+  endfunction
+
+  // Hold out_ready low over one allocation pass in three
+  // The stall starts with the pass's first row issue and ends 0 to 40 cycles
+  // after its last, and counts when a beat waited on egress meanwhile.
+  function automatic void stall_allocation_pass();
+    bit issuing;
+    issuing = new_dut.u_sequencer.allocating === 1'b1 && new_dut.u_sequencer.issue === 1'b1 && rst_n === 1'b1;
+    if (issuing && !pair_issuing_before && !alloc_stall && !draining && $urandom_range(2) == 0) begin
+      alloc_stall = 1'b1;
+      alloc_stall_beat = 1'b0;
+      alloc_stall_tail = $urandom_range(40);
+    end
+    if (alloc_stall && (draining || rst_n !== 1'b1)) begin
+      alloc_stall = 1'b0;
+    end else if (alloc_stall && !issuing && alloc_stall_tail-- == 0) begin
+      alloc_stall = 1'b0;
+      alloc_stall_passes += int'(alloc_stall_beat);
+    end
+    if (alloc_stall) begin
+      out_ready = 1'b0;
+      alloc_stall_beat |= new_out_valid === 1'b1;
+    end
+    if (issuing && new_out_valid === 1'b1 && out_ready !== 1'b1)
+      alloc_stall_cycles++;
+    pair_issuing_before = issuing;
+  endfunction
+`endif
+
   // Drive the inputs for the next edge
   task automatic drive_inputs();
     bit offer;
@@ -581,6 +678,9 @@ module batfish_pra_compare_tb;
       endcase
     end
     out_ready = draining ? 1'b1 : $urandom_range(99) < ready_percent;
+`ifdef COMPARE_LANE_PAIR
+    stall_allocation_pass();
+`endif
     if (old_out_valid === 1'b1 && out_ready !== 1'b1)
       stalled_cycles++;
     if (old_out_valid === 1'b1 && out_ready === 1'b1) begin
@@ -621,6 +721,15 @@ module batfish_pra_compare_tb;
                        configurations, unknown_kinds, stalled_cycles, window_cycles, window_data_differences),
              $sformatf("idle out_data differences %0d, hold checks %0d, differences %0d", idle_data_differences,
                        held_cycles, differences));
+`ifdef COMPARE_LANE_PAIR
+    $display("compare: %s cycle %0d, row reads in allocation passes %0d and leftover passes %0d, %s %0d",
+             label, cycle, allocation_reads, leftover_reads, "reads off the cadence", cadence_errors);
+    $display("compare: %s cycle %0d, lane pair rows %0d, %s%s", label, cycle, pair_rows,
+             $sformatf("resets in a row's first cycle %0d and second cycle %0d, ", pair_resets_first, pair_resets_second),
+             $sformatf("allocation passes under egress stall %0d (%0d stalled cycles), %s", alloc_stall_passes,
+                       alloc_stall_cycles, $sformatf("top orders even %0d and odd %0d, levels with a short last row %0d",
+                                                     top_even_levels, top_odd_levels, short_row_levels)));
+`endif
     if (stream)
       $display("compare: %s cycle %0d, egress beats compared %0d, drains %0d, %s", label, cycle, stream_beats, drains,
                $sformatf("beats past the other version at other resets %0d (most %0d), in_ready differences %0d",
@@ -672,6 +781,14 @@ module batfish_pra_compare_tb;
     ready_phase = 0;
     records_left = 0;
     new_last_valid = 1'b0;
+`ifdef COMPARE_LANE_PAIR
+    pair_rst_n_before = 1'b0;
+    pair_issuing_before = 1'b0;
+    alloc_stall = 1'b0;
+    issue_read_before = 1'b0;
+    $display("compare: %s has the lane pair at %0d lanes, %s", new_name, new_dut.LANES,
+             "resets met in both cycles of a row and one allocation pass in three under egress stall");
+`endif
     $display("compare: %s against %s, %0d cycles, %s", old_name, new_name, cycles,
              $sformatf("zero-aggressor status %s, data in the reset window %s, out_data with out_valid low %s",
                        allow_zero_aggressor ? "allowed" : "compared",
@@ -685,6 +802,10 @@ module batfish_pra_compare_tb;
     for (cycle = 1; cycle <= cycles; cycle++) begin
       @(negedge clk);
       compare_ports();
+`ifdef COMPARE_LANE_PAIR
+      watch_lane_pair();
+      watch_row_reads();
+`endif
       drive_inputs();
       if (cycle % progress_every == 0)
         progress("at");
@@ -698,6 +819,10 @@ module batfish_pra_compare_tb;
       while (!drained() && differences == 0 && drain_cycles < drain_limit) begin
         @(negedge clk);
         compare_ports();
+`ifdef COMPARE_LANE_PAIR
+        watch_lane_pair();
+        watch_row_reads();
+`endif
         drive_inputs();
         cycle++;
         drain_cycles++;
@@ -716,6 +841,13 @@ module batfish_pra_compare_tb;
       $error("compare: the run met too few cases to count");
       differences++;
     end
+`ifdef COMPARE_LANE_PAIR
+    if (allocation_reads == 0 || leftover_reads == 0 || pair_rows == 0 || pair_resets_first == 0 || pair_resets_second == 0 || alloc_stall_passes == 0 ||
+        top_even_levels == 0 || top_odd_levels == 0 || short_row_levels == 0) begin
+      $error("compare: the run met too few cases of the lane pair to count");
+      differences++;
+    end
+`endif
     if (differences == 0) begin
       $display("COMPARE PASS");
     end else begin
