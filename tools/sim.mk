@@ -109,3 +109,24 @@ sim-unit:
 # output as well, and the simulator's exit code to the log's .exit file.
 sim_run = { $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(6) \
   --seed $(3) $(4) +period_ns=$(SIM_PERIOD_NS) 2>&1; echo $$? > $(5).exit; } | tee $(5)
+
+# Steps of one level of the workload at both lane counts, as the plan tabulates them
+.PHONY: level-steps
+level-steps:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_RTL_FILES) $(BENCH_FILES) tests/cycles/level_steps_probe.sv > $(SIM_DIR)/steps.f
+	@status=0; \
+	for lanes in 8 4; do \
+	  log=$(SIM_DIR)/level_steps_$$lanes.log; \
+	  echo "level-steps: $$lanes lanes"; \
+	  $(SIM) sim -f $(SIM_DIR)/steps.f --top $(BENCH_TOP) --top level_steps_probe $(SIM_OPTIONS) -D PRA_LANES=$$lanes \
+	    +test=workload +seed=6 +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q 'LEVEL STEPS DONE' $$log && grep -q 'BENCH PASS' $$log; then \
+	    grep 'level steps:' $$log | grep -vE 'row ([1-9]|[12][0-9]|30) (read|written)' | sed "s/^/level-steps: $$lanes lanes, /; s/level steps: //"; \
+	  else \
+	    echo "level-steps: $$lanes lanes FAILED, exit $$code, log $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
