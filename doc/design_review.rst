@@ -4,7 +4,8 @@ Design review
 Each row below is a fault in the plan that a worked case showed, before
 design work started (R1 to R11) or after a later change (R12 to R18), with its
 fix and the testbench run, flow stage or test that covers it. S1 to S4 are
-the faults found in the plan of the 711.1 ps speed grade (release 1.4). Run
+the faults found in the plan of the 711.1 ps speed grade (release 1.4), and
+D1 to D5 those in the plan of the four-lane derivative (release 1.5). Run
 records are kept in ``runs/``.
 
 .. list-table::
@@ -250,3 +251,59 @@ records are kept in ``runs/``.
        keeps +72.1 ps at 711.1 ps, so the tap stays.
      - Baseline and run 17c, setup at SS and hold at FF of each bank's
        inputs: +91.2 to +123.9 ps and +26.1 to +34.3 ps in run 17c.
+   * - D1
+     - Four-lane derivative. The throughput goal first drafted (123 cycles)
+       cannot be met. Stepped from a level's capture, the sequencer as built
+       takes 95 cycles at 8 lanes, not the 82 of the schedule, which the
+       level-bank port's 96 hide, and 127 to 128 at 4 lanes.
+     - high
+     - The schedule counts the engine from the sequencer as built
+       (``doc/plan.rst``, Level schedule and Four-lane derivative), and the
+       locked goal at 4 lanes is at most 136, the same 8 cycles of margin.
+     - ``make level-steps``: one level steps 95 cycles at 8 lanes and 127
+       at 4. Workload run of the testbench at 4 lanes:
+       ``bench_level_cycles`` 127.
+   * - D2
+     - Four-lane derivative. With no outline goal, the block could keep
+       release 1.4's 30,816 um2 die at 53.9% and pass every locked limit.
+     - medium
+     - The lock holds the die to at most 28,000 um2 as a backstop. The
+       outline derived from the first synthesis at 62% and 1.6:1 is a goal
+       in ``signoff/batfish_pra_l4.toml``, and the floorplan check holds the
+       utilization and the aspect ratio.
+     - Floorplan of run 19: 6,900.9 um2 of cells and 8,730.1 um2 of macros
+       give a 206.496 x 129.060 um die (26,650.4 um2, 62.0%, 1.6000:1).
+       Sign-off goal on the die area.
+   * - D3
+     - Four-lane derivative. The centre column as the floorplan script
+       stacks it needs 128.5 um on a 125.3 um core, because the gap between
+       the inner level-bank pairs narrows to about 61.5 um.
+     - medium
+     - The inner pairs move outward to a 76 um ingress gap, set in the
+       derivative's own settings. The script checks the column height with
+       its formula against the synthesized area before placement.
+     - Floorplan of run 19: the column needs 121.8 um of the 124.74 um core.
+       ``make column-check-bad`` fails on a core lowered below the need.
+   * - D4
+     - Four-lane derivative. The byte-for-byte rule guarded only the netlist.
+       A shared floorplan step changed for the derivative (the AB pair moved
+       down, the pairs repacked) would move release 1.4's macros with the
+       same netlist, and the script read release 1.4's die size and pin
+       table, which the derivative must not use.
+     - medium
+     - The eight-lane paths of the RTL and the flow stay as they were. The
+       derivative's logic sits in generate branches that do not elaborate at
+       8 lanes, and its floorplan choices in ``flow/batfish_pra_l4.tcl``.
+       Release 1.4's die size and pin table sit in ``flow/batfish_pra.tcl``.
+     - CI rebuilds release 1.4 and compares its DEF's MD5
+       (e4f0377f9e44750f36a03fad341e0b40). The release run compares the
+       synthesized netlist too.
+   * - D5
+     - Four-lane derivative. The specification had lane j take record
+       j + LANES x c, so lane 0 would read LB0 and LB4 from opposite halves
+       of the die, and one lane under each bank pair would not hold.
+     - low
+     - Lane j takes record 2j + c in cycle c, the banks of pair j. The
+       specification is changed to match.
+     - Unit bench ``pra_lane_pair_tb`` against eight reference lanes.
+       ``make compare-l4`` against release 1.4 with its planted faults.

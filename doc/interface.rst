@@ -300,6 +300,41 @@ packet that the reset interrupted and starts again with a header, and the
 receiver drops a packet that it had only partly received. The first beat on
 either stream after reset is a header.
 
+Four-lane derivative
+--------------------
+
+``batfish_pra_l4`` has the ports, pins, packet formats, allocation rule,
+ordering and reset behavior described here, and returns the same egress
+stream for the same ingress stream. Only the latency and throughput of a
+level differ, since its four lanes take each row of the allocation pass in
+two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``batfish_pra``
+     - ``batfish_pra_l4``
+   * - Cycles a level on a stream of 256-order levels with one leftover pass
+     - 98
+     - 127
+   * - Engine cycles of one such level, capture to next capture
+     - 95
+     - 127
+   * - Allocation pass of a 256-order level
+     - 32 reads
+     - 32 reads over 63 cycles
+   * - Market-data bus, pin to pin
+     - 2 cycles
+     - 2 cycles
+
+A level's fill packet therefore starts up to about 32 cycles later than on
+``batfish_pra``, and ``in_ready`` falls sooner under a sustained stream, when
+the eight level slots fill. A receiver that works with one block works with
+the other, because neither the order of the egress stream nor the handshake
+changes.
+
 Scan
 ----
 

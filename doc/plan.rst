@@ -289,7 +289,7 @@ The workload run of the testbench prints ``FIGURE level_cycles N``, the mean
 number of cycles between the first output beats of consecutive levels over at
 least 16 levels after warm-up. Sign-off reads it as ``bench_level_cycles``.
 The locked goal is at most 104 cycles at 8 lanes, against the 96 derived
-here.
+here and the 98 measured.
 
 
 Leftover passes
@@ -1311,7 +1311,7 @@ Sizing parameter LANES
 ``LANES`` sets the number of arithmetic lanes. 8 is planned and 4 to 8 are
 accepted. The RTL is built at 8 (``batfish_pra``) and at 4
 (``batfish_pra_l4``, see the four-lane derivative below), and its
-elaboration is to stop with a message at any other value.
+elaboration stops with a message at any other value.
 
 At every value of ``LANES`` the eight level banks and the eight-record rows
 stay as they are, so the memory map, ingress, egress and the residue unit do
@@ -1343,13 +1343,13 @@ needs 63 + 32k cycles a level on the sustained workload, against the port's
      - 1
      - 96
      - 95
-     - 96
+     - 96 (98 measured)
      - 104 (locked)
    * - 4
      - 2
      - 96
      - 127
-     - 127
+     - 127 (127 measured)
      - 136 (locked)
 
 If you build at another value, the goal in the locked limits must change
@@ -1661,7 +1661,7 @@ four-lane logic sits in generate branches that do not elaborate at 8 lanes.
      - 11 cycles
    * - Cycles a level on the workload
      - 98 (goal at most 104)
-     - about 127 (goal at most 136)
+     - 127 (goal at most 136)
    * - Logic power on ``test=workload,seed=6``
      - at most 28.477 mW
      - at most 25.1 mW
@@ -1720,11 +1720,46 @@ after a reset in either cycle of a row.
 Cycles a level
 ~~~~~~~~~~~~~~
 
-Stepped from a level's capture, the sequencer as built reads the allocation
-rows in cycles 1 to 32, writes the last row in 43, has the pass sums in 45,
-measures, forms the rounds and starts the residue unit in 46 to 48, reads
-the leftover rows in 52 to 83, writes the last in 91, measures in 94 and
-captures the next level in 95. The level-bank port's 96 cycles hide this at
-8 lanes. At 4 lanes the allocation reads end in cycle 63 and each write
-comes one cycle later, so a level takes 127 cycles and the engine sets the
-rate, against the locked goal of at most 136.
+The table steps one level of the sustained workload from its capture, as the
+RTL simulation prints it (``make level-steps``, level 20 of
+``test=workload,seed=6``).
+
+.. list-table:: Steps of one level, in cycles from its capture
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - 8 lanes
+     - 4 lanes
+   * - Allocation reads, first and last
+     - 1, 32
+     - 1, 63
+   * - Last allocation write
+     - 43
+     - 75
+   * - Pass sums done
+     - 45
+     - 77
+   * - Measure, rounds, residue start
+     - 46, 47, 48
+     - 78, 79, 80
+   * - Residue unit ready
+     - 51
+     - 83
+   * - Leftover reads, first and last
+     - 52, 83
+     - 84, 115
+   * - Last leftover write
+     - 91
+     - 123
+   * - Sums done, final measure
+     - 93, 94
+     - 125, 126
+   * - Next capture
+     - 95
+     - 127
+
+At 8 lanes the engine needs 95 cycles, which the level-bank port's 96 hide,
+and the workload measures 98. At 4 lanes the 31 more allocation reads and
+the cycle of fill hold make 127, so the engine sets the rate, and the
+workload measures 127 against the locked goal of at most 136.
