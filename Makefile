@@ -1,9 +1,38 @@
 # batfish_pra build
 
+# Level: release 1.4 (batfish_pra) by default, or the four-lane derivative (batfish_pra_l4)
+LEVEL ?= batfish_pra
+LEVELS := batfish_pra batfish_pra_l4
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL '$(LEVEL)' is none of $(LEVELS))
+endif
+
+# Both levels build the top module batfish_pra, each in its own folder
 DESIGN := batfish_pra
-BUILD := build/$(DESIGN)
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 export FLOW_BUILD := $(BUILD)
+export FLOW_LEVEL := $(LEVEL)
+
+# Design file, speed grades and flow settings of each level
+# The derivative runs at 775.8 ps only, so its flow constraints take that grade. Release 1.4's
+# flow keeps the constraints' default, the faster grade, which its one layout is closed at.
+ifeq ($(LEVEL),batfish_pra_l4)
+DESIGN_FILE := design_l4.json
+GRADES := 1289
+export PRA_GRADE := 1289
+else
+DESIGN_FILE := design.json
+GRADES := 1289 1406
+endif
+SETTINGS := flow/settings.tcl flow/$(LEVEL).tcl
+
+# Pass the design file's defines to synthesis, and stamp the file where it has some
+SYNTH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))')
+ifneq ($(SYNTH_DEFINES),)
+export SYNTH_DEFINES
+endif
+SYNTH_INPUTS := $(if $(SYNTH_DEFINES),$(DESIGN_FILE))
 
 include tools/flow.mk
 include tools/equiv.mk
@@ -15,18 +44,27 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/compare.mk
 
-# RTL sources from design.json, else every file in rtl/ after the package
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+# RTL sources from the design file, else every file in rtl/ after the package
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_FILE)"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/pra_pkg.sv $(filter-out rtl/pra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
 SDC := constraints/batfish_pra.sdc
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl tools/flow.mk $(SDC)
+FLOW_COMMON := flow/setup.tcl $(SETTINGS) tools/flow.mk $(SDC)
 
-.PHONY: all synth floorplan place cts route eco gds check picture unit FORCE
+# Pin table or pin order that the level's floorplan reads
+PIN_INPUTS := $(shell sed -n 's/^set pin_\(table\|order\) //p' flow/$(LEVEL).tcl)
+
+.PHONY: all synth floorplan place cts route eco gds check picture unit l4 FORCE
 all: gds
 .DEFAULT_GOAL := all
+
+# Build the four-lane derivative, or run a target at its level, as in make l4-check
+l4:
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 gds
+l4-%:
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 $*
 
 # Simulator runs of the testbench
 -include tools/sim.mk
@@ -47,10 +85,10 @@ define stamp
 endef
 
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,tools/synth.tcl tools/flow.mk $(SDC) $(RTL_FILES))
+	$(call stamp,tools/synth.tcl tools/flow.mk $(SDC) $(RTL_FILES) $(SYNTH_INPUTS))
 
 $(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/release_pins.txt $(FLOW_COMMON))
+	$(call stamp,$< flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(PIN_INPUTS) $(FLOW_COMMON))
 
 $(STAMPS)/place.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/spares.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON))
@@ -69,64 +107,81 @@ $(STAMPS)/finish.sum: $(BUILD)/5_eco.odb FORCE
 
 # Synthesis
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
-	@echo "synth: $(DESIGN) from $(words $(RTL_FILES)) files"
+	@echo "synth: $(LEVEL), top $(DESIGN) from $(words $(RTL_FILES)) files$(if $(SYNTH_DEFINES), with $(SYNTH_DEFINES))"
 	@mkdir -p $(BUILD)
 	$(call synthesize,$(DESIGN),$(BUILD),$(SDC),,$(RTL_FILES))
 	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/1_synth.log
 
 # Floorplan, scan swap and power grid
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
-	@echo "floorplan: $(DESIGN)"
+	@echo "floorplan: $(LEVEL)"
 	$(call layout,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 	@grep -E "^(floorplan|scan):" $(BUILD)/2_floorplan.log
 
 # Global placement, chain stitching, repair and legalization
 $(BUILD)/3_place.odb: $(STAMPS)/place.sum
-	@echo "place: $(DESIGN)"
+	@echo "place: $(LEVEL)"
 	$(call layout,flow/place.tcl,$(BUILD)/3_place.log)
-	@grep -E "^(scan|report):" $(BUILD)/3_place.log
+	@grep -E "^(place|scan|report):" $(BUILD)/3_place.log
 
 # Clock tree, port budgets against it, setup and hold repair
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
-	@echo "cts: $(DESIGN)"
+	@echo "cts: $(LEVEL)"
 	$(call layout,flow/cts.tcl,$(BUILD)/4_cts.log)
 	@grep -E "^report: [a-z_]+ " $(BUILD)/4_cts.log
 
 # Global routing, repair on its wires, detailed routing
 $(BUILD)/5_route.odb: $(STAMPS)/route.sum
-	@echo "route: $(DESIGN)"
+	@echo "route: $(LEVEL)"
 	$(call layout,flow/route.tcl,$(BUILD)/5_route.log)
 	@grep -E "^report: [a-z_]+ " $(BUILD)/5_route.log
 
 # Move the cells that the router's markers name, and route their nets again
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
-	@echo "eco: $(DESIGN)"
+	@echo "eco: $(LEVEL)"
 	$(call layout,flow/eco.tcl,$(BUILD)/5_eco.log)
 	@grep -E "^(eco:|report: [a-z_]+ )" $(BUILD)/5_eco.log
 
 # Fill, final views and the GDS merge
 $(BUILD)/6_final.gds: $(STAMPS)/finish.sum
-	@echo "finish: $(DESIGN)"
+	@echo "finish: $(LEVEL)"
 	$(call layout,flow/finish.tcl,$(BUILD)/6_final.log)
 	@grep -E "^report: [a-z_]+ " $(BUILD)/6_final.log
 	python3 flow/merge_gds.py $(BUILD)/6_final.def $@
 
 # Floorplan, scan and Vt checks on the placed design
 check: $(BUILD)/3_place.odb
-	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --floorplan $(BUILD)/2_1_floorplan.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py $(BUILD)/3_place.def --floorplan $(BUILD)/2_1_floorplan.def --settings flow/settings.tcl --level $(LEVEL)
 	python3 scripts/vt_mix.py $(BUILD)/3_place.def
-	python3 scripts/check_spares.py $(BUILD)/3_place.def --settings flow/settings.tcl
+	python3 scripts/check_spares.py $(BUILD)/3_place.def --settings flow/settings.tcl --level $(LEVEL)
+
+# Floorplan of the derivative without its ingress gap, whose centre-column check must stop it
+# The trial runs in a folder of its own beside the level's netlist, so nothing of the level's build is written.
+.PHONY: column-check-bad
+column-check-bad: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/column_bad
+	@ln -sf ../1_synth.v $(BUILD)/column_bad/1_synth.v
+	@echo "column-check-bad: floorplan with tests/floorplan/column_low.tcl, log $(BUILD)/column_bad/2_floorplan.log"
+	@FLOW_BUILD=$(BUILD)/column_bad FLOW_TRIAL=tests/floorplan/column_low.tcl \
+	  $(call layout,flow/floorplan.tcl,$(BUILD)/column_bad/2_floorplan.log); code=$$?; \
+	grep -E "^floorplan: (core|ingress|centre)|core too low" $(BUILD)/column_bad/2_floorplan.log; \
+	if [ $$code -ne 0 ] && grep -q "floorplan: core too low for the centre column" $(BUILD)/column_bad/2_floorplan.log; then \
+	  echo "column-check-bad: stopped as it must be"; \
+	else \
+	  echo "column-check-bad: FAIL, exit $$code on the core too low for the column"; \
+	  exit 1; \
+	fi
 
 # Pictures of the placed design and of the routed layout with its clock, committed under runs/
 picture: $(BUILD)/3_place.odb $(BUILD)/6_final.gds
-	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=runs/batfish_pra_placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=runs/$(LEVEL)_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/batfish_pra_clock.png PICTURE_CLOCK=1 PICTURE_RESOLUTION=0.4 \
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/$(LEVEL)_clock.png PICTURE_CLOCK=1 PICTURE_RESOLUTION=0.4 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture_clock.log 2>&1
-	python3 scripts/density_map.py $(BUILD)/6_final.def --png runs/batfish_pra_density.png \
+	python3 scripts/density_map.py $(BUILD)/6_final.def --png runs/$(LEVEL)_density.png \
 	  --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-	@echo "picture: runs/batfish_pra_placed.png, runs/batfish_pra_clock.png, runs/batfish_pra_density.png"
+	@echo "picture: runs/$(LEVEL)_placed.png, runs/$(LEVEL)_clock.png, runs/$(LEVEL)_density.png"
 
 # One unit alone at the clock period, for its own timing
 UNIT ?= pra_lane
@@ -136,7 +191,7 @@ unit:
 	@grep -E "^(cells|registers|area|Note: \[FLOW-04[06]\])" build/flow/$(UNIT)/1_synth.log
 
 # Continuous integration: function, the flow through detailed routing, and its checks
-SIGNOFF_CONFIG := signoff/batfish_pra.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CONFIG_1406 := signoff/batfish_pra_1406.toml
 SIGNOFF_FLAGS ?=
 .PHONY: ci model-check function early route-check signoff
@@ -160,7 +215,7 @@ model-check:
 	python3 tests/floorplan/test_die.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function$(LEVEL:batfish_pra%=%)
 
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
@@ -168,7 +223,7 @@ early: $(BUILD)/3_place.odb
 route-check: $(BUILD)/6_final.gds
 	python3 scripts/check_route.py --build $(BUILD)
 	python3 scripts/vt_mix.py $(BUILD)/6_final.def
-	python3 scripts/check_spares.py $(BUILD)/6_final.def --settings flow/settings.tcl
+	python3 scripts/check_spares.py $(BUILD)/6_final.def --settings flow/settings.tcl --level $(LEVEL)
 
 # Routed track usage over the allocation banks and the market-data band
 .PHONY: route-usage

@@ -4,8 +4,6 @@
 set core_utilization 0.62
 set die_aspect 1.6
 set die_margin 2.16
-set die_size {222.048 138.78}
-set pin_table flow/release_pins.txt
 set macro_halo 1.08
 set channel_density 0.5
 set hold_buffers_per_pin 5

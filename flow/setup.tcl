@@ -1,6 +1,19 @@
 # Flow setup
 
 source flow/settings.tcl
+
+# Take the level's own settings, release 1.4's unless the build names another level
+set level batfish_pra
+if {[info exists ::env(FLOW_LEVEL)]} {
+  set level $::env(FLOW_LEVEL)
+}
+source flow/$level.tcl
+
+# Take a trial's changes last, where a check is run on a changed floorplan
+if {[info exists ::env(FLOW_TRIAL)]} {
+  source $::env(FLOW_TRIAL)
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)

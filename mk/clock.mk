@@ -3,11 +3,11 @@
 CLOCK_DIR ?= $(BUILD)/clock
 CLOCK_CORNERS := ss tt ff
 
-# Speed grades and their periods; the port-skew bar is taken at the shorter period, which binds the one layout
-GRADES := 1289 1406
+# Periods of the speed grades
+# The port-skew bar is taken at the level's last and shortest period, which binds its one layout.
 GRADE_PERIOD_1289 := 775.8
 GRADE_PERIOD_1406 := 711.1
-CLOCK_PERIOD_PS := $(GRADE_PERIOD_1406)
+CLOCK_PERIOD_PS := $(GRADE_PERIOD_$(lastword $(GRADES)))
 
 .PHONY: clock-check clock-check-bad gate-timing
 

@@ -1,11 +1,20 @@
 # Hand-off views
 
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_GRADES := 1289 1406
+HANDOFF_GRADES := $(GRADES)
 HANDOFF_CORNERS := ss tt ff
 PIN_REFERENCE := tests/cases/pins/release11.pins
 PIN_MOVED := out_data[17]
 PIN_SHIFT_UM := 0.768
+PIN_ORDER := $(shell sed -n 's/^set pin_order //p' flow/$(LEVEL).tcl)
+PIN_SWAPPED := in_data[43] in_data[51]
+
+# Release 1.4 keeps release 1.1's pins exactly, and a level with its own outline keeps their order
+ifeq ($(PIN_ORDER),)
+pin_check = python3 scripts/check_pins.py check $(HANDOFF_DIR)/batfish_pra.lef --reference $(PIN_REFERENCE)
+else
+pin_check = python3 scripts/check_pins.py placed $(BUILD)/6_final.def --order $(PIN_ORDER)
+endif
 
 .PHONY: handoff pin-check pin-check-bad view-check-bad
 
@@ -73,7 +82,7 @@ handoff: $(HANDOFF_DIR)/batfish_pra.lef loop-report
 	  cp $${first}_view/$$view.lib $(HANDOFF_DIR)/$$view.lib; \
 	done
 	python3 scripts/check_lef.py $(HANDOFF_DIR)/batfish_pra.lef --netlist $(HANDOFF_DIR)/batfish_pra.v
-	python3 scripts/check_pins.py check $(HANDOFF_DIR)/batfish_pra.lef --reference $(PIN_REFERENCE)
+	$(pin_check)
 	python3 scripts/liberty_summary.py \
 	  $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/batfish_pra_$(grade)_$(corner).lib)) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/batfish_pra_shift_$(corner).lib)
@@ -84,6 +93,7 @@ $(HANDOFF_DIR)/batfish_pra.lef: $(BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)/work
 	HANDOFF_STEP=abstract HANDOFF_CORNER=tt $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/abstract.log)
 
+ifeq ($(PIN_ORDER),)
 # Compare the hand-off LEF's pins with release 1.1's
 pin-check: $(HANDOFF_DIR)/batfish_pra.lef
 	python3 scripts/check_pins.py check $< --reference $(PIN_REFERENCE)
@@ -103,6 +113,28 @@ pin-check-bad: $(HANDOFF_DIR)/batfish_pra.lef
 	  echo "pin-check-bad: FAIL, exit $$code on the moved pin"; \
 	  exit 1; \
 	fi
+else
+# Hold the floorplan's pins to the level's pin order and the regions of its macros
+pin-check: $(BUILD)/2_floorplan.odb
+	python3 scripts/check_pins.py placed $(BUILD)/2_1_floorplan.def --order $(PIN_ORDER)
+
+# Swap two neighbours on the north edge in a copy of the floorplan, which the check must reject
+pin-check-bad: $(BUILD)/2_floorplan.odb
+	@mkdir -p $(BUILD)/pins_bad
+	@sed -e 's/^\(    - \)$(subst [,\[,$(subst ],\],$(word 1,$(PIN_SWAPPED)))) + NET [^ ]* /\1SWAPPED + NET SWAPPED /' \
+	  -e 's/^\(    - \)$(subst [,\[,$(subst ],\],$(word 2,$(PIN_SWAPPED)))) + NET [^ ]* /\1$(word 1,$(PIN_SWAPPED)) + NET $(word 1,$(PIN_SWAPPED)) /' \
+	  -e 's/^\(    - \)SWAPPED + NET SWAPPED /\1$(word 2,$(PIN_SWAPPED)) + NET $(word 2,$(PIN_SWAPPED)) /' \
+	  $(BUILD)/2_1_floorplan.def > $(BUILD)/pins_bad/swapped.def
+	@echo "pin-check-bad: $(PIN_SWAPPED) swapped in $(BUILD)/pins_bad/swapped.def"
+	@output=$$(python3 scripts/check_pins.py placed $(BUILD)/pins_bad/swapped.def --order $(PIN_ORDER)); code=$$?; \
+	echo "$$output"; \
+	if [ $$code -eq 1 ] && echo "$$output" | grep -qF "north order differs from place"; then \
+	  echo "pin-check-bad: rejected as it must be"; \
+	else \
+	  echo "pin-check-bad: FAIL, exit $$code on the swapped pins"; \
+	  exit 1; \
+	fi
+endif
 
 # Hold the SS view of each grade as written, before its derates, to the timer, which the check must reject
 view-check-bad: $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/work/batfish_pra_$(grade)_ss_raw.lib)

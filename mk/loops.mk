@@ -3,7 +3,8 @@
 LOOP_DIR ?= $(BUILD)/handoff/loops
 LOOP_BAD_DIR ?= $(BUILD)/loops_bad
 LOOP_CORNERS := ss ff
-LOOP_GRADES := 1289 1406
+LOOP_GRADES := $(GRADES)
+LOOP_BAD_GRADE := $(lastword $(GRADES))
 LOOP_REGISTERS := residue:u_residue.remaining:24 total:u_ingress.u_prefix_tree.level_total:24
 
 .PHONY: loop-report loop-report-bad
@@ -30,7 +31,7 @@ loop-report-bad: loop-report
 	@rm -rf $(LOOP_BAD_DIR)
 	@mkdir -p $(LOOP_BAD_DIR)/renamed $(LOOP_BAD_DIR)/cut
 	@echo "loop-report-bad: residue register named u_residue.remainder, log $(LOOP_BAD_DIR)/renamed/loops_ss.log"
-	@PRA_GRADE=1406 FLOW_BUILD=$(BUILD) LOOP_CORNER=ss LOOP_DIR=$(LOOP_BAD_DIR)/renamed \
+	@PRA_GRADE=$(LOOP_BAD_GRADE) FLOW_BUILD=$(BUILD) LOOP_CORNER=ss LOOP_DIR=$(LOOP_BAD_DIR)/renamed \
 	  LOOP_REGISTERS="$(subst u_residue.remaining,u_residue.remainder,$(LOOP_REGISTERS))" \
 	  $(call layout,flow/loop_report.tcl,$(LOOP_BAD_DIR)/renamed/loops_ss.log); code=$$?; \
 	grep -E "^loop: " $(LOOP_BAD_DIR)/renamed/loops_ss.log; \
@@ -40,7 +41,7 @@ loop-report-bad: loop-report
 	  echo "loop-report-bad: FAIL, exit $$code with the renamed register"; \
 	  exit 1; \
 	fi
-	@cp $(LOOP_DIR)/1406/*.rpt $(LOOP_BAD_DIR)/cut/
+	@cp $(LOOP_DIR)/$(LOOP_BAD_GRADE)/*.rpt $(LOOP_BAD_DIR)/cut/
 	@sed -i '/^section: hold/,/^end of report/{/^end of report/!d}' $(LOOP_BAD_DIR)/cut/total_ff.rpt
 	@output=$$(python3 scripts/check_loops.py $(LOOP_BAD_DIR)/cut); code=$$?; \
 	echo "$$output" | grep -E "FAIL"; \

@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD)/scan
 SCAN_NETLIST ?= $(or $(BUILD),build/batfish_pra)/6_final.v
 SCAN_THREADS ?= 4
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)

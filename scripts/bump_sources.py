@@ -4,8 +4,13 @@
 Each rail is fed from 16 um square bumps on a square grid of 43.2 um centred
 on the die, the two rails offset by half a pitch. A bump sits over the M9
 strap of its rail nearest to its grid point. A bump feeds its strap at five points
-spread over its height. Prints TOML for signoff/batfish_pra.toml.
+spread over its height. With --balanced the two grids are centred on the die
+together, a quarter pitch either side of its centre, so that both rails keep the
+same count of bumps and the same reach to the edges. Prints TOML for the [power]
+table of the level's sign-off configuration, signoff/batfish_pra.toml or
+signoff/batfish_pra_l4.toml.
 """
+import argparse
 import re
 import sys
 
@@ -54,9 +59,12 @@ def die_size(def_path):
     sys.exit(f"bump_sources: no DIEAREA in {def_path}")
 
 
-def grid(length, index):
-    count = int(length // BUMP_PITCH_UM)
-    start = (length - count * BUMP_PITCH_UM) / 2 + index * BUMP_PITCH_UM / 2
+def grid(length, index, balanced):
+    if balanced:
+        start = (length / 2 + (index - 0.5) * BUMP_PITCH_UM / 2) % BUMP_PITCH_UM
+    else:
+        count = int(length // BUMP_PITCH_UM)
+        start = (length - count * BUMP_PITCH_UM) / 2 + index * BUMP_PITCH_UM / 2
     positions = []
     position = start
     while position <= length:
@@ -66,7 +74,11 @@ def grid(length, index):
 
 
 def main():
-    def_path = sys.argv[1]
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file", metavar="def", help="routed DEF")
+    parser.add_argument("--balanced", action="store_true", help="centre both rails' grids on the die together")
+    args = parser.parse_args()
+    def_path = args.def_file
     straps = m9_straps(def_path)
     for net in ("VDD", "VSS"):
         if not straps.get(net):
@@ -74,11 +86,11 @@ def main():
     width, height = die_size(def_path)
     print(f"bump_sources: {def_path}, die {width:.1f} x {height:.1f} um", file=sys.stderr)
 
-    # Centre each rail's square grid on the die, the second offset by half a pitch
+    # Centre the rails' square grids on the die, the second offset by half a pitch
     for index, net in enumerate(("VDD", "VSS")):
         points = []
-        for y in grid(height, index):
-            for x in grid(width, index):
+        for y in grid(height, index, args.balanced):
+            for x in grid(width, index, args.balanced):
                 strap = min(straps[net], key=lambda item: abs(item[0] - x))
                 for k in range(POINTS):
                     offset = -BUMP_SIZE_UM / 2 + k * BUMP_SIZE_UM / (POINTS - 1)

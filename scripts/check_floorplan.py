@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 # Expected pin sides of the specification
@@ -22,7 +23,8 @@ SPARE_PREFIX = "spare_"
 UTILIZATION_TOLERANCE = 0.5
 # The outline is the die, which the LEF gives to chip integration
 DIE_ASPECT_TOLERANCE = 0.002
-DIE_AREA_GOAL_UM2 = 31000.0
+DIE_AREA_FIGURE = "die_area_um2"
+DEFAULT_LEVEL = "batfish_pra"
 
 
 class Design:
@@ -121,14 +123,35 @@ def read_sizes(lef_paths):
     return sizes
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of one or more files, a later file's value over an earlier one's."""
     settings = {}
-    with open(path) as text:
-        for line in text:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as text:
+            for line in text:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+def level_settings(paths, level):
+    """The settings files with the level's own after them, release 1.4's unless another level is named."""
+    own = f"flow/{level}.tcl"
+    return list(paths) + ([own] if own not in paths else [])
+
+
+def die_area_goal(path):
+    """Tightest die-area goal of a sign-off configuration and the files that it includes."""
+    goals = []
+    pending = [path]
+    while pending:
+        with open(pending.pop(), "rb") as text:
+            config = tomllib.load(text)
+        goals += [float(goal["max"]) for goal in config.get("goal", []) if goal.get("figure") == DIE_AREA_FIGURE and "max" in goal]
+        if "include" in config:
+            pending.append(config["include"])
+    return min(goals) if goals else None
 
 
 class Report:
@@ -237,14 +260,15 @@ def trace_chains(design, chains):
     return lengths, inversions, None
 
 
-def die_items(width, height, aspect):
+def die_items(width, height, aspect, area_goal):
     """Checks of the die outline: aspect ratio within 0.2% and area within the goal."""
     ratio = width / height
     area = width * height
     return [
         (abs(ratio - aspect) <= DIE_ASPECT_TOLERANCE * aspect,
          f"die {width:.3f} x {height:.3f} um, aspect {ratio:.4f} against {aspect} +- {100 * DIE_ASPECT_TOLERANCE:.1f}%"),
-        (area <= DIE_AREA_GOAL_UM2, f"die area {area:.0f} um2 against at most {DIE_AREA_GOAL_UM2:.0f} um2"),
+        (area_goal is not None and area <= area_goal,
+         f"die area {area:.1f} um2 against " + (f"at most {area_goal:.1f} um2" if area_goal is not None else f"no {DIE_AREA_FIGURE} goal")),
     ]
 
 
@@ -252,12 +276,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF written right after the floorplan")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings (Tcl)")
+    parser.add_argument("--level", default=DEFAULT_LEVEL, help="level, whose own settings and sign-off configuration are read")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     sizes = read_sizes(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(platform, "fakeram*.lef")))
-    settings = read_settings(args.settings)
+    settings = read_settings(level_settings(args.settings, args.level))
     report = Report()
 
     print(f"check_floorplan: reading {args.floorplan}")
@@ -280,13 +305,14 @@ def main():
                     f"die {die[0]:.3f} x {die[1]:.3f} um against the kept outline {kept[0]:.3f} x {kept[1]:.3f} um")
     else:
         report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                    f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) against {target:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+                    f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) against {target:.0f}% +- {UTILIZATION_TOLERANCE:.1f}")
     width = (core[2] - core[0]) / placed.units
     height = (core[3] - core[1]) / placed.units
     print(f"check_floorplan: core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
     die_width = (placed.die[2] - placed.die[0]) / placed.units
     die_height = (placed.die[3] - placed.die[1]) / placed.units
-    for ok, text in die_items(die_width, die_height, float(settings["die_aspect"])):
+    area_goal = die_area_goal(f"signoff/{args.level}.toml")
+    for ok, text in die_items(die_width, die_height, float(settings["die_aspect"]), area_goal):
         report.item(ok, text)
 
     # Macros: count, orientation, inside the core, keep-outs

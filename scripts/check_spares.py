@@ -8,7 +8,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import core_box, macro_boxes, overlaps, read_def, read_settings, read_sizes
+from check_floorplan import DEFAULT_LEVEL, core_box, level_settings, macro_boxes, overlaps, read_def, read_settings, read_sizes
 
 PREFIX = "spare_"
 CLUSTER = re.compile(r"^spare_(\d+)_([A-Za-z0-9]+?)(?:_\d+)?$")
@@ -90,11 +90,12 @@ def free_area(box, keepouts, units):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="def", help="placed or routed DEF")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings (Tcl)")
+    parser.add_argument("--level", default=DEFAULT_LEVEL, help="level, whose own settings are read after them")
     parser.add_argument("--used", help="spares and tied function pins of a metal-only ECO, as the ECO wrote them")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_settings(level_settings(args.settings, args.level))
     try:
         clusters = int(settings["spare_clusters"])
         words = settings["spare_mix"].split()

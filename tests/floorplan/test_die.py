@@ -3,27 +3,35 @@
 
 Run 07's die, 220.806 x 139.86 um (1.579:1, the core alone at 1.6:1), must
 fail the aspect check; an outline at 1.6:1 within the area goal must pass,
-and one over the goal must fail the area check.
+and one over the goal must fail the area check. Each level's goal is read
+from its sign-off configuration, so release 1.4's outline must fail the
+four-lane derivative's goal.
 """
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
-from check_floorplan import die_items  # noqa: E402
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from check_floorplan import die_area_goal, die_items  # noqa: E402
+
+GOALS = {level: die_area_goal(os.path.join(ROOT, "signoff", f"{level}.toml")) for level in ("batfish_pra", "batfish_pra_l4")}
+print(f"test_die: die-area goals {', '.join(f'{level} {goal} um2' for level, goal in GOALS.items())}")
 
 CASES = [
-    # width, height, expected (aspect ok, area ok)
-    (220.806, 139.86, (False, True)),
-    (222.048, 138.78, (True, True)),
-    (224.0, 140.0, (True, False)),
+    # level, width, height, expected (aspect ok, area ok)
+    ("batfish_pra", 220.806, 139.86, (False, True)),
+    ("batfish_pra", 222.048, 138.78, (True, True)),
+    ("batfish_pra", 224.0, 140.0, (True, False)),
+    ("batfish_pra_l4", 206.496, 129.06, (True, True)),
+    ("batfish_pra_l4", 222.048, 138.78, (True, False)),
 ]
 
 failures = 0
-for width, height, expected in CASES:
-    got = tuple(ok for ok, _ in die_items(width, height, 1.6))
-    for (ok, text), want in zip(die_items(width, height, 1.6), expected):
-        print(f"test_die: {'pass' if ok else 'fail'} (expected {'pass' if want else 'fail'}) {text}")
-    if got != expected:
+for level, width, height, expected in CASES:
+    items = die_items(width, height, 1.6, GOALS[level])
+    for (ok, text), want in zip(items, expected):
+        print(f"test_die: {level} {'pass' if ok else 'fail'} (expected {'pass' if want else 'fail'}) {text}")
+    if tuple(ok for ok, _ in items) != expected:
         failures += 1
 print(f"test_die: {len(CASES) - failures} of {len(CASES)} outlines judged as expected")
 sys.exit(1 if failures else 0)
