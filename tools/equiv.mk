@@ -4,7 +4,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 600
 EQUIV_RSS_GB ?= 8
 EQUIV_NETLIST ?= $(BUILD)/6_final.v
-EQUIV_DIR := build/equiv
+EQUIV_DIR := build/equiv$(LEVEL:batfish_pra%=%)
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SS cells as synthesis reads them, then the SRAM views
@@ -28,7 +28,7 @@ equiv:
 	@mkdir -p $(EQUIV_DIR)/in/synth
 
 	@echo "equiv: reference from $(words $(RTL_FILES)) files, scan_out removed"
-	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --threads $(EQUIV_THREADS) \
+	@gatesyn ref --top $(DESIGN) $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --threads $(EQUIV_THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { echo "equiv: FAIL, no reference, log $(EQUIV_DIR)/ref.log"; exit 1; }
 	@awk '$$1 !~ /^(wire|memory|module|file|box)$$/ { print "equiv: reference finding: " $$0 }' $(EQUIV_DIR)/in/ref.findings

@@ -2,7 +2,7 @@
 
 SIM := poppy
 SIM_THREADS ?= 2
-SIM_DIR ?= build/bench/sim
+SIM_DIR ?= build/bench/sim$(LEVEL:batfish_pra%=%)
 SIM_PERIOD_NS ?= 0.7758
 
 # design and bench sources
@@ -16,7 +16,9 @@ BENCH_RUNS ?= test=directed test=random,seed=1 test=random,seed=2 test=random,se
 XCHECK_TOP ?= batfish_pra_xcheck_tb
 XCHECK_FILES ?= tests/xcheck/batfish_pra_xcheck_tb.sv
 
-SIM_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache --seed 1
+# The level's defines, such as its lane count, go to every run
+SIM_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache --seed 1 \
+  $(addprefix -D ,$(SYNTH_DEFINES))
 
 .PHONY: sim-bench sim-xcheck
 
