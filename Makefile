@@ -190,14 +190,48 @@ unit:
 	$(call synthesize,$(UNIT),build/flow/$(UNIT),,775.8,$(RTL_FILES))
 	@grep -E "^(cells|registers|area|Note: \[FLOW-04[06]\])" build/flow/$(UNIT)/1_synth.log
 
-# Continuous integration: function, the flow through detailed routing, and its checks
+# Continuous integration: function, the flow through detailed routing, and its checks, for both levels
+# The two levels' flows run side by side, each at its own pinned thread count, with a log of its own.
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CONFIG_1406 := signoff/batfish_pra_1406.toml
 SIGNOFF_FLAGS ?=
-.PHONY: ci model-check function early route-check signoff
-ci: model-check function sim-unit sim-xcheck gds early check route-check clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim \
-  pin-check pin-check-bad compare compare-bad
+CI_LOG_DIR := build/ci
+.PHONY: ci ci-level ci-shared model-check function early route-check signoff signoff-level release14-check
+ci:
+	@mkdir -p $(CI_LOG_DIR)
+	@echo "ci: both levels side by side, logs $(CI_LOG_DIR)/batfish_pra.log and $(CI_LOG_DIR)/batfish_pra_l4.log"
+	@$(MAKE) --no-print-directory LEVEL=batfish_pra ci-level > $(CI_LOG_DIR)/batfish_pra.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 ci-level > $(CI_LOG_DIR)/batfish_pra_l4.log 2>&1 & derivative=$$!; \
+	wait $$base; base_code=$$?; wait $$derivative; derivative_code=$$?; \
+	for level in batfish_pra batfish_pra_l4; do \
+	  grep -E "^(ci|synth|floorplan|place|cts|route|eco|finish|report|check_|equiv|scan|clock|loop|pin|column|release14|SIGNOFF|PASS|FAIL|make)" \
+	    $(CI_LOG_DIR)/$$level.log | sed "s/^/$$level: /"; \
+	done; \
+	echo "ci: batfish_pra exit $$base_code, batfish_pra_l4 exit $$derivative_code"; \
+	test $$base_code -eq 0 && test $$derivative_code -eq 0
+	$(MAKE) --no-print-directory ci-shared
 	@echo "ci: PASS"
+
+# Checks of one level
+ci-level: function gds early check route-check clock-check loop-report equiv scan-sim sim-xcheck pin-check pin-check-bad \
+  $(if $(filter batfish_pra,$(LEVEL)),release14-check,column-check-bad)
+	@echo "ci: $(LEVEL) PASS"
+
+# Checks that serve both levels
+ci-shared: model-check sim-unit clock-check-bad loop-report-bad compare compare-bad level-steps
+
+# Release 1.4 as released: its synthesized netlist and routed DEF, byte for byte
+RELEASE14_NETLIST_MD5 := 3ef6e03e7b01de02645b8e9bba8b6a3e
+RELEASE14_DEF_MD5 := e4f0377f9e44750f36a03fad341e0b40
+release14-check: build/batfish_pra/6_final.gds
+	@netlist=$$(md5sum < build/batfish_pra/1_synth.v | cut -d' ' -f1); def=$$(md5sum < build/batfish_pra/6_final.def | cut -d' ' -f1); \
+	echo "release14-check: netlist $$netlist, DEF $$def"; \
+	if [ "$$netlist" = "$(RELEASE14_NETLIST_MD5)" ] && [ "$$def" = "$(RELEASE14_DEF_MD5)" ]; then \
+	  echo "release14-check: PASS, release 1.4 rebuilt byte for byte"; \
+	else \
+	  echo "release14-check: FAIL, release 1.4 is $(RELEASE14_NETLIST_MD5) and $(RELEASE14_DEF_MD5)"; \
+	  exit 1; \
+	fi
 
 # Reset check from 30 random start states
 .PHONY: xcheck-starts
@@ -230,15 +264,31 @@ route-check: $(BUILD)/6_final.gds
 route-usage: $(BUILD)/6_final.gds
 	python3 scripts/route_usage.py $(BUILD)/6_final.def --map M4 M6 --csv $(BUILD)/reports/route_usage.csv
 
-# Full sign-off from a clean checkout, with the project's own checks
-signoff: gds check route-check route-usage clock-check clock-check-bad loop-report loop-report-bad equiv scan-sim sim-unit sim-xcheck \
-  xcheck-starts handoff pin-check-bad view-check-bad gate-timing compare compare-bad
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_CONFIG_1406) $(SIGNOFF_FLAGS)
+# Full sign-off from a clean checkout: both levels and their own checks, then the three configurations
+# The levels build side by side, each at its own pinned thread count, with a log of its own.
+signoff:
+	@mkdir -p build/signoff_logs
+	@$(MAKE) --no-print-directory LEVEL=batfish_pra signoff-level > build/signoff_logs/batfish_pra.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 signoff-level > build/signoff_logs/batfish_pra_l4.log 2>&1 & derivative=$$!; \
+	wait $$base; base_code=$$?; wait $$derivative; derivative_code=$$?; \
+	tail -n 5 build/signoff_logs/batfish_pra.log build/signoff_logs/batfish_pra_l4.log; \
+	echo "signoff: batfish_pra exit $$base_code, batfish_pra_l4 exit $$derivative_code"; \
+	test $$base_code -eq 0 && test $$derivative_code -eq 0
+	$(MAKE) --no-print-directory ci-shared
+	signoff run signoff/batfish_pra.toml --record $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG_1406) --record $(SIGNOFF_FLAGS)
+	signoff run signoff/batfish_pra_l4.toml --record $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
 	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.4-1406 \
 	  POWER_LIMITS=signoff/batfish_pra_1406.limits.toml
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 power-report SIGNOFF_OUT=build/signoff/batfish_pra_l4 POWER_LABEL=1.5-l4 \
+	  POWER_LIMITS=signoff/batfish_pra_l4.limits.toml
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
+
+# Builds and own checks of one level
+signoff-level: gds check route-check route-usage clock-check loop-report equiv scan-sim sim-xcheck xcheck-starts handoff \
+  pin-check pin-check-bad view-check-bad gate-timing $(if $(filter batfish_pra,$(LEVEL)),release14-check,column-check-bad)
+	@echo "signoff: $(LEVEL) builds and checks PASS"
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)

@@ -20,3 +20,9 @@ set spare_clusters 52
 # Hold the market-data port buffers and the inverters in line with them in the strips of their
 # stages, since the outer level-bank pairs close up to the strips and leave them no room beside.
 set strip_port_cells 1
+
+# Clock tree
+# Clone each gate over at most 32 registers, so that a clone drives its registers with no buffer
+# below it. With groups of 64 the stage-1 clones at the foot of the west strip needed one or two
+# buffer levels, and their registers came out 42.1 ps ahead of the port registers' mean at SS.
+set gate_group_size 32
