@@ -139,18 +139,21 @@ module pra_lane_pair
     $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || !fill_valid[0] || payload_row === $past(row_data, LANE_DEPTH + 1));
 
   // Check the lanes run in step
+  // Each lane has its own reset copy, and from a random start state a copy can
+  // read high before the pin's low reaches it, so the checks below wait until
+  // this copy has been high for a whole lane pipeline.
   lanes_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    lane_out_valid == '0 || lane_out_valid == '1);
+    $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || lane_out_valid == '0 || lane_out_valid == '1);
 
   // Check the hold clocks run only for the registers they load
   hold_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    rst_n === 1'b1 && !row_valid |-> !u_hold_gate.gate_enable);
+    $past(rst_n, LANE_DEPTH + 1) === 1'b1 && !row_valid |-> !u_hold_gate.gate_enable);
 
   even_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    rst_n === 1'b1 && !(lane_out_valid[0] && !out_second) |-> !u_even_gate.gate_enable);
+    $past(rst_n, LANE_DEPTH + 1) === 1'b1 && !(lane_out_valid[0] && !out_second) |-> !u_even_gate.gate_enable);
 
   // Check rows come at most every second cycle
   row_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    rst_n === 1'b1 && row_valid |=> !row_valid);
+    $past(rst_n, LANE_DEPTH + 1) === 1'b1 && row_valid |=> !row_valid);
 
 endmodule
