@@ -8,11 +8,96 @@ and it carries the feed encoder's market-data bus from its west edge to the
 gateway on its east edge. The ports and their behavior are specified in
 interface.rst, and the block itself in plan.rst.
 
-Release 1.4's figures come from run 17c (``runs/17_speed_grade.rst``). The
-sections after Release 1.4 describe the releases before it. Their figures
+Release 1.5 adds ``batfish_pra_l4``, the same engine at four lanes on a
+smaller outline, and keeps release 1.4 as released. Its figures come from run
+19b (``runs/19_lanes4.rst``). Release 1.4's figures come from run 17c
+(``runs/17_speed_grade.rst``). The sections after Release 1.4 describe the
+releases before it. Their figures
 come from run 08, the layout of commit ``a24888a``, unless another run is
 named, and release 1.3's come from run 15 (``runs/15_eco2.rst``).
 
+
+
+Release 1.5: the four-lane derivative
+-------------------------------------
+
+Release 1.5 has two blocks. ``batfish_pra`` is release 1.4, unchanged, with
+its netlist and layout rebuilt byte for byte. ``batfish_pra_l4`` is the
+same engine with four lanes for partitions with less traffic, at 775.8 ps
+only. Both blocks carry the cell name ``batfish_pra`` and the same ports, so
+a chip uses one of them, not both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``batfish_pra``
+     - ``batfish_pra_l4``
+   * - ``clk``
+     - 775.8 ps or 711.1 ps
+     - 775.8 ps
+   * - Die
+     - 222.048 x 138.780 um
+     - 206.496 x 129.060 um
+   * - Port budgets, corners, derates
+     - grade 1289 or 1406
+     - grade 1289
+   * - Cycles a level, 256 orders and one leftover pass
+     - 98
+     - 127
+   * - Market-data bus, pin to pin
+     - 2 cycles
+     - 2 cycles
+   * - Setup at SS, hold at FF and SS (sign-off)
+     - +63.2, +9.8, +24.1 ps at 775.8 ps
+     - +22.6, +8.9, +22.4 ps
+   * - Latest register and mean at SS
+     - 380.0, 347.1 ps
+     - 317.1, 303.0 ps
+   * - Logic power on the workload (TT)
+     - 27.92 mW
+     - 23.37 mW
+   * - Hand-off views
+     - ``build/batfish_pra/handoff/``
+     - ``build/batfish_pra_l4/handoff/``
+
+The derivative's ports, packet formats and reset behavior are those of
+interface.rst. A level takes longer to come out and a sustained stream of
+levels moves at 127 cycles a level in place of 98, so ``in_ready`` falls
+sooner when the eight level slots fill. Nothing else changes at the ports.
+
+Its pins sit on the same edges, in the same order along each edge and on
+the same layers as release 1.4's, at places of their own. ``clk`` stands at
+the north centre on M7 and the chain ports one per sixteenth of the die's
+width on M5.
+
+.. list-table:: Pin regions of ``batfish_pra_l4``
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Ports
+     - Edge
+     - Span along the edge
+   * - ``in_*``, ``rst_n``, ``scan_en``
+     - north
+     - x 77.760 to 128.716 um, over the allocation-bank pair
+   * - ``out_*``
+     - south
+     - x 63.112 to 143.424 um, between the fill banks
+   * - ``md_in_*``
+     - west
+     - y 84.816 to 126.900 um, beside the level-bank band
+   * - ``md_out_*``
+     - east
+     - y 84.816 to 126.900 um, beside the level-bank band
+
+``make l4-handoff`` writes the derivative's views as ``make handoff`` does
+release 1.4's (Hand-off views below), with grade 1289 only: the GDS, LEF,
+routed netlist, SPEF, Liberty of ``func`` and ``shift`` at SS, TT and FF,
+the resolved SDC of each mode and corner, and the loop reports. ``make
+l4-pin-check`` holds its pins to the order list
+``flow/batfish_pra_l4_pins.txt`` and to the floorplan's regions.
 
 Release 1.4
 -----------
