@@ -265,7 +265,9 @@ route-usage: $(BUILD)/6_final.gds
 	python3 scripts/route_usage.py $(BUILD)/6_final.def --map M4 M6 --csv $(BUILD)/reports/route_usage.csv
 
 # Full sign-off from a clean checkout: both levels and their own checks, then the three configurations
-# The levels build side by side, each at its own pinned thread count, with a log of its own.
+# The levels build side by side, each at its own pinned thread count, with a log of its own. Each
+# configuration records its figures into runs/signoff.csv, except in a release run, which compares them.
+SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 signoff:
 	@mkdir -p build/signoff_logs
 	@$(MAKE) --no-print-directory LEVEL=batfish_pra signoff-level > build/signoff_logs/batfish_pra.log 2>&1 & base=$$!; \
@@ -275,9 +277,9 @@ signoff:
 	echo "signoff: batfish_pra exit $$base_code, batfish_pra_l4 exit $$derivative_code"; \
 	test $$base_code -eq 0 && test $$derivative_code -eq 0
 	$(MAKE) --no-print-directory ci-shared
-	signoff run signoff/batfish_pra.toml --record $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_CONFIG_1406) --record $(SIGNOFF_FLAGS)
-	signoff run signoff/batfish_pra_l4.toml --record $(SIGNOFF_FLAGS)
+	signoff run signoff/batfish_pra.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG_1406) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+	signoff run signoff/batfish_pra_l4.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
 	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.4-1406 \
 	  POWER_LIMITS=signoff/batfish_pra_1406.limits.toml
