@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow at full size (``LANES`` = 8). Slacks are in
+Each row is one run of the flow at full size, at ``LANES`` = 8 up to run 17
+and at ``LANES`` = 4 for the derivative ``batfish_pra_l4`` in run 19. Slacks are in
 ps, from the flow's own reports: setup at SS and hold at FF, with 5% OCV,
 the 10% SRAM derate and 23 ps (setup) or 8 ps (hold) of uncertainty. Before
 the clock tree, hold is timed with an ideal clock and is not repaired.
@@ -42,6 +43,11 @@ Run   Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
 17bs  sign-off   +11.4 [3]  0       +9.6   --         --      --          77,134
 17c   routing    +12.7      0       +9.2   --         0       11,772      77,377
 17cs  sign-off   +20.0 [3]  0       +9.8   --         --      --          77,377
+19a   routing    +14.4 [7]  0       +8.8   0          2 [5]   --          58,743
+19b   routing    +15.5 [7]  0       +9.0   0          0       --          59,088
+19c   routing    +14.5 [7]  0       +8.3   --         0       --          59,782
+19d   routing    +16.8 [7]  0       +9.1   --         0       --          59,681
+19bs  sign-off   +22.6 [3]  0       +8.9   --         0       9,265       59,088
 ====  =========  =========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -58,6 +64,11 @@ die over capacity. Detailed routing closed it.
 [5] Router markers before the ECO stage, which cleared them (``08_outline.rst``).
 
 [6] Runs 17a to 17c are closed and timed at 711.1 ps, the others at 775.8 ps.
+
+[7] Runs 19a to 19d are the four-lane derivative on its own outline
+(``19_lanes4.rst``). 19b is release 1.5's layout of ``batfish_pra_l4``, 19c
+and 19d are trials of its clock tree. Run 19bs's area is the sign-off's cell
+area, taps and fill included.
 The flow's worst path of run 17a is ``scan_en`` to a clock gate's test
 enable, which the sign-off's functional mode holds at 0. Runs 17as to 17cs
 were timed with ``--only timing`` (``17_speed_grade.rst``).
@@ -138,3 +149,8 @@ the cell density of its routed DEF in 2.16 um bins (``make picture``): the
 level banks in pairs along the north edge, the allocation-bank pair in the
 centre column, the fill banks on the south edge, and the two market-data
 regions in the north-west and north-east corners.
+
+Run 19b is the four-lane derivative of release 1.5 (``19_lanes4.rst``).
+``batfish_pra_l4_clock.png``, ``batfish_pra_l4_placed.png`` and
+``batfish_pra_l4_density.png`` show its routed layout with the clock, its
+placed cells and its cell density (``make l4-picture`` at ``3964d68``).

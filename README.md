@@ -7,50 +7,88 @@ book partition on a 256-bit stream, splits each aggressor quantity over up to
 pro-rata floors, minimum lot, leftover passes in time priority) and returns a
 fill record for every order on a second 256-bit stream. It also carries the
 feed encoder's 512-bit market-data bus across the block in exactly two
-cycles. It is hardened as one flat ASAP7 block, `batfish_pra`,
-with 12 SRAM macros and 8 divider lanes, and one layout is signed off at two speed grades:
-775.8 ps (1.2890625 GHz, grade 1289) and 711.1 ps (1.40625 GHz, grade 1406).
+cycles. It is hardened as flat ASAP7 blocks with 12 SRAM macros, in two
+sizes that share the RTL, the flow and the ports:
 
-![Routed layout with macros and clock](runs/batfish_pra_clock.png)
+| Block | Lanes | Clock | Die | Cycles a level |
+|---|---|---|---|---|
+| `batfish_pra` (release 1.4) | 8 | 775.8 ps (grade 1289) and 711.1 ps (grade 1406) | 222.048 x 138.780 um | 98 |
+| `batfish_pra_l4` (new in release 1.5) | 4 | 775.8 ps | 206.496 x 129.060 um | 127 |
 
-**Release 1.4** adds the 711.1 ps grade to release 1.3. Its function,
-outline, pins, pin order, macros and 60 spare clusters are release 1.3's,
-and `rtl/` is release 1.3's RTL with ECO 2 in it (commit `c7e1e8d`). The
-layout was rebuilt from the RTL and closed at the faster grade, whose every
-check is the tighter. No RTL change was needed: synthesis at high effort and
-repair against 711.1 ps closed the register paths that release 1.3 missed
-there by up to 48.6 ps, SLVT clock gates gave the port-driven gate enables
-25 to 30 ps, and SLVT delay cells for hold gave the market-data inputs the
-setup that their FF hold padding took (`runs/17_speed_grade.rst`,
-`doc/plan.rst`). Setup at SS keeps +20.0 ps at 711.1 ps and +63.2 ps at
-775.8 ps, hold at FF +9.8 ps, and the logic power on the workload is
-27.92 mW at 775.8 ps (goal at most 28.477 mW) and 30.42 mW at 711.1 ps (goal
-at most 31.07 mW). One whole sign-off of each configuration with
-`--record` (run 17, at commits `1b3f241` and `f04fba6`, which differ in a
-tools note only) ended in SIGNOFF PASS with 28 checks each, and the project's
-own checks of the layout passed. **Release 1.4 is commit `611c376`**: a fresh
-clone of it beside the shared folder ran `make signoff
-SIGNOFF_FLAGS=--release`, rebuilt the layout byte for byte and ended in
-SIGNOFF PASS for both grades with 29 checks each, the lock included
-(`runs/18_release14.rst`, 80 minutes at 8 threads).
+![Routed layout of batfish_pra_l4 with macros and clock](runs/batfish_pra_l4_clock.png)
 
-`make` builds the layout in `build/batfish_pra/`, and `make signoff` signs
-it off under `signoff/batfish_pra.toml` (grade 1289) and
-`signoff/batfish_pra_1406.toml` (grade 1406).
+**Release 1.5** adds `batfish_pra_l4`, the engine at `LANES` = 4 for
+partitions with less traffic, on its own outline at the mission's 62%
+starting utilization and 1.6:1, and keeps release 1.4 as released. Each lane
+serves the two banks of one level-bank pair in two cycles, so the allocation
+pass reads a row every second cycle and writes it whole 11 cycles after the
+read (`doc/plan.rst`, Four-lane derivative). The eight-lane code paths are
+unchanged, and release 1.4's netlist and routed DEF rebuild byte for byte
+(`make release14-check`). `signoff run signoff/batfish_pra_l4.toml --record`
+at `3964d68` ended in SIGNOFF PASS with 28 checks on run 19b
+(`runs/19_lanes4.rst`). Release 1.5 is made by `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of its commit.
 
-**Earlier releases.** Release 1.3 is commit `09ca15d` (release 1.2 with
+`make` builds release 1.4 in `build/batfish_pra/`, `make l4` builds the
+derivative in `build/batfish_pra_l4/` (`make l4-TARGET` runs any target at
+its level), and `make signoff` builds both and signs off
+`signoff/batfish_pra.toml` (grade 1289), `signoff/batfish_pra_1406.toml`
+(grade 1406) and `signoff/batfish_pra_l4.toml`.
+
+**Earlier releases.** Release 1.4 is commit `611c376` (release 1.3 closed at
+the 711.1 ps grade as well), release 1.3 is commit `09ca15d` (release 1.2 with
 ECO 2, made in metal only from release 1.2's spare cells), release 1.2 is
 commit `17d66ce`, release 1.1 is commit `5b217cc` (release 1.0 with ECO 1)
 and release 1.0 is commit `99eef03`. Each was signed off by a release run from
-a fresh clone (`runs/16_release13.rst`, `runs/14_release12.rst`,
-`runs/12_release11.rst`, `runs/10_release.rst`). To rebuild one, check out
-its commit and run `make signoff` there. At `09ca15d`, `make` builds release
-1.2's layout and `make eco-gds` builds release 1.3 on it in
-`build/batfish_pra_eco2/`, and `make signoff` signs off both. At `5b217cc`,
-`make eco-gds` builds release 1.1 on release 1.0's layout in
+a fresh clone (`runs/18_release14.rst`, `runs/16_release13.rst`,
+`runs/14_release12.rst`, `runs/12_release11.rst`, `runs/10_release.rst`). To
+rebuild one, check out its commit and run `make signoff` there. At `09ca15d`,
+`make` builds release 1.2's layout and `make eco-gds` builds release 1.3 on
+it in `build/batfish_pra_eco2/`, and `make signoff` signs off both. At
+`5b217cc`, `make eco-gds` builds release 1.1 on release 1.0's layout in
 `build/batfish_pra_eco1/`.
 
-## Targets and results
+## Targets and results of the derivative
+
+The derivative's figures come from run 19b and its sign-off at `3964d68`
+(`runs/19_lanes4.rst`), release 1.4's from run 17c and its sign-off at
+`f04fba6` (`runs/17_speed_grade.rst`), both at 775.8 ps. The derivative's
+limits are `signoff/batfish_pra_l4.limits.toml` with the goals of
+`signoff/batfish_pra_l4.toml`.
+
+| Target | Limit for `batfish_pra_l4` | `batfish_pra_l4` | `batfish_pra` at 775.8 ps | Source |
+|---|---|---|---|---|
+| Setup | SS, 5% OCV, 23 ps uncertainty | +22.6 ps | +63.2 ps | sign-off slack |
+| Hold | SS and FF, 8 ps uncertainty | +8.9 ps (FF), +22.4 ps (SS) | +9.8 ps, +24.1 ps | sign-off slack |
+| Shift mode | 10 ns, 2.0 ns port delays | +7.61 ns setup, hold met | +7.61 ns | sign-off slack |
+| Port budgets | 310 / 350 / 390 ps by interface | met | met | sign-off sdc, constrained |
+| Residue loop | single cycle, no exception | setup +52.4 ps, hold +85.5 ps at SS, +40.3 ps at FF | +144.1, +73.1, +32.6 ps | `make l4-loop-report` |
+| Total loop | single cycle, no exception | setup +76.0 ps, hold +68.9 ps at SS, +29.3 ps at FF | +117.3, +77.8, +33.6 ps | `make l4-loop-report` |
+| Clock gate enables | met at SS | worst +81.4 ps (egress output gate) | +70.0 ps | `make l4-gate-timing` |
+| Port skew | within 38.8 ps of the port registers' mean at SS | 31.6 ps (`make clock-check`), 31.7 ps (sign-off) | 31.3, 26.9 ps | `make l4-clock-check`, sign-off clocks |
+| Insertion delay | at most 400 ps at SS | 317.1 ps (mean 303.0 ps) | 380.0 ps | `make l4-clock-check` |
+| Market-data bus | exactly two cycles pin to pin | two cycles | two cycles | bench `mdbus`, `reset` |
+| Lane latency | at most 12 cycles, bank read to row write | 11 (held by assertions) | 10 | `rtl/pra_lane_pair.sv`, `rtl/pra_lane.sv` |
+| Throughput | at most 136 cycles a level | 127 | 98 (at most 104) | bench `workload` |
+| Logic power | at most 25.1 mW on `test=workload,seed=6` | 23.37 mW (flops 10.10, clock 7.80, logic 5.48) | 27.92 mW | sign-off power, `make power-report` |
+| Energy a level | reported | 2.30 nJ | 2.12 nJ | logic power x cycles x period |
+| Outline | 1.6:1 at 62% of the first synthesis, die at most 28,000 um2 (goal 26,651 um2) | 206.496 x 129.060 um, 26,650 um2, 62.0% | 30,816 um2, 60.1% | sign-off goals, `make l4-check` |
+| Cells | at most 122,000 | 45,488 synthesized, 59,088 placed (3,501 hold cells, 1,433 tree buffers) | 59,860, 77,377 | sign-off size, run 19b |
+| Pins | release 1.4's edges, order and layers | every pin, in order, in the new regions | release 1.1's | `make l4-pin-check` |
+| Layers | M1 to M7 signal, M8 and M9 power | met | met | sign-off routing |
+| Vt mix | SLVT at most 35% | 19.7% | 22.6% | `scripts/vt_mix.py` |
+| Static IR drop | 3% per rail | 2.02% (VDD), 1.85% (VSS) | 1.41% (VDD) | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | met in the deck's 55 of 273 windows | met | sign-off drc, lvs |
+| Scan | 16 chains on the same ports | 16 chains of 914 or 915 flops | 1,105 or 1,106 | `make l4-scan-sim` |
+| Spare cells | the base's mix at its density | 52 clusters | 60 | `scripts/check_spares.py` |
+| Equivalence | routed netlist equal to the RTL | proved with scan_en at 0 | proved | `make l4-equiv`, sign-off equiv |
+| Function | release 1.4's at the ports | packet for packet against release 1.4, 8 seeds of 2,000,000 cycles with resets and egress stalls | | `make compare-l4`, `make compare-l4-bad` |
+| Reset | no unknown control output | four-state, ones, zeros and random starts 1 to 30 | the same | `make l4-sim-xcheck`, `make l4-xcheck-starts` |
+| Coverage | 90% of lines and branches | 99.76% lines, 99.09% branches | 99.75%, 99.06% | sign-off coverage |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 16 of 20 (survivors 24, 26, 91, 101, 102, 106) | 29 of 30, 17 of 20 | sign-off mutants |
+
+![Placed cells of batfish_pra_l4](runs/batfish_pra_l4_placed.png)
+
+## Targets and results of release 1.4
 
 Figures are release 1.4's, from run 17 (`runs/17_speed_grade.rst`): the
 whole sign-off of each configuration with `--record` at commits `1b3f241`
@@ -158,8 +196,9 @@ release 1.2's from run 13. The breakdown is `make power-report`'s
 
 ## Open items
 
-- `LANES` below 8 is specified (`doc/plan.rst`) but not built. The RTL stops
-  elaboration at any other value.
+- `LANES` is built at 8 and 4. Five to seven lanes are accepted by the
+  specification but not built, and the RTL stops elaboration at any value
+  but 8 or 4 (`doc/plan.rst`, Sizing parameter LANES).
 - The SRAMs have typical views only, so every path through them and the power
   and IR figures are estimates (10% derate on their timing). Sign-off counts
   in the total both the power of their views and the locked `power.macro_mw`.
@@ -168,12 +207,17 @@ release 1.2's from run 13. The breakdown is `make power-report`'s
   the SRAMs out.
 - DRC is judged by the sign-off deck on samples of the die's windows.
   Windows outside its draw were not checked.
-- The sign-off mutants check lists four survivors (24, 91, 101, 102). It
-  removes the RTL assertions and reads only the ports, and none of the four
-  changes a port. 24 (a gate clocked on the falling edge), 91 and 101 are
-  caught by RTL assertions in every testbench run. 102 is caught by nothing,
-  because the register reloads the value it already holds
-  (`runs/08_verification.rst`, `runs/13_release12.rst`).
+- The sign-off mutants check lists four survivors on release 1.4 (24, 91,
+  101, 102) and six on the derivative (also 26 and 106). It removes the RTL
+  assertions and reads only the ports, and none of them changes a port. 24
+  (a gate clocked on the falling edge), 91 and 101 are caught by RTL
+  assertions in every testbench run. 102 is caught by nothing, because the
+  register reloads the value it already holds (`runs/08_verification.rst`,
+  `runs/13_release12.rst`). 26, a sum bit of the fixed-width product stuck
+  at 1, stays inside what the quotient correction absorbs, and the unit bench
+  `pra_mul_fixed_tb` fails on it. 106, the sequencer's `allocating` flag
+  left out of reset, is seen only by the assertion `allocating_state`
+  (`runs/19_lanes4.rst`).
 - Release 1.1 and release 1.2 differ at `out_data` while `out_valid` is low
   outside the reset window, where release 1.1 reloads the register from its
   queue and release 1.2 holds it. The interface left the value undefined
@@ -184,9 +228,17 @@ release 1.2's from run 13. The breakdown is `make power-report`'s
   starts 2, 17 and 26 (design review R17). The check was wrong, not the
   design, and release 1.3's fix is in the RTL; `make xcheck-starts` passes
   from starts 1 to 30. Release 1.2 keeps the miss.
-- The port-register skew at SS is 31.3 ps against the 35.6 ps bar of the
-  faster grade, and the clock tree has 372 more buffers than release 1.3's
-  for reasons not traced (`runs/17_speed_grade.rst`).
+- Release 1.4's port-register skew at SS is 31.3 ps against the 35.6 ps bar
+  of the faster grade, and its tree has 372 more buffers than release 1.3's.
+  On the derivative the SLVT clock gate alone adds 376 tree buffers (run
+  19c), which matches release 1.4's step from run 17a to 17b. Why the tree
+  builder adds them below SLVT gates was not traced inside the tool, and
+  release 1.4's tree is kept as released (`runs/19_lanes4.rst`).
+- The derivative's port-register skew is 31.6 ps at SS against 38.8 ps, with
+  7.2 ps of margin, and its residue loop keeps +52.4 ps at SS against
+  release 1.4's +144.1 ps, which was not traced further.
+- The derivative's pin order is release 1.4's, which the placer chose for
+  eight lanes. It is kept so that a chip routes to either block alike.
 - The flow holds the market-data bus in its band by placement and by the
   level banks' blockage of M1 to M4, not by a routing rule
   (`runs/07_clock_tree.rst`).
@@ -194,8 +246,8 @@ release 1.2's from run 13. The breakdown is `make power-report`'s
   (`flow/spare_eco.py`, `flow/metal_eco*.tcl`, `flow/eco_route.tcl`,
   `flow/eco_splice.py`) last ran on release 1.2's database for ECO 2, and the
   base-layer scripts (`flow/eco_cones.py`, `flow/functional_eco.tcl`) on
-  release 1.0's database for ECO 1. Neither has run on release 1.4's
-  database, whose clock gates are SLVT cells.
+  release 1.0's database for ECO 1. Neither has run on release 1.4's or the
+  derivative's database, whose clock gates are SLVT cells.
 - The hand-off Liberty views get their clock-tree and clock-to-output
   derates from `scripts/view_derate.py`, which edits the written views and is
   held to the timer within 1 ps, because the timing-model writer leaves those
@@ -221,9 +273,11 @@ function, and the speed grade changed no RTL.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: the model checks, lock, design, bench, coverage and mutants, the unit benches and the reset check, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan, scan and spare-cell checks, the router and slack check against `signoff/pending`, the clock check, the loop reports at both grades, equivalence, the scan shift simulation, the pin check with its failing run, and the port comparison with its planted faults |
-| `make` | Synthesis, floorplan, placement with the spare cells, clock tree, routing, the routing ECO and GDS in `build/batfish_pra/`, closed at 711.1 ps |
-| `make signoff` | The layout from a clean checkout, the project's own checks, the hand-off views, the whole sign-off of both grades (`SIGNOFF_FLAGS=--record` or `--release` to pass on) and the power breakdown of each |
+| `make ci` | The test command that CI runs. For each level side by side (logs in `build/ci/`): lock, design, bench, coverage and mutants, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan, scan and spare-cell checks, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence, the scan shift simulation, the reset check, the pin check with its failing run, and `release14-check` or `column-check-bad`. Then the model checks, the unit benches, the failing runs of the clock and loop checks, the port comparisons with their planted faults and `level-steps` |
+| `make`, `make l4` | Synthesis, floorplan, placement with the spare cells, clock tree, routing, the routing ECO and GDS of release 1.4 in `build/batfish_pra/` (closed at 711.1 ps), or of the derivative in `build/batfish_pra_l4/`; `make l4-TARGET` runs any target below at the derivative's level |
+| `make signoff` | Both levels from a clean checkout side by side, their own checks and hand-off views, the shared checks, the whole sign-off of the three configurations with `--record` (compared, not recorded, with `SIGNOFF_FLAGS=--release`) and the power breakdown of each |
+| `make release14-check`, `make column-check-bad` | Release 1.4's netlist and DEF against their MD5s, and the derivative's floorplan on release 1.4's arrangement, which its column check must stop |
+| `make level-steps` | One level of the workload stepped from its capture at 8 and 4 lanes |
 | `make check` | Floorplan, kept outline and scan targets, the Vt mix and the spare cells of the placed design |
 | `make route-check`, `make route-usage` | Router markers and slack against `signoff/pending`, the Vt mix and spare cells of the routed netlist, and the routed track usage over the allocation banks and the market-data band |
 | `make clock-check`, `make clock-check-bad` | Port-register skew against 5% of 711.1 ps and insertion delay at SS, TT and FF, and the same check shown failing on a damaged set |
@@ -234,7 +288,7 @@ function, and the speed grade changed no RTL.
 | `make power-report` | Power by group, unit, register and clock branch from the sign-off's per-instance power |
 | `make sim-bench`, `make sim-unit`, `make sim-xcheck`, `make xcheck-starts` | The testbench, the unit benches, the reset check from four start states, and the reset check from random starts 1 to 30, in the simulator |
 | `make cases` | The cases of `tests/cases/eco2` from the generator |
-| `make compare`, `make compare-bad` | The port comparison of release 1.3 against `rtl/` (cycle for cycle), of release 1.2 against 1.3 and of release 1.1 against 1.2, and the same bench shown failing on eleven planted faults |
+| `make compare`, `make compare-bad` | The port comparison of release 1.3 against `rtl/` (cycle for cycle), of release 1.2 against 1.3, of release 1.1 against 1.2 and of the derivative against release 1.4 (`compare-l4`, packet for packet), and the same benches shown failing on planted faults |
 | `make picture` | The placed and routed pictures and the cell density map in `runs/` |
 | `make eco-gds` and the other `eco-` targets | A functional ECO from `eco/NAME.patch` on the routed layout, metal-only when `eco/NAME.mk` sets `ECO_KIND := metal`; defined only while a patch stands in `eco/` |
 
@@ -253,11 +307,11 @@ testbench and the project's own checks.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | The RTL, one module per file, and behavioral models of the three SRAMs |
-| `tb/`, `tests/` | The top-level testbench (release 1.3's, locked), unit and scan benches, the reset check, the floorplan outline test, the generated cases and their generator, and the port comparison bench with releases 1.1 to 1.3 as generated patches |
+| `tb/`, `tests/` | The top-level testbench (release 1.3's, locked), unit and scan benches (the lane pair's among them), the reset check, the level-step probe, the floorplan outline test, the generated cases and their generator, and the port comparison bench with releases 1.1 to 1.3 as generated patches |
 | `model/` | The Python reference model, the bit-accurate lane arithmetic with its sweep, and the vector writer of the fixed-width product bench |
 | `constraints/` | SDC for the functional, flow and shift modes, the functional one for both grades |
-| `flow/`, `tools/`, `mk/` | The layout scripts with release 1.1's pin table, the tool layer, and the make includes of the scan simulation, the clock check, the loop reports, the hand-off, the functional ECO and the port comparison |
+| `flow/`, `tools/`, `mk/` | The layout scripts with the settings of each level (`flow/batfish_pra.tcl` with release 1.1's pin table, `flow/batfish_pra_l4.tcl` with its pin order list), the tool layer, and the make includes of the scan simulation, the clock check, the loop reports, the hand-off, the functional ECO and the port comparison |
 | `scripts/` | The project's own checks and the hand-off scripts |
-| `signoff/` | The sign-off configurations of the two grades, the locked limits and the pending list |
+| `signoff/` | The sign-off configurations of the two grades and of the derivative, the locked limits and the pending list |
 | `doc/` | The specification (`plan.rst`, `interface.rst`, `arithmetic.rst`), the review table and the integration notes |
 | `runs/` | The run table, run records, the sign-off figures and the layout pictures |
