@@ -1763,3 +1763,101 @@ At 8 lanes the engine needs 95 cycles, which the level-bank port's 96 hide,
 and the workload measures 98. At 4 lanes the 31 more allocation reads and
 the cycle of fill hold make 127, so the engine sets the rate, and the
 workload measures 127 against the locked goal of at most 136.
+
+Outline and floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the base's rule from the derivative's first synthesis at
+775.8 ps: 6,900.9 um2 of standard cells (45,488 cells) and 8,730.1 um2 of
+macros are 62% of the core, and the die is 1.6 times as wide as it is high
+with the core 2.16 um inside it on every side.
+
+.. code-block:: text
+
+   core area     (6,900.9 + 8,730.1) / 0.62       = 25,211 um2
+   core height   1.6 (h + 4.32) - 4.32 = w, w h = 25,211
+                 h = 124.72 um, rounded to 462 rows = 124.74 um
+   core width    1.6 x (124.74 + 4.32) - 4.32      = 202.18 um
+   die           206.496 x 129.060 um = 26,650.4 um2, 1.6000:1
+
+The die area is a goal of ``signoff/batfish_pra_l4.toml`` (at most
+26,651 um2), below the locked backstop of 28,000 um2. The floorplan check
+(``make l4-check``) holds the utilization at 62% and the die at 1.6:1.
+
+The topology is the base's: the level-bank pairs along the north edge with a
+market-data strip at each end of the band, one lane under each pair, the
+allocation-bank pair in the centre column facing the channel that holds the
+residue unit and the fill update, and the fill banks on the south edge beside
+the column. Macros are placed R0 or MY. The centre column needs the 84 um of
+the allocation banks, the egress logic over the 80.3 um between the fill
+banks and the ingress logic over the gap between the inner level-bank pairs,
+each at 62%:
+
+.. code-block:: text
+
+   need = 84 + 413 / (80.3 x 0.62) + 1,392 / (gap x 0.62) = 92.3 + 2,245 / gap um
+
+With the pairs at a quarter and three quarters of each half, as the base
+places them, the gap is about 61.5 um and the column needs 129.0 um of the
+124.74 um core, about 16 rows short. The derivative moves the inner pairs
+outward to a 76 um gap (``ingress_gap`` in ``flow/batfish_pra_l4.tcl``) and
+closes the outer pairs up to the strips. The column then needs 121.8 um,
+2.9 um (about 10 rows) under the core. A gap of at least 69.2 um fits, and
+one above 78.7 um leaves no room for a spare cluster between the pairs of a
+half. The floorplan script computes the need from the synthesized areas
+before placement and stops when the core is lower. ``make
+l4-column-check-bad`` runs it on the base's arrangement and sees it stop.
+
+.. list-table:: Channels and strips of the derivative
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Width
+     - Sized for
+   * - Allocation-bank channel
+     - 17.50 um
+     - 532 macro pins (276 inputs) and 542 um2 of residue logic
+   * - Fill-bank channels
+     - 14.69 um
+     - 520 macro pins (264 inputs)
+   * - Level-bank pair channels
+     - 5.72 um
+     - 148 macro pins (84 inputs)
+   * - Market-data strips
+     - 10.04 um
+     - one stage, 187 um2 with scan flops, and its port buffers
+
+The market-data bus runs on M6 in the band over the level banks, between
+y = 84.8 and 126.9 um. The port buffers and the inverters in line with them
+are held in the strips with their stages (``strip_port_cells``), because
+with the outer pairs against the strips the placer otherwise put them under
+the band, and 1,603 nets then had to leave each strip through 1,557 tracks.
+
+Pins keep release 1.4's edges, order along each edge and layers, listed
+without coordinates in ``flow/batfish_pra_l4_pins.txt``. The floorplan
+spreads each edge's pins over a region found from the placed macros, snapped
+to its layer's tracks: ingress between the outer edges of the allocation
+banks (x = 77.76 to 128.72 um), egress between the fill banks (x = 63.11 to
+143.42 um) and the market-data bus beside the band. ``clk`` is at the north
+centre on M7 and each chain port at the centre of its sixteenth of the die's
+width on M5. The densest stretch has a mean step of 0.12 um, against release
+1.4's 0.117 um.
+
+The power grid keeps the base's pitches, which the smaller die does not
+change: M1 and M2 rails, M5 straps over the macros, and an M8 and M9 mesh at
+a 21.6 um pitch, so that each rail has an M9 strap every 10.8 um (19 M9 and
+12 M8 strap pairs). The bumps stand on a 43.2 um pitch with 15 on each rail,
+placed by ``scripts/bump_sources.py --balanced`` so that neither rail has
+fewer feeds than the other. The sign-off reads 2.02% of drop on VDD and
+1.85% on VSS.
+
+The clock tree is the base's: a root under the ``clk`` pin, three taps down
+the centre column, SLVT clock gates cloned over compact groups of registers,
+the market-data stage-1 gates one tree level early and the SRAMs on an early
+tap. The groups hold at most 32 registers, not 64, so that the stage-1
+clones at the foot of the west strip drive their registers with no buffer
+below them (``runs/19_lanes4.rst``). The 16 scan chains run on the same
+ports in clock-leaf order, 914 or 915 flops each, and 52 spare clusters of
+the base's mix (60 clusters scaled by 26,650 / 30,816 of the die) stay out of
+the chains.
