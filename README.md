@@ -26,7 +26,7 @@ read (`doc/plan.rst`, Four-lane derivative). The eight-lane code paths are
 unchanged, and release 1.4's netlist and routed DEF rebuild byte for byte
 (`make release14-check`). `signoff run signoff/batfish_pra_l4.toml --record`
 at `3964d68` ended in SIGNOFF PASS with 28 checks on run 19b
-(`runs/19_lanes4.rst`). Release 1.5 is made by `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of its commit.
+(`runs/19_lanes4.rst`). **Release 1.5 is commit `eb4128b`**: a fresh clone of it beside the shared folder ran `make signoff SIGNOFF_FLAGS=--release`, rebuilt release 1.4's netlist and DEF byte for byte and ended in SIGNOFF PASS for `batfish_pra`, `batfish_pra_1406` and `batfish_pra_l4` with 29 checks each, the lock included (`runs/20_release15.rst`, 88 minutes at 8 threads). Everything after it is docs only.
 
 `make` builds release 1.4 in `build/batfish_pra/`, `make l4` builds the
 derivative in `build/batfish_pra_l4/` (`make l4-TARGET` runs any target at
