@@ -10,9 +10,10 @@ First synthesis and outline
 ---------------------------
 
 Synthesis at grade 1289 gave 45,488 cells (14,627 registers) and 6,900.9 um2
-of standard cells by LEF area, against 59,860 cells and about 8,670 um2 for
+of standard cells by LEF area, against 59,848 cells and 8,865.5 um2 for
 release 1.4 at 8 lanes. With 8,730.1 um2 of macros at 62% the core needs
-25,222 um2, which a 1.6:1 die with the 2.16 um inset reaches at 462 rows:
+(6,900.9 + 8,730.1) / 0.62 = 25,211 um2, which a 1.6:1 die with the 2.16 um
+inset reaches at 462 rows:
 
 .. code-block:: text
 
