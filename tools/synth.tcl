@@ -28,6 +28,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Keep the named modules apart, for a table of area by unit
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
 # Read the design, with the level's defines
 set defines {}
 if {[info exists ::env(SYNTH_DEFINES)]} {
