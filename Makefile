@@ -183,6 +183,26 @@ picture: $(BUILD)/3_place.odb $(BUILD)/6_final.gds
 	  $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 	@echo "picture: runs/$(LEVEL)_placed.png, runs/$(LEVEL)_clock.png, runs/$(LEVEL)_density.png"
 
+# Standard-cell area by unit, from a second synthesis that keeps each unit apart
+# The kept borders stop optimization across units, so the table's total is reconciled to the flat netlist's.
+UNIT_AREA_KEEP := pra_reset_tree pra_md_pipe pra_ingress pra_sequencer pra_recip pra_lane pra_residue pra_egress \
+  $(if $(filter batfish_pra_l4,$(LEVEL)),pra_lane_pair)
+.PHONY: unit-area
+unit-area: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/unit_area $(BUILD)/reports
+	SYNTH_KEEP="$(UNIT_AREA_KEEP)" $(call synthesize,$(DESIGN),$(BUILD)/unit_area,$(SDC),,$(RTL_FILES))
+	python3 scripts/unit_area.py $(BUILD)/unit_area/1_synth.v --flat-total $(BUILD)/1_synth.v | tee $(BUILD)/reports/unit_area.txt
+
+# Worst setup slack between the register groups of flow/timing_groups.txt, on the routed database at SS
+TIMING_GROUPS_FILE ?= flow/timing_groups.txt
+TIMING_GRADE ?= $(lastword $(GRADES))
+.PHONY: group-timing
+group-timing: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	PRA_GRADE=$(TIMING_GRADE) TIMING_CORNER=ss TIMING_OUT=$(BUILD)/reports/group_timing_$(TIMING_GRADE).txt \
+	  TIMING_GROUPS="$$(grep -v '^#' $(TIMING_GROUPS_FILE))" $(call layout,flow/group_timing.tcl,$(BUILD)/reports/group_timing_$(TIMING_GRADE).log)
+	@cat $(BUILD)/reports/group_timing_$(TIMING_GRADE).txt
+
 # One unit alone at the clock period, for its own timing
 UNIT ?= pra_lane
 unit:

@@ -1861,3 +1861,233 @@ below them (``runs/19_lanes4.rst``). The 16 scan chains run on the same
 ports in clock-leaf order, 914 or 915 flops each, and 52 spare clusters of
 the base's mix (60 clusters scaled by 26,650 / 30,816 of the die) stay out of
 the chains.
+
+Area recovery (release 1.6)
+---------------------------
+
+Release 1.6 takes standard-cell area out of the engine and puts both blocks
+on outlines derived again at 62% utilization. The function, the ports, the
+12 macros, the memory map, both speed grades of ``batfish_pra`` and the
+775.8 ps clock of ``batfish_pra_l4`` stay as they are. One RTL serves both
+blocks. The eight-lane block leaves release 1.1's outline, which its own
+synthesis filled to only 60.1%, and gets a derived outline, as the four-lane
+block already had.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+Synthesis flattens the design, and 42,101 of the flat netlist's 59,860 instances
+carry no unit name. ``make unit-area`` therefore runs synthesis a second time
+with each unit kept apart and sums the LEF area of every cell under each unit
+(``scripts/unit_area.py``). The kept borders stop optimization across units,
+so the sum is reconciled to the flat netlist that the outline is sized from.
+The table gives release 1.5's RTL (run 21).
+
+.. list-table:: Standard-cell area by unit at synthesis, release 1.5
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Eight lanes, registers
+     - Eight lanes, um2
+     - Four lanes, registers
+     - Four lanes, um2
+   * - Lanes
+     - 6,840
+     - 4,225.1
+     - 3,393
+     - 2,127.1
+   * - Ingress
+     - 4,739
+     - 1,837.0
+     - 4,739
+     - 1,842.1
+   * - Residue unit
+     - 1,857
+     - 996.2
+     - 1,857
+     - 1,003.8
+   * - Sequencer
+     - 1,564
+     - 805.9
+     - 1,565
+     - 808.4
+   * - Egress
+     - 1,410
+     - 541.5
+     - 1,410
+     - 543.5
+   * - Market-data stages
+     - 1,026
+     - 344.9
+     - 1,026
+     - 344.9
+   * - Reciprocal
+     - 298
+     - 205.5
+     - 298
+     - 211.1
+   * - Lane pair
+     - none
+     - none
+     - 326
+     - 122.2
+   * - Reset tree and top
+     - 17
+     - 8.4
+     - 13
+     - 7.9
+   * - Sum of the units
+     - 17,751
+     - 8,964.5
+     - 14,627
+     - 7,011.0
+   * - Flat synthesis
+     - 17,688
+     - 8,865.5
+     - 14,627
+     - 6,900.9
+   * - Difference
+     - 
+     - +99.0 (+1.1%)
+     - 
+     - +110.1 (+1.6%)
+
+Registers are 58% of the area, and the lanes hold 47% of the eight-lane
+block. A lane holds 855 registers, of which 288 carry the 32-bit record
+(quantity and slot) down all nine stages, 54 carry the exact product two
+stages to the remainder test, and 101 are local copies of the level-wide
+operands.
+
+Candidates
+~~~~~~~~~~
+
+Each candidate was synthesized alone on release 1.5's RTL and timed on
+release 1.5's routed layout at 711.1 ps, SS, with ``make group-timing``
+(``flow/group_timing.tcl``), which gives the worst setup slack between
+named register groups (``runs/21_area/group_timing_release15_1406.txt``). The flat saving of a candidate alone differs from its
+share of the combined saving, because synthesis sizes the whole netlist
+against its worst estimated path.
+
+.. list-table:: Candidates, eight lanes (four lanes in parentheses)
+   :header-rows: 1
+   :widths: 22 16 30 32
+
+   * - Candidate
+     - Flat saving alone, um2
+     - Paths at 711.1 ps (release 1.5 layout)
+     - Cost
+   * - Packet ring of 8 entries, not 16
+     - 149.8 (311.6); ingress 275 um2 by unit
+     - ring writes +98.0 ps, ring reads +43.5 ps
+     - Ingress accepts fewer packets while egress is stalled
+       (``doc/interface.rst``). Cycles a level, lane latency and egress
+       beat rate unchanged.
+   * - Exact product started at stage 4, not carried from stage 4 to 6
+     - 115.6 (72.0); 54 registers a lane
+     - product inputs +15.2 ps (unchanged paths), product to remainder
+       test +41.0 ps
+     - None. The product's operands are registers at stage 4 as at stage
+       2, and the level-wide copy must hold under a row for two more
+       cycles, which it already does for the grant (stage 1 to 8).
+   * - Open flag formed in the lane, record quantity not carried
+     - 83.9 (93.9); 115 registers a lane
+     - quantity carry +30.3 ps, lane fill to sequencer +38.9 ps
+     - None at the ports. The sequencer's count of open orders reads one
+       flag a record in place of a 16-bit compare, and a lane gains three
+       gap flags and a 16-bit subtract at stage 5.
+   * - Egress queue of 2 beats
+     - not taken
+     - 
+     - A beat every second cycle. The locked residue test's header
+       deadline fails (A2).
+   * - Ingress beat FIFO of 2 beats
+     - not taken
+     - 
+     - Two beats in three cycles, about 110 cycles a level against the
+       locked 104 (A2).
+   * - No local operand copies in the lanes
+     - not taken
+     - copies launch the worst paths, +13.9 to +15.2 ps
+     - The level-wide operands would cross the block in the multiply's
+       cycle (A2).
+   * - Slots not carried beside the residue pipeline
+     - not taken, about 190 um2
+     - 
+     - The slot would have to be read again from the level bank, whose
+       port serves the leftover pass in every cycle.
+   * - Synthesis at maximum effort
+     - not taken, +29.4 um2
+     - 
+     - Larger, for timing that layout already meets.
+
+The first three are taken. None changes the cycles a level (98 and 127 on
+the workload), the lane latency or the egress stream. The power falls with
+the registers that no longer clock (measured in ``runs/21_area.rst``).
+
+Open flag
+~~~~~~~~~
+
+The sequencer counts the orders of a written row whose fill stays below
+their quantity. Release 1.5 carried each record's quantity through the lane
+for that compare. The lane now forms the answer itself. With R the remaining
+quantity after the top grant, the fill is the kept share plus the grant, and
+the quantity is R plus the grant, so an order stays open exactly when its
+kept share is below R. The share is the quotient Q, one more or one less,
+so three flags of D = R - Q at stage 5 (D >= 2, D >= 1, D >= 0) decide it
+once the correction is known at stage 8. A share zeroed below the minimum
+lot leaves the order open when R is not zero. An assertion in the lane
+checks the flag against the quantity that entered, on every row.
+
+Outlines
+~~~~~~~~
+
+Both outlines follow the rule of the derivative: standard cells and macros at
+62% of the core, the die 1.6 times as wide as it is high with the 2.16 um
+inset, and the row count nearest the area. One row moves the eight-lane die
+by about 116 um2. The goal of at most 29,000 um2 is met at 482 rows or fewer,
+which the rule gives for up to 8,315 um2 of standard cells (482 rows from
+8,245 um2 on).
+
+.. list-table:: Synthesized area, rows and die
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Block
+     - Standard cells, um2
+     - Rows
+     - Die, um
+     - Die area, um2
+   * - ``batfish_pra``, release 1.4's outline
+     - 8,865.5
+     - 498
+     - 222.048 x 138.780
+     - 30,815.8
+   * - ``batfish_pra``, rule on release 1.5's RTL
+     - 8,865.5
+     - 490
+     - 218.592 x 136.620
+     - 29,864.0
+   * - ``batfish_pra``, release 1.6
+     - 8,276.3
+     - 482
+     - 215.136 x 134.460
+     - 28,927.2 (goal 29,000)
+   * - ``batfish_pra_l4``, release 1.5
+     - 6,900.9
+     - 462
+     - 206.496 x 129.060
+     - 26,650.4
+   * - ``batfish_pra_l4``, release 1.6
+     - 6,371.4
+     - 454
+     - 203.040 x 126.900
+     - 25,765.8 (goal 25,766)
+
+The centre column fits both cores. At eight lanes with release 1.4's
+arrangement it needs 121.9 of the 130.14 um core, because the ring's saving
+shrinks the ingress strip to 1,163 um2 of named cells. The four-lane block
+keeps its 76 um ingress gap and needs 117.0 of 122.58 um, against 123.4 um
+on the base's arrangement. The column check counts only cells that carry a
+unit name, so it is a floor. ``make column-check-bad`` sees it stop on an
+80% core at eight lanes and on the base's arrangement at four.
