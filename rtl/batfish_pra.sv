@@ -114,7 +114,8 @@ module batfish_pra
   logic lane_fill_all;
   logic [LANES-1:0] lane_out_valid;
   logic [LANES*QTY_W-1:0] lane_fill;
-  logic [LANES*32-1:0] lane_payload;
+  logic [LANES*SLOT_W-1:0] lane_slot;
+  logic [LANES-1:0] lane_open;
 
   // lane pairs
   logic pair_valid;
@@ -122,7 +123,8 @@ module batfish_pra
   logic [LANES-1:0] pair_top;
   logic [LANES-1:0] pair_fill_valid;
   logic [ROW_W-1:0] pair_fill_row;
-  logic [RECORDS*32-1:0] pair_payload_row;
+  logic [RECORDS*SLOT_W-1:0] pair_slot_row;
+  logic [RECORDS-1:0] pair_open_row;
 
   // residue unit
   logic residue_start;
@@ -270,7 +272,8 @@ module batfish_pra
     .lane_fill_all        (lane_fill_all),
     .lane_out_valid       (LANES == RECORDS ? lane_out_valid : pair_fill_valid),
     .lane_fill            (LANES == RECORDS ? lane_fill : pair_fill_row),
-    .lane_payload         (LANES == RECORDS ? lane_payload : pair_payload_row),
+    .lane_slot            (LANES == RECORDS ? lane_slot : pair_slot_row),
+    .lane_open            (LANES == RECORDS ? lane_open : pair_open_row),
     .residue_start        (residue_start),
     .residue_value        (residue_value),
     .residue_rounds       (residue_rounds),
@@ -331,10 +334,12 @@ module batfish_pra
       .lane_top       (pair_top),
       .lane_out_valid (lane_out_valid),
       .lane_fill      (lane_fill),
-      .lane_payload   (lane_payload),
+      .lane_slot      (lane_slot),
+      .lane_open      (lane_open),
       .fill_valid     (pair_fill_valid),
       .fill_row       (pair_fill_row),
-      .payload_row    (pair_payload_row)
+      .slot_row       (pair_slot_row),
+      .open_row       (pair_open_row)
     );
   end
 
@@ -354,10 +359,11 @@ module batfish_pra
       .ratio         (lane_ratio),
       .min_lot       (lane_min_lot),
       .fill_all      (lane_fill_all),
-      .payload_in    (LANES == RECORDS ? lb_read_data[lane*32 +: 32] : pair_record[lane*32 +: 32]),
+      .slot_in       (LANES == RECORDS ? lb_read_data[lane*32 + QTY_W +: SLOT_W] : pair_record[lane*32 + QTY_W +: SLOT_W]),
       .out_valid     (lane_out_valid[lane]),
       .fill          (lane_fill[lane*QTY_W +: QTY_W]),
-      .payload_out   (lane_payload[lane*32 +: 32])
+      .slot_out      (lane_slot[lane*SLOT_W +: SLOT_W]),
+      .open          (lane_open[lane])
     );
   end
 

@@ -41,7 +41,10 @@ module pra_ingress
 );
 
   localparam int FIFO_DEPTH = 3;
-  localparam int RING_DEPTH = 16;
+  // One ring entry a level slot. While egress is stalled, ingress takes eight packets and stops.
+  localparam int RING_DEPTH = 8;
+  localparam int RING_W = $clog2(RING_DEPTH);
+  localparam int RING_POINTER_W = RING_W + 1;
   localparam int RECORD_W = QTY_W + SLOT_W;
   localparam int ROW_INDEX_W = $clog2(ROWS_PER_LEVEL);
 
@@ -95,9 +98,9 @@ module pra_ingress
   // slots and ring
   logic [3:0] levels_accepted;
   logic [3:0] slots_used;
-  logic [4:0] ring_write_pointer;
-  logic [4:0] ring_read_pointer;
-  logic [4:0] ring_used;
+  logic [RING_POINTER_W-1:0] ring_write_pointer;
+  logic [RING_POINTER_W-1:0] ring_read_pointer;
+  logic [RING_POINTER_W-1:0] ring_used;
   logic ring_space;
   wire [95:0] ring_words [RING_DEPTH];
   wire ring_levels [RING_DEPTH];
@@ -220,7 +223,7 @@ module pra_ingress
   assign head_level_ok = fifo_level_ok[0];
   assign slots_used = levels_accepted - levels_released;
   assign ring_used = ring_write_pointer - ring_read_pointer;
-  assign ring_space = ring_used + 5'(header_valid) < 5'(RING_DEPTH);
+  assign ring_space = ring_used + RING_POINTER_W'(header_valid) < RING_POINTER_W'(RING_DEPTH);
   assign header_go = ring_space && (!head_level_ok || slots_used < 4'(LEVEL_SLOTS));
   assign record_go = !lb_read;
   assign pop = fifo_count != '0 && (in_records ? record_go : header_go);
@@ -396,7 +399,7 @@ module pra_ingress
     if (!rst_n) begin
       ring_write_pointer <= '0;
     end else if (header_valid) begin
-      ring_write_pointer <= ring_write_pointer + 5'd1;
+      ring_write_pointer <= ring_write_pointer + 1'b1;
     end
   end
 
@@ -411,7 +414,7 @@ module pra_ingress
     pra_clock_gate u_gate (
       .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (header_valid && ring_write_pointer[3:0] == 4'(entry)),
+      .enable      (header_valid && ring_write_pointer[RING_W-1:0] == RING_W'(entry)),
       .test_enable (scan_en),
       .gated_clk   (ring_clk[entry])
     );
@@ -427,13 +430,13 @@ module pra_ingress
     if (!rst_n) begin
       ring_read_pointer <= '0;
     end else if (ring_pop) begin
-      ring_read_pointer <= ring_read_pointer + 5'd1;
+      ring_read_pointer <= ring_read_pointer + 1'b1;
     end
   end
 
   assign ring_valid = ring_used != '0;
-  assign ring_word = ring_words[ring_read_pointer[3:0]];
-  assign ring_level = ring_levels[ring_read_pointer[3:0]];
+  assign ring_word = ring_words[ring_read_pointer[RING_W-1:0]];
+  assign ring_level = ring_levels[ring_read_pointer[RING_W-1:0]];
 
   // Copy the class entry into the descriptor, one gate a slot
   for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_header
@@ -588,7 +591,7 @@ module pra_ingress
 
   for (genvar entry = 0; entry < RING_DEPTH; entry++) begin : g_ring_check
     ring_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-      rst_n === 1'b1 && !(header_valid && ring_write_pointer[3:0] == 4'(entry)) |-> !g_ring[entry].u_gate.gate_enable);
+      rst_n === 1'b1 && !(header_valid && ring_write_pointer[RING_W-1:0] == RING_W'(entry)) |-> !g_ring[entry].u_gate.gate_enable);
   end
 
   for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_check

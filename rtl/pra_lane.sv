@@ -15,14 +15,14 @@ module pra_lane
   input  logic [RATIO_W-1:0] ratio,
   input  logic [QTY_W-1:0]   min_lot,
   input  logic               fill_all,
-  input  logic [31:0]        payload_in,
+  input  logic [SLOT_W-1:0]  slot_in,
   output logic               out_valid,
   output logic [QTY_W-1:0]   fill,
-  output logic [31:0]        payload_out
+  output logic [SLOT_W-1:0]  slot_out,
+  output logic               open
 );
 
   localparam int STAGES = 9;
-  localparam int PAYLOAD_W = 32;
   localparam int PRODUCT_W = 27;
   localparam int GUARD = 4;
 
@@ -66,19 +66,21 @@ module pra_lane
     fill_all_local <= fill_all;
   end
 
-  // Carry the record fields beside the arithmetic
+  // Carry the top flag and the slot beside the arithmetic
+  // The quantity is not carried: the open flag at the end is formed from the
+  // remaining quantity, which the arithmetic carries to stage 5.
   logic [STAGES-1:1]  top_delay;
-  logic [PAYLOAD_W-1:0] payload_delay [1:STAGES];
+  logic [SLOT_W-1:0]  slot_delay [1:STAGES];
 
   always_ff @(posedge lane_clk) begin
     top_delay <= {top_delay[STAGES-2:1], top};
-    payload_delay[1] <= payload_in;
+    slot_delay[1] <= slot_in;
     for (int k = 2; k <= STAGES; k++) begin
-      payload_delay[k] <= payload_delay[k-1];
+      slot_delay[k] <= slot_delay[k-1];
     end
   end
 
-  assign payload_out = payload_delay[STAGES];
+  assign slot_out = slot_delay[STAGES];
 
   // Capture the bank output
   logic [QTY_W-1:0] quantity1;
@@ -98,8 +100,12 @@ module pra_lane
     remaining4 <= remaining3;
   end
 
-  // Form the exact product and the quotient estimate
-  logic [PRODUCT_W-1:0] product4;
+  // Form the quotient estimate, and the exact product two stages later
+  // The product is needed only at stage 6, beside the estimate multiplied
+  // back, so it starts from the remaining quantity at stage 4 rather than
+  // being carried two stages. The level-wide operands hold for every row in
+  // the lane (see the check below).
+  logic [PRODUCT_W-1:0] product6;
   logic [QTY_W-1:0]     estimate4;
 
   pra_mul_low #(
@@ -110,8 +116,8 @@ module pra_lane
   ) u_product (
     .clk     (lane_clk),
     .a       (aggressor_local),
-    .b       (remaining2),
-    .product (product4)
+    .b       (remaining4),
+    .product (product6)
   );
 
   pra_mul_fixed #(
@@ -128,8 +134,6 @@ module pra_lane
 
   // Multiply the estimate back by T', low bits only
   logic [PRODUCT_W-1:0] back6;
-  logic [PRODUCT_W-1:0] product5;
-  logic [PRODUCT_W-1:0] product6;
   logic [QTY_W-1:0]     quotient5;
   logic [QTY_W-1:0]     quotient6;
 
@@ -146,11 +150,34 @@ module pra_lane
   );
 
   // Pass the whole quantity through as the quotient when the level fills completely
+  logic [QTY_W-1:0]     remaining5;
+
   always_ff @(posedge lane_clk) begin
-    product5 <= product4;
-    product6 <= product5;
     quotient5 <= fill_all_local ? remaining4 : estimate4;
     quotient6 <= quotient5;
+    remaining5 <= remaining4;
+  end
+
+  // Compare the quotient with the remaining quantity for the open flag
+  // The share is the quotient plus one, as it stands or less one, so three
+  // flags of the gap D = remaining - quotient decide share < remaining at
+  // stage 8: D >= 2, D >= 1 and D >= 0. A share zeroed below the lot leaves
+  // the order open when anything remains.
+  logic signed [QTY_W:0] gap5;
+  logic [2:0]           gap_flags6;
+  logic [2:0]           gap_flags7;
+  logic                 remains6;
+  logic                 remains7;
+  logic                 remains8;
+
+  assign gap5 = $signed({1'b0, remaining5}) - $signed({1'b0, quotient5});
+
+  always_ff @(posedge lane_clk) begin
+    gap_flags6 <= {gap5 >= 2, gap5 >= 1, gap5 >= 0};
+    gap_flags7 <= gap_flags6;
+    remains6 <= remaining5 != '0;
+    remains7 <= remains6;
+    remains8 <= remains7;
   end
 
   // Test the remainder against 0 and T'
@@ -169,11 +196,17 @@ module pra_lane
     quotient7 <= quotient6;
   end
 
-  // Correct the estimate
+  // Correct the estimate, and pick the gap flag for the correction
   logic [QTY_W-1:0] share8;
+  logic             share_below8;
 
   always_ff @(posedge lane_clk) begin
     share8 <= quotient7 + QTY_W'(increment7) - QTY_W'(decrement7);
+    case ({increment7, decrement7})
+      2'b10:   share_below8 <= gap_flags7[2];
+      2'b01:   share_below8 <= gap_flags7[0];
+      default: share_below8 <= gap_flags7[1];
+    endcase
   end
 
   // Zero small shares and add the grant
@@ -185,8 +218,11 @@ module pra_lane
   assign kept_share = below_lot ? '0 : share8;
   assign added_grant = top_delay[8] ? grant_local : '0;
 
+  // The order stays open when its fill is below its quantity. The grant is
+  // part of both, so that is a kept share below the remaining quantity.
   always_ff @(posedge lane_clk) begin
     fill <= kept_share + added_grant;
+    open <= below_lot ? remains8 : share_below8;
   end
 
   // Arm the checks at the first reset
@@ -205,10 +241,20 @@ module pra_lane
   latency_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || out_valid === $past(in_valid, LANE_DEPTH));
 
-  latency_payload : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || payload_out === $past(payload_in, LANE_DEPTH));
+  latency_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || slot_out === $past(slot_in, LANE_DEPTH));
 
   latency_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || fill <= $past(quantity, LANE_DEPTH));
+
+  // Check the open flag against the quantity that entered the lane
+  latency_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || open === (fill < $past(quantity, LANE_DEPTH)));
+
+  // Check that the product's operand is the one the row met at stage 2
+  // The product takes aggressor_local two stages after the estimate took its
+  // level-wide operands, so the copy must not change under a row in between.
+  product_operand : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n, LANE_DEPTH) !== 1'b1 || !valid[4] || aggressor_local === $past(aggressor_local, 2));
 
 endmodule

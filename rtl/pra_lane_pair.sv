@@ -21,12 +21,14 @@ module pra_lane_pair
   // fills out of the lanes
   input  logic [LANES-1:0]          lane_out_valid,
   input  logic [LANES*QTY_W-1:0]    lane_fill,
-  input  logic [LANES*32-1:0]       lane_payload,
+  input  logic [LANES*SLOT_W-1:0]   lane_slot,
+  input  logic [LANES-1:0]          lane_open,
 
   // rows of fills
   output logic [LANES-1:0]          fill_valid,
   output logic [RECORDS*QTY_W-1:0]  fill_row,
-  output logic [RECORDS*32-1:0]     payload_row
+  output logic [RECORDS*SLOT_W-1:0] slot_row,
+  output logic [RECORDS-1:0]        open_row
 );
 
   localparam int PER_LANE = RECORDS / LANES;
@@ -92,7 +94,8 @@ module pra_lane_pair
   // Hold the even fills until the odd ones arrive
   logic even_clk;
   logic [LANES*QTY_W-1:0] even_fill;
-  logic [LANES*32-1:0] even_payload;
+  logic [LANES*SLOT_W-1:0] even_slot;
+  logic [LANES-1:0] even_open;
 
   pra_clock_gate u_even_gate (
     .clk         (clk),
@@ -104,7 +107,8 @@ module pra_lane_pair
 
   always_ff @(posedge even_clk) begin
     even_fill <= lane_fill;
-    even_payload <= lane_payload;
+    even_slot <= lane_slot;
+    even_open <= lane_open;
   end
 
   // Write the whole row in the second cycle
@@ -113,8 +117,10 @@ module pra_lane_pair
       fill_valid[lane] = lane_out_valid[lane] && out_second;
       fill_row[2*lane*QTY_W +: QTY_W] = even_fill[lane*QTY_W +: QTY_W];
       fill_row[(2*lane + 1)*QTY_W +: QTY_W] = lane_fill[lane*QTY_W +: QTY_W];
-      payload_row[2*lane*32 +: 32] = even_payload[lane*32 +: 32];
-      payload_row[(2*lane + 1)*32 +: 32] = lane_payload[lane*32 +: 32];
+      slot_row[2*lane*SLOT_W +: SLOT_W] = even_slot[lane*SLOT_W +: SLOT_W];
+      slot_row[(2*lane + 1)*SLOT_W +: SLOT_W] = lane_slot[lane*SLOT_W +: SLOT_W];
+      open_row[2*lane] = even_open[lane];
+      open_row[2*lane + 1] = lane_open[lane];
     end
   end
 
@@ -135,8 +141,16 @@ module pra_lane_pair
   row_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || fill_valid[0] === $past(row_valid, LANE_DEPTH + 1));
 
-  row_payload : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-    $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || !fill_valid[0] || payload_row === $past(row_data, LANE_DEPTH + 1));
+  logic [RECORDS*SLOT_W-1:0] row_slots;
+
+  always_comb begin
+    for (int k = 0; k < RECORDS; k++) begin
+      row_slots[k*SLOT_W +: SLOT_W] = row_data[k*32 + QTY_W +: SLOT_W];
+    end
+  end
+
+  row_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || !fill_valid[0] || slot_row === $past(row_slots, LANE_DEPTH + 1));
 
   // Check the lanes run in step
   // Each lane has its own reset copy, and from a random start state a copy can

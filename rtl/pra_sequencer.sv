@@ -63,7 +63,8 @@ module pra_sequencer
   output logic                       lane_fill_all,
   input  logic [LANES-1:0]           lane_out_valid,
   input  logic [RECORDS*QTY_W-1:0]   lane_fill,
-  input  logic [RECORDS*32-1:0]      lane_payload,
+  input  logic [RECORDS*SLOT_W-1:0]  lane_slot,
+  input  logic [RECORDS-1:0]         lane_open,
 
   // residue unit
   output logic                       residue_start,
@@ -526,7 +527,7 @@ module pra_sequencer
       write_valid = lane_out_valid[0];
       write_fill = lane_fill;
       for (int k = 0; k < RECORDS; k++) begin
-        write_slot[k*SLOT_W +: SLOT_W] = lane_payload[k*32 + QTY_W +: SLOT_W];
+        write_slot[k*SLOT_W +: SLOT_W] = lane_slot[k*SLOT_W +: SLOT_W];
       end
     end else begin
       write_valid = residue_out_valid;
@@ -569,7 +570,7 @@ module pra_sequencer
     write_open = '0;
     for (int k = 0; k < RECORDS; k++) begin
       write_sum = write_sum + SUM_W'(write_fill[k*QTY_W +: QTY_W]);
-      write_open = write_open + 4'(lane_fill[k*QTY_W +: QTY_W] < lane_payload[k*32 +: QTY_W]);
+      write_open = write_open + 4'(lane_open[k]);
     end
   end
 
