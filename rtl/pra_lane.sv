@@ -67,8 +67,6 @@ module pra_lane
   end
 
   // Carry the top flag and the slot beside the arithmetic
-  // The quantity is not carried: the open flag at the end is formed from the
-  // remaining quantity, which the arithmetic carries to stage 5.
   logic [STAGES-1:1]  top_delay;
   logic [SLOT_W-1:0]  slot_delay [1:STAGES];
 
@@ -98,6 +96,13 @@ module pra_lane
     remaining2 <= top_delay[1] ? quantity1 - grant_local : quantity1;
     remaining3 <= remaining2;
     remaining4 <= remaining3;
+  end
+
+  // Carry whether anything remains after the grant, for the open flag
+  logic [STAGES-1:3] remains;
+
+  always_ff @(posedge lane_clk) begin
+    remains <= {remains[STAGES-2:3], remaining2 != '0};
   end
 
   // Form the quotient estimate, and the exact product two stages later
@@ -150,34 +155,9 @@ module pra_lane
   );
 
   // Pass the whole quantity through as the quotient when the level fills completely
-  logic [QTY_W-1:0]     remaining5;
-
   always_ff @(posedge lane_clk) begin
     quotient5 <= fill_all_local ? remaining4 : estimate4;
     quotient6 <= quotient5;
-    remaining5 <= remaining4;
-  end
-
-  // Compare the quotient with the remaining quantity for the open flag
-  // The share is the quotient plus one, as it stands or less one, so three
-  // flags of the gap D = remaining - quotient decide share < remaining at
-  // stage 8: D >= 2, D >= 1 and D >= 0. A share zeroed below the lot leaves
-  // the order open when anything remains.
-  logic signed [QTY_W:0] gap5;
-  logic [2:0]           gap_flags6;
-  logic [2:0]           gap_flags7;
-  logic                 remains6;
-  logic                 remains7;
-  logic                 remains8;
-
-  assign gap5 = $signed({1'b0, remaining5}) - $signed({1'b0, quotient5});
-
-  always_ff @(posedge lane_clk) begin
-    gap_flags6 <= {gap5 >= 2, gap5 >= 1, gap5 >= 0};
-    gap_flags7 <= gap_flags6;
-    remains6 <= remaining5 != '0;
-    remains7 <= remains6;
-    remains8 <= remains7;
   end
 
   // Test the remainder against 0 and T'
@@ -196,17 +176,11 @@ module pra_lane
     quotient7 <= quotient6;
   end
 
-  // Correct the estimate, and pick the gap flag for the correction
+  // Correct the estimate
   logic [QTY_W-1:0] share8;
-  logic             share_below8;
 
   always_ff @(posedge lane_clk) begin
     share8 <= quotient7 + QTY_W'(increment7) - QTY_W'(decrement7);
-    case ({increment7, decrement7})
-      2'b10:   share_below8 <= gap_flags7[2];
-      2'b01:   share_below8 <= gap_flags7[0];
-      default: share_below8 <= gap_flags7[1];
-    endcase
   end
 
   // Zero small shares and add the grant
@@ -218,11 +192,13 @@ module pra_lane
   assign kept_share = below_lot ? '0 : share8;
   assign added_grant = top_delay[8] ? grant_local : '0;
 
-  // The order stays open when its fill is below its quantity. The grant is
-  // part of both, so that is a kept share below the remaining quantity.
+  // Flag an order whose fill stays below its quantity
+  // Below fill-all the level-wide operands keep A' < T', so every share is
+  // below its remaining quantity R and the order stays open exactly when R is
+  // not zero. At fill-all every order fills.
   always_ff @(posedge lane_clk) begin
     fill <= kept_share + added_grant;
-    open <= below_lot ? remains8 : share_below8;
+    open <= remains[STAGES-1] && !fill_all_local;
   end
 
   // Arm the checks at the first reset
@@ -250,6 +226,10 @@ module pra_lane
   // Check the open flag against the quantity that entered the lane
   latency_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || open === (fill < $past(quantity, LANE_DEPTH)));
+
+  // Check the operand range that the open flag relies on
+  open_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    $past(rst_n, LANE_DEPTH) !== 1'b1 || !valid[STAGES - 1] || fill_all_local || aggressor_local < total_local);
 
   // Check that the product's operand is the one the row met at stage 2
   // The product takes aggressor_local two stages after the estimate took its
