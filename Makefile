@@ -21,9 +21,11 @@ ifeq ($(LEVEL),batfish_pra_l4)
 DESIGN_FILE := design_l4.json
 GRADES := 1289
 export PRA_GRADE := 1289
+COLUMN_TRIAL := tests/floorplan/column_low.tcl
 else
 DESIGN_FILE := design.json
 GRADES := 1289 1406
+COLUMN_TRIAL := tests/floorplan/column_dense.tcl
 endif
 SETTINGS := flow/settings.tcl flow/$(LEVEL).tcl
 
@@ -161,8 +163,8 @@ check: $(BUILD)/3_place.odb
 column-check-bad: $(BUILD)/1_synth.v
 	@mkdir -p $(BUILD)/column_bad
 	@ln -sf ../1_synth.v $(BUILD)/column_bad/1_synth.v
-	@echo "column-check-bad: floorplan with tests/floorplan/column_low.tcl, log $(BUILD)/column_bad/2_floorplan.log"
-	@FLOW_BUILD=$(BUILD)/column_bad FLOW_TRIAL=tests/floorplan/column_low.tcl \
+	@echo "column-check-bad: floorplan with $(COLUMN_TRIAL), log $(BUILD)/column_bad/2_floorplan.log"
+	@FLOW_BUILD=$(BUILD)/column_bad FLOW_TRIAL=$(COLUMN_TRIAL) \
 	  $(call layout,flow/floorplan.tcl,$(BUILD)/column_bad/2_floorplan.log); code=$$?; \
 	grep -E "^floorplan: (core|ingress|centre)|core too low" $(BUILD)/column_bad/2_floorplan.log; \
 	if [ $$code -ne 0 ] && grep -q "floorplan: core too low for the centre column" $(BUILD)/column_bad/2_floorplan.log; then \
@@ -216,7 +218,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CONFIG_1406 := signoff/batfish_pra_1406.toml
 SIGNOFF_FLAGS ?=
 CI_LOG_DIR := build/ci
-.PHONY: ci ci-level ci-shared model-check function early route-check signoff signoff-level release14-check
+.PHONY: ci ci-level ci-shared model-check function early route-check signoff signoff-level
 ci:
 	@mkdir -p $(CI_LOG_DIR)
 	@echo "ci: both levels side by side, logs $(CI_LOG_DIR)/batfish_pra.log and $(CI_LOG_DIR)/batfish_pra_l4.log"
@@ -224,7 +226,7 @@ ci:
 	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 ci-level > $(CI_LOG_DIR)/batfish_pra_l4.log 2>&1 & derivative=$$!; \
 	wait $$base; base_code=$$?; wait $$derivative; derivative_code=$$?; \
 	for level in batfish_pra batfish_pra_l4; do \
-	  grep -E "^(ci|synth|floorplan|place|cts|route|eco|finish|report|check_|equiv|scan|clock|loop|pin|column|release14|SIGNOFF|PASS|FAIL|make)" \
+	  grep -E "^(ci|synth|floorplan|place|cts|route|eco|finish|report|check_|equiv|scan|clock|loop|pin|column|SIGNOFF|PASS|FAIL|make)" \
 	    $(CI_LOG_DIR)/$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	echo "ci: batfish_pra exit $$base_code, batfish_pra_l4 exit $$derivative_code"; \
@@ -234,24 +236,11 @@ ci:
 
 # Checks of one level
 ci-level: function gds early check route-check clock-check loop-report equiv scan-sim sim-xcheck pin-check pin-check-bad \
-  $(if $(filter batfish_pra,$(LEVEL)),release14-check,column-check-bad)
+  column-check-bad
 	@echo "ci: $(LEVEL) PASS"
 
 # Checks that serve both levels
 ci-shared: model-check sim-unit clock-check-bad loop-report-bad compare compare-bad level-steps
-
-# Release 1.4 as released: its synthesized netlist and routed DEF, byte for byte
-RELEASE14_NETLIST_MD5 := 3ef6e03e7b01de02645b8e9bba8b6a3e
-RELEASE14_DEF_MD5 := e4f0377f9e44750f36a03fad341e0b40
-release14-check: build/batfish_pra/6_final.gds
-	@netlist=$$(md5sum < build/batfish_pra/1_synth.v | cut -d' ' -f1); def=$$(md5sum < build/batfish_pra/6_final.def | cut -d' ' -f1); \
-	echo "release14-check: netlist $$netlist, DEF $$def"; \
-	if [ "$$netlist" = "$(RELEASE14_NETLIST_MD5)" ] && [ "$$def" = "$(RELEASE14_DEF_MD5)" ]; then \
-	  echo "release14-check: PASS, release 1.4 rebuilt byte for byte"; \
-	else \
-	  echo "release14-check: FAIL, release 1.4 is $(RELEASE14_NETLIST_MD5) and $(RELEASE14_DEF_MD5)"; \
-	  exit 1; \
-	fi
 
 # Reset check from 30 random start states
 .PHONY: xcheck-starts
@@ -309,7 +298,7 @@ signoff:
 
 # Builds and own checks of one level
 signoff-level: gds check route-check route-usage clock-check loop-report equiv scan-sim sim-xcheck xcheck-starts handoff \
-  pin-check pin-check-bad view-check-bad gate-timing $(if $(filter batfish_pra,$(LEVEL)),release14-check,column-check-bad)
+  pin-check pin-check-bad view-check-bad gate-timing column-check-bad
 	@echo "signoff: $(LEVEL) builds and checks PASS"
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power

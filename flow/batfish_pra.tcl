@@ -1,6 +1,9 @@
-# batfish_pra release 1.4 settings
+# batfish_pra settings
 
 # Floorplan
-# The outline and pins are release 1.1's, which the chip places the block by.
-set die_size {222.048 138.78}
-set pin_table flow/release_pins.txt
+# The outline is sized from this level's own synthesis, so no die size is set.
+set pin_order flow/pin_order.txt
+
+# Spares
+# The base's 60 clusters on release 1.4's 30,816 um2 die, scaled to this die's 28,811 um2
+set spare_clusters 56

@@ -159,12 +159,38 @@ if {$root_driver ne "NULL"} {
 # needs hold buffers on every bit at FF, and those take the setup margin at SS.
 set early_gates 0
 set gates [lmap inst [$block getInsts] { if {[string match $early_gate_pattern [$inst getName]]} { set inst } else continue }]
+
+# Time the input of each gate's leaf buffer, which the gate moves to
+# Leaf buffers differ in delay, so one level up is earlier for some gates than for others. A gate
+# whose leaf input comes more than early_gate_window before the median stays on its leaf. Moved
+# alike, four of the four-lane block's 16 gates came 15 ps ahead of the rest, and their registers
+# 43.2 ps ahead of the port registers' mean (run 21b).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_arrivals {}
+foreach gate $gates {
+  set leaf [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} {
+    error "clock: [$gate getName] has no clock driver"
+  }
+  set arrival [get_property [get_pins "[[$leaf getInst] getName]/A"] arrival_max_rise]
+  dict set leaf_arrivals [$gate getName] $arrival
+}
+set sorted [lsort -real [dict values $leaf_arrivals]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
   set leaf_net [$clock_pin getNet]
   set leaf [[$leaf_net getFirstOutput] getInst]
   if {![string match clkbuf* [$leaf getName]]} {
     error "clock: [$gate getName] hangs on [$leaf getName], not on a tree buffer"
+  }
+  set arrival [dict get $leaf_arrivals [$gate getName]]
+  if {$arrival < $median - $early_gate_window} {
+    puts [format "clock: %s stays on %s, whose input at %.1f ps is %.1f ps before the median" \
+      [$gate getName] [$leaf getName] $arrival [expr {$median - $arrival}]]
+    continue
   }
   $clock_pin disconnect
   $clock_pin connect [[$leaf findITerm A] getNet]

@@ -49,13 +49,6 @@ foreach rows [list [expr {floor($core_height / $row_height)}] [expr {ceil($core_
   }
 }
 
-# Keep the released outline, which the chip places the block by
-# The outline was sized at the starting utilization for release 1.0's netlist,
-# and its pins and budgets stand in the chip, so a smaller netlist keeps it.
-if {[info exists die_size]} {
-  set core_width [expr {[lindex $die_size 0] - 2 * $die_margin}]
-  set core_height [expr {[lindex $die_size 1] - 2 * $die_margin}]
-}
 puts [format "floorplan: core %.2f x %.2f um at %.1f%%" $core_width $core_height \
   [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -205,195 +198,172 @@ foreach pair {0 1 2 3} pair_centre $pair_centres {
 }
 
 # Check the column height: ingress spreads between the inner bank pairs, egress between the fill banks
+# The unit areas count only cells whose names carry the unit, so the need is a floor. Synthesis
+# leaves about 70% of the cells unnamed.
 set ingress_width [expr {[lindex [[lindex $level_banks 4] getLocation] 0] - [[[lindex $level_banks 3] getBBox] xMax]}]
 set ingress_width [expr {$ingress_width / double($dbu)}]
 set egress_width [expr {$fb1_x - $fb0_x - $fb_width}]
 set needed_height [expr {$ab_height + $ingress_area / ($ingress_width * $core_utilization) + $egress_area / ($egress_width * $core_utilization)}]
-puts [format "floorplan: centre column needs %.1f um of the %.1f um core height" $needed_height $core_height]
+puts [format "floorplan: centre column needs %.1f um of the %.1f um core height, named cells only" $needed_height $core_height]
 if {$core_height < $needed_height} {
   error "floorplan: core too low for the centre column"
 }
 
-if {[info exists pin_table]} {
-  # Place every signal pin where the released layout has it
-  # The pins were first placed by edge regions around the floorplan's columns, and the chain ports
-  # one per column of the die. The chip is built around them, so they are read back from the
-  # release's table and kept exactly, whatever the netlist.
-  set pin_count 0
-  set file [open $pin_table]
-  while {[gets $file line] >= 0} {
-    if {[string match "#*" $line]} continue
-    lassign $line name layer_name status x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "floorplan: pin $name of $pin_table is not a port"
+# Place the pins by query from the floorplan's regions, in the edge, order and layer of the level's list
+# Ingress stays between the edges of the centre column, egress between the fill banks and the
+# market-data bus beside the band, so each port faces the logic that it serves. clk stands at the
+# north centre and the chain ports one per column of the die, as on the released block.
+set edge_pins [dict create north {} south {} west {} east {}]
+set file [open $pin_order]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line edge place name layer_name
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: pin $name of $pin_order is not a port"
+  }
+  dict lappend edge_pins $edge [list $name $layer_name]
+}
+close $file
+
+# Take each region from the placed macros
+proc box_um {inst} {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }
+}
+set band [list [lindex [box_um [lindex $level_banks 0]] 1] [expr {$die_margin + $core_height}]]
+set pin_regions [dict create \
+  north [list [lindex [box_um [lindex $alloc_banks 0]] 0] [lindex [box_um [lindex $alloc_banks 1]] 2]] \
+  south [list [lindex [box_um [lindex $fill_banks 0]] 2] [lindex [box_um [lindex $fill_banks 1]] 0]] \
+  west $band east $band]
+set column_width [expr {$core_width / $scan_chains}]
+
+# Spread an edge's pins over its region, clk and the chain ports held to their places
+# A chain port among the region's pins takes its place in the spread, kept inside its column,
+# and the pins between two held places are spread again between them.
+proc spread_edge {edge pins low high} {
+  set count [llength $pins]
+  set first -1
+  set last -1
+  set places {}
+  set columns {}
+  for {set i 0} {$i < $count} {incr i} {
+    set name [lindex $pins $i 0]
+    set place ""
+    set column ""
+    if {$name eq "clk"} {
+      set place [expr {$::die_width / 2}]
+    } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> index]} {
+      set column [list [expr {$::die_margin + $index * $::column_width}] [expr {$::die_margin + ($index + 1) * $::column_width}]]
+    } else {
+      if {$first < 0} { set first $i }
+      set last $i
     }
+    lappend places $place
+    lappend columns $column
+  }
+  if {$first < 0} {
+    error "floorplan: no region pin on the $edge edge"
+  }
+
+  # Put chain ports outside the region's run at their column centres
+  for {set i 0} {$i < $count} {incr i} {
+    set column [lindex $columns $i]
+    if {$column ne "" && ($i < $first || $i > $last)} {
+      lset places $i [expr {([lindex $column 0] + [lindex $column 1]) / 2}]
+    }
+  }
+
+  # Spread the run between held places, then hold the chain ports inside their columns and spread again
+  foreach pass {spread hold} {
+    set held [list [list [expr {$first - 1}] $low]]
+    for {set i $first} {$i <= $last} {incr i} {
+      if {[lindex $places $i] ne ""} { lappend held [list $i [lindex $places $i]] }
+    }
+    lappend held [list [expr {$last + 1}] $high]
+    foreach from [lrange $held 0 end-1] to [lrange $held 1 end] {
+      lassign $from start start_place
+      lassign $to end end_place
+      set between [expr {$end - $start - 1}]
+      for {set k 0} {$k < $between} {incr k} {
+        lset places [expr {$start + 1 + $k}] [expr {$start_place + ($k + 0.5) * ($end_place - $start_place) / $between}]
+      }
+    }
+    if {$pass eq "hold"} break
+    set margin [expr {$::column_width / 8}]
+    for {set i $first} {$i <= $last} {incr i} {
+      set column [lindex $columns $i]
+      if {$column ne ""} {
+        lset places $i [expr {min(max([lindex $places $i], [lindex $column 0] + $margin), [lindex $column 1] - $margin)}]
+      } elseif {[lindex $pins $i 0] ne "clk"} {
+        lset places $i ""
+      }
+    }
+  }
+
+  # Snap each pin to a track of its layer, each start past the one before
+  set tracks {}
+  set previous -inf
+  set last_track [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $pins $i] name layer_name
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    $pin setPlacementStatus [string map {PLACED PLACED FIXED FIRM} $status]
+    set grid [$::block findTrackGrid $layer]
+    set lines [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
+    set offset [lindex $lines 0]
+    set pitch [expr {[lindex $lines 1] - $offset}]
+    set half [expr {[$layer getWidth] / 2}]
+    set target [expr {round([lindex $places $i] * $::dbu)}]
+    set track [expr {$offset + round(($target - $offset) / double($pitch)) * $pitch}]
+    set least [expr {$previous + $half + 1}]
+    if {[dict exists $last_track $layer_name]} {
+      set least [expr {max($least, [dict get $last_track $layer_name] + $pitch)}]
+    }
+    if {$track < $least} {
+      set track [expr {$offset + int(ceil(($least - $offset) / double($pitch))) * $pitch}]
+    }
+    dict set last_track $layer_name $track
+    set previous [expr {$track - $half}]
+    set centre [expr {$track / double($::dbu)}]
+
+    # Check the pin against its region, column or the die's centre
+    set column [lindex $columns $i]
+    if {$name eq "clk"} {
+      set bounds [list [expr {$::die_width / 2 - 0.064}] [expr {$::die_width / 2 + 0.064}]]
+    } elseif {$column ne ""} {
+      set bounds $column
+    } else {
+      set bounds [list $low $high]
+    }
+    if {$centre < [lindex $bounds 0] || $centre > [lindex $bounds 1]} {
+      error [format "floorplan: %s at %.3f um falls outside %.3f to %.3f um on the %s edge" $name $centre {*}$bounds $edge]
+    }
+    lappend tracks [list $name $layer_name $track]
+  }
+  return $tracks
+}
+
+# Place the pins of each edge and read back where they landed
+set pin_count 0
+foreach edge {north south west east} {
+  lassign [dict get $pin_regions $edge] low high
+  set tracks [spread_edge $edge [dict get $edge_pins $edge] $low $high]
+  foreach item $tracks {
+    lassign $item name layer_name track
+    set along [expr {$track / double($dbu)}]
+    set location [dict get [dict create north [list $along $die_height] south [list $along 0] \
+      west [list 0 $along] east [list $die_width $along]] $edge]
+    place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set landed [expr {$edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    if {$landed != $track} {
+      error "floorplan: $name landed at [expr {$landed / double($dbu)}] um, not on its track at $along um"
+    }
     incr pin_count
   }
-  close $file
-  puts "floorplan: $pin_count pins placed from $pin_table"
-} else {
-  # Place the pins by query from the floorplan's regions, in the edge, order and layer of the level's list
-  # Ingress stays between the edges of the centre column, egress between the fill banks and the
-  # market-data bus beside the band, so each port faces the logic that it serves. clk stands at the
-  # north centre and the chain ports one per column of the die, as on the released block.
-  set edge_pins [dict create north {} south {} west {} east {}]
-  set file [open $pin_order]
-  while {[gets $file line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lassign $line edge place name layer_name
-    if {[$block findBTerm $name] eq "NULL"} {
-      error "floorplan: pin $name of $pin_order is not a port"
-    }
-    dict lappend edge_pins $edge [list $name $layer_name]
-  }
-  close $file
-
-  # Take each region from the placed macros
-  proc box_um {inst} {
-    set box [$inst getBBox]
-    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }
-  }
-  set band [list [lindex [box_um [lindex $level_banks 0]] 1] [expr {$die_margin + $core_height}]]
-  set pin_regions [dict create \
-    north [list [lindex [box_um [lindex $alloc_banks 0]] 0] [lindex [box_um [lindex $alloc_banks 1]] 2]] \
-    south [list [lindex [box_um [lindex $fill_banks 0]] 2] [lindex [box_um [lindex $fill_banks 1]] 0]] \
-    west $band east $band]
-  set column_width [expr {$core_width / $scan_chains}]
-
-  # Spread an edge's pins over its region, clk and the chain ports held to their places
-  # A chain port among the region's pins takes its place in the spread, kept inside its column,
-  # and the pins between two held places are spread again between them.
-  proc spread_edge {edge pins low high} {
-    set count [llength $pins]
-    set first -1
-    set last -1
-    set places {}
-    set columns {}
-    for {set i 0} {$i < $count} {incr i} {
-      set name [lindex $pins $i 0]
-      set place ""
-      set column ""
-      if {$name eq "clk"} {
-        set place [expr {$::die_width / 2}]
-      } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> index]} {
-        set column [list [expr {$::die_margin + $index * $::column_width}] [expr {$::die_margin + ($index + 1) * $::column_width}]]
-      } else {
-        if {$first < 0} { set first $i }
-        set last $i
-      }
-      lappend places $place
-      lappend columns $column
-    }
-    if {$first < 0} {
-      error "floorplan: no region pin on the $edge edge"
-    }
-
-    # Put chain ports outside the region's run at their column centres
-    for {set i 0} {$i < $count} {incr i} {
-      set column [lindex $columns $i]
-      if {$column ne "" && ($i < $first || $i > $last)} {
-        lset places $i [expr {([lindex $column 0] + [lindex $column 1]) / 2}]
-      }
-    }
-
-    # Spread the run between held places, then hold the chain ports inside their columns and spread again
-    foreach pass {spread hold} {
-      set held [list [list [expr {$first - 1}] $low]]
-      for {set i $first} {$i <= $last} {incr i} {
-        if {[lindex $places $i] ne ""} { lappend held [list $i [lindex $places $i]] }
-      }
-      lappend held [list [expr {$last + 1}] $high]
-      foreach from [lrange $held 0 end-1] to [lrange $held 1 end] {
-        lassign $from start start_place
-        lassign $to end end_place
-        set between [expr {$end - $start - 1}]
-        for {set k 0} {$k < $between} {incr k} {
-          lset places [expr {$start + 1 + $k}] [expr {$start_place + ($k + 0.5) * ($end_place - $start_place) / $between}]
-        }
-      }
-      if {$pass eq "hold"} break
-      set margin [expr {$::column_width / 8}]
-      for {set i $first} {$i <= $last} {incr i} {
-        set column [lindex $columns $i]
-        if {$column ne ""} {
-          lset places $i [expr {min(max([lindex $places $i], [lindex $column 0] + $margin), [lindex $column 1] - $margin)}]
-        } elseif {[lindex $pins $i 0] ne "clk"} {
-          lset places $i ""
-        }
-      }
-    }
-
-    # Snap each pin to a track of its layer, each start past the one before
-    set tracks {}
-    set previous -inf
-    set last_track [dict create]
-    for {set i 0} {$i < $count} {incr i} {
-      lassign [lindex $pins $i] name layer_name
-      set layer [[ord::get_db_tech] findLayer $layer_name]
-      set grid [$::block findTrackGrid $layer]
-      set lines [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
-      set offset [lindex $lines 0]
-      set pitch [expr {[lindex $lines 1] - $offset}]
-      set half [expr {[$layer getWidth] / 2}]
-      set target [expr {round([lindex $places $i] * $::dbu)}]
-      set track [expr {$offset + round(($target - $offset) / double($pitch)) * $pitch}]
-      set least [expr {$previous + $half + 1}]
-      if {[dict exists $last_track $layer_name]} {
-        set least [expr {max($least, [dict get $last_track $layer_name] + $pitch)}]
-      }
-      if {$track < $least} {
-        set track [expr {$offset + int(ceil(($least - $offset) / double($pitch))) * $pitch}]
-      }
-      dict set last_track $layer_name $track
-      set previous [expr {$track - $half}]
-      set centre [expr {$track / double($::dbu)}]
-
-      # Check the pin against its region, column or the die's centre
-      set column [lindex $columns $i]
-      if {$name eq "clk"} {
-        set bounds [list [expr {$::die_width / 2 - 0.064}] [expr {$::die_width / 2 + 0.064}]]
-      } elseif {$column ne ""} {
-        set bounds $column
-      } else {
-        set bounds [list $low $high]
-      }
-      if {$centre < [lindex $bounds 0] || $centre > [lindex $bounds 1]} {
-        error [format "floorplan: %s at %.3f um falls outside %.3f to %.3f um on the %s edge" $name $centre {*}$bounds $edge]
-      }
-      lappend tracks [list $name $layer_name $track]
-    }
-    return $tracks
-  }
-
-  # Place the pins of each edge and read back where they landed
-  set pin_count 0
-  foreach edge {north south west east} {
-    lassign [dict get $pin_regions $edge] low high
-    set tracks [spread_edge $edge [dict get $edge_pins $edge] $low $high]
-    foreach item $tracks {
-      lassign $item name layer_name track
-      set along [expr {$track / double($dbu)}]
-      set location [dict get [dict create north [list $along $die_height] south [list $along 0] \
-        west [list 0 $along] east [list $die_width $along]] $edge]
-      place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
-      set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-      set landed [expr {$edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-      if {$landed != $track} {
-        error "floorplan: $name landed at [expr {$landed / double($dbu)}] um, not on its track at $along um"
-      }
-      incr pin_count
-    }
-    puts [format "floorplan: %s edge, %d pins from %.3f to %.3f um, region %.3f to %.3f um" $edge [llength $tracks] \
-      [expr {[lindex $tracks 0 2] / double($dbu)}] [expr {[lindex $tracks end 2] / double($dbu)}] $low $high]
-  }
-  puts "floorplan: $pin_count pins placed by region in the order of $pin_order"
+  puts [format "floorplan: %s edge, %d pins from %.3f to %.3f um, region %.3f to %.3f um" $edge [llength $tracks] \
+    [expr {[lindex $tracks 0 2] / double($dbu)}] [expr {[lindex $tracks end 2] / double($dbu)}] $low $high]
 }
+puts "floorplan: $pin_count pins placed by region in the order of $pin_order"
 
 set unplaced [lmap bterm [$block getBTerms] { if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} { $bterm getName } else continue }]
 if {[llength $unplaced]} {

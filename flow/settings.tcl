@@ -37,8 +37,13 @@ set spare_tie_high {INVx1 NOR2xp33 AOI21xp5 AOI22xp5 OAI22xp5 XOR2xp5 AO22x1}
 # Clock tree
 set clock_skew 25
 set clock_taps 3
-set gate_group_size 64
+# Clone each gate over at most 32 registers, so that a clone drives its registers with no buffer
+# below it. With groups of 64 the market-data stage-1 registers of the four-lane block came out
+# 42.1 ps before the port registers' mean at SS (run 19a), and the stage-2 registers of the
+# eight-lane block up to 34.9 ps after it (run 21a), where release 1.4's margin leaves 31.3 ps.
+set gate_group_size 32
 set early_gate_pattern u_md_pipe.u_gate1.u_cell*
+set early_gate_window 10
 set trunk_buffer BUFx16f_ASAP7_75t_R
 set gate_cell ICGx1_ASAP7_75t_SL
 set macro_clock_lead 2

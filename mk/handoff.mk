@@ -3,18 +3,11 @@
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_GRADES := $(GRADES)
 HANDOFF_CORNERS := ss tt ff
-PIN_REFERENCE := tests/cases/pins/release11.pins
-PIN_MOVED := out_data[17]
-PIN_SHIFT_UM := 0.768
 PIN_ORDER := $(shell sed -n 's/^set pin_order //p' flow/$(LEVEL).tcl)
 PIN_SWAPPED := in_data[43] in_data[51]
 
-# Release 1.4 keeps release 1.1's pins exactly, and a level with its own outline keeps their order
-ifeq ($(PIN_ORDER),)
-pin_check = python3 scripts/check_pins.py check $(HANDOFF_DIR)/batfish_pra.lef --reference $(PIN_REFERENCE)
-else
+# Each level's pins keep release 1.4's edges, order along each edge and layers
 pin_check = python3 scripts/check_pins.py placed $(BUILD)/6_final.def --order $(PIN_ORDER)
-endif
 
 .PHONY: handoff pin-check pin-check-bad view-check-bad
 
@@ -93,27 +86,6 @@ $(HANDOFF_DIR)/batfish_pra.lef: $(BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)/work
 	HANDOFF_STEP=abstract HANDOFF_CORNER=tt $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/abstract.log)
 
-ifeq ($(PIN_ORDER),)
-# Compare the hand-off LEF's pins with release 1.1's
-pin-check: $(HANDOFF_DIR)/batfish_pra.lef
-	python3 scripts/check_pins.py check $< --reference $(PIN_REFERENCE)
-
-# Move one pin of a copy of the LEF along its edge, which the check must reject
-pin-check-bad: $(HANDOFF_DIR)/batfish_pra.lef
-	@mkdir -p $(HANDOFF_DIR)/work
-	@awk -v pin='$(PIN_MOVED)' -v shift=$(PIN_SHIFT_UM) \
-	  '$$1 == "PIN" && $$2 == pin { inside = 1 } inside && $$1 == "RECT" { $$2 += shift; $$4 += shift } \
-	   $$1 == "END" && $$2 == pin { inside = 0 } { print }' $< > $(HANDOFF_DIR)/work/pin_moved.lef
-	@echo "pin-check-bad: $(PIN_MOVED) moved by $(PIN_SHIFT_UM) um in $(HANDOFF_DIR)/work/pin_moved.lef"
-	@output=$$(python3 scripts/check_pins.py check $(HANDOFF_DIR)/work/pin_moved.lef --reference $(PIN_REFERENCE)); code=$$?; \
-	echo "$$output"; \
-	if [ $$code -eq 1 ] && echo "$$output" | grep -qF "$(PIN_MOVED) moved by +$(PIN_SHIFT_UM),"; then \
-	  echo "pin-check-bad: rejected as it must be"; \
-	else \
-	  echo "pin-check-bad: FAIL, exit $$code on the moved pin"; \
-	  exit 1; \
-	fi
-else
 # Hold the floorplan's pins to the level's pin order and the regions of its macros
 pin-check: $(BUILD)/2_floorplan.odb
 	python3 scripts/check_pins.py placed $(BUILD)/2_1_floorplan.def --order $(PIN_ORDER)
@@ -134,7 +106,6 @@ pin-check-bad: $(BUILD)/2_floorplan.odb
 	  echo "pin-check-bad: FAIL, exit $$code on the swapped pins"; \
 	  exit 1; \
 	fi
-endif
 
 # Hold the SS view of each grade as written, before its derates, to the timer, which the check must reject
 view-check-bad: $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/work/batfish_pra_$(grade)_ss_raw.lib)

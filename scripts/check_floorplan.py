@@ -295,17 +295,8 @@ def main():
     cells, macros, core_area = area_of(floorplan, sizes, core_box(floorplan, settings))
     target = 100 * float(settings["core_utilization"])
     utilization = 100 * (cells + macros) / core_area
-    if "die_size" in settings:
-        # A kept outline was sized at the target for an earlier netlist, so it may only be emptier
-        report.item(utilization <= target + UTILIZATION_TOLERANCE,
-                    f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) of the kept outline, against at most {target:.0f}% + {UTILIZATION_TOLERANCE:.1f}")
-        kept = [float(size) for size in settings["die_size"].split()]
-        die = [(placed.die[2] - placed.die[0]) / placed.units, (placed.die[3] - placed.die[1]) / placed.units]
-        report.item(all(abs(got - want) < 0.0005 for got, want in zip(die, kept)),
-                    f"die {die[0]:.3f} x {die[1]:.3f} um against the kept outline {kept[0]:.3f} x {kept[1]:.3f} um")
-    else:
-        report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                    f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) against {target:.0f}% +- {UTILIZATION_TOLERANCE:.1f}")
+    report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                f"floorplan utilization {utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2) against {target:.0f}% +- {UTILIZATION_TOLERANCE:.1f}")
     width = (core[2] - core[0]) / placed.units
     height = (core[3] - core[1]) / placed.units
     print(f"check_floorplan: core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
