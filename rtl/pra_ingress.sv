@@ -41,7 +41,7 @@ module pra_ingress
 );
 
   localparam int FIFO_DEPTH = 3;
-  // One ring entry a level slot. While egress is stalled, ingress takes eight packets and stops.
+  // Eight entries, as many as level slots. Configuration packets take entries too.
   localparam int RING_DEPTH = 8;
   localparam int RING_W = $clog2(RING_DEPTH);
   localparam int RING_POINTER_W = RING_W + 1;
