@@ -335,6 +335,60 @@ the eight level slots fill. A receiver that works with one block works with
 the other, because neither the order of the egress stream nor the handshake
 changes.
 
+Egress backpressure and beat rate
+---------------------------------
+
+While you hold ``out_ready`` low, ingress keeps taking packets until its
+buffers are full. Every packet holds an entry of the packet ring from its
+header until egress starts its answer, and a level also holds one of the eight
+level slots until egress has read its fill rows. Release 1.6 halves the ring
+to 8 entries in both blocks, so ingress stops after 17 configuration packets
+instead of 25. Of these, six wait in egress (four answers in its queue, one on
+the port and one being formed), eight in the ring and three in the ingress
+beat buffer. Levels of 256 orders are held back by the level slots before the
+ring fills, so their count does not change.
+
+The figures are taken with ``out_ready`` low from reset and a sender that
+offers packets back to back. A packet counts when every one of its beats was
+accepted. ``in_ready`` then stays low until ``out_ready`` rises, and every
+accepted packet is answered in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - ``batfish_pra`` release 1.4
+     - ``batfish_pra`` release 1.6
+     - ``batfish_pra_l4`` release 1.5
+     - ``batfish_pra_l4`` release 1.6
+   * - Configuration packets accepted while egress is stalled
+     - 25
+     - 17
+     - 25
+     - 17
+   * - Level packets of 256 orders accepted while egress is stalled
+     - 8
+     - 8
+     - 8
+     - 8
+   * - Cycles of a fill packet of 256 orders (33 beats), ``out_ready`` high
+     - 35
+     - 35
+     - 35
+     - 35
+   * - Cycles from one answer to the next, configuration packets back to back
+     - 2
+     - 2
+     - 2
+     - 2
+
+With ``out_ready`` high, egress sends the record beats of a fill packet one a
+cycle, starting three cycles after the header. Answers to configuration
+packets and unknown kinds leave every second cycle. On a sustained stream of
+levels, fill packets leave at the rate of the levels themselves (see the
+table of the four-lane derivative), so egress is not the limit.
+
 Scan
 ----
 

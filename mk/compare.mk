@@ -8,18 +8,20 @@ COMPARE_CYCLES ?= 500000
 COMPARE_PROGRESS ?= 100000
 COMPARE_BAD_CYCLES ?= 50000
 
-# Mode of release 1.3 against rtl/, strict or stream
-# Strict compares every port in every cycle. Set stream when a change to rtl/
-# moves the latency of a level. Stream compares the egress packet stream in
-# order, leaves in_ready and the egress timing free, and still compares the
-# market-data bus and scan_out in every cycle.
-COMPARE_RELEASE13_MODE := strict
+# Mode of release 1.4 against rtl/, strict or stream
+# Strict compares every port in every cycle. Stream compares the egress packet
+# stream in order, leaves the egress timing free, bounds the cycles in which
+# in_ready differs, and still compares the market-data bus and scan_out in
+# every cycle. rtl/ has half release 1.4's packet ring, so it runs in stream mode.
+COMPARE_RELEASE13_MODE := stream
 
 # Old versions, each from a generated patch on a copy of rtl/, release 1.1 on release 1.2's copy
 COMPARE_PATCH := sh tests/compare/rtl_patch.sh
+COMPARE_COMMIT_release15 := eb4128b
 COMPARE_COMMIT_release13 := c7e1e8d
 COMPARE_COMMIT_release12 := 17d66ce
 COMPARE_COMMIT_release11 := 4eb9f7c
+COMPARE_RELEASE15 := $(COMPARE_DIR)/release15
 COMPARE_RELEASE13 := $(COMPARE_DIR)/release13
 COMPARE_RELEASE12 := $(COMPARE_DIR)/release12
 COMPARE_RELEASE11 := $(COMPARE_DIR)/release11
@@ -27,12 +29,16 @@ COMPARE_RELEASE11 := $(COMPARE_DIR)/release11
 # Options of each pair
 COMPARE_RELEASE11_OPTIONS := +window_data_undefined +idle_data_undefined +old=release_1.1 +new=release_1.2
 COMPARE_RELEASE12_OPTIONS := +allow_zero_aggressor +old=release_1.2 +new=release_1.3
-COMPARE_RELEASE13_OPTIONS := +old=release_1.3 +new=rtl
+# Entries of the ring of rtl/, which bound where in_ready may differ in stream mode
+COMPARE_RING_OPTIONS := +ring_limit=8
+COMPARE_RELEASE13_OPTIONS := +old=release_1.4 +new=rtl $(COMPARE_RING_OPTIONS)
 COMPARE_MODE_strict :=
 COMPARE_MODE_stream := +stream
 
 # Planted faults, each a replacement in the new side
-# The first three go into release 1.3's ingress, the others into rtl/.
+# The first three go into release 1.3's ingress, the others into rtl/. The
+# ring and product faults first show as in_ready differing while the versions
+# are still in step.
 COMPARE_PLANT_tag := pra_ingress.sv 'push_word[95:64] = header_tag;' \
   'push_word[95:64] = header_tag ^ (header_aggressor == 0);'
 COMPARE_PLANT_rejected := pra_ingress.sv 'push_word[3:2] = STATUS_REJECTED;' \
@@ -46,6 +52,9 @@ COMPARE_PLANT_md_late := batfish_pra.sv 'pra_md_pipe u_md_pipe (' \
   --plant batfish_pra.sv '.in_data   (md_in_data),' '.in_data   (md_data_late),'
 COMPARE_PLANT_drop := pra_egress.sv 'assign fifo_write = beat_go || bank_return;' \
   'assign fifo_write = (beat_go && !(state == EGRESS_ANSWER && packet_word[64])) || bank_return;'
+COMPARE_PLANT_product := pra_lane.sv '.b       (remaining4),' '.b       (remaining3),'
+COMPARE_PLANT_open := pra_lane.sv 'open <= remains[STAGES-1] && !fill_all_local;' 'open <= remains[STAGES-2] && !fill_all_local;'
+COMPARE_PLANT_ring := pra_ingress.sv "< RING_POINTER_W'(RING_DEPTH);" "< RING_POINTER_W'(RING_DEPTH - 1);"
 COMPARE_PLANT_latency := pra_egress.sv 'assign level_ready = levels_done != levels_released;' \
   'logic [3:0] levels_done_late; always_ff @(posedge clk) levels_done_late <= levels_done; assign level_ready = levels_done_late != levels_released;'
 
@@ -59,18 +68,24 @@ COMPARE_CAUGHT_md_late_strict := md_out_valid differs
 COMPARE_CAUGHT_md_late_stream := md_out_valid differs
 COMPARE_CAUGHT_drop_stream := out_data differs in egress beat [0-9]*. header beat
 COMPARE_CAUGHT_latency_strict := out_valid differs
+COMPARE_CAUGHT_product_stream := in_ready differs before release_1.4 took a header with 8 packets in its ring
+COMPARE_CAUGHT_open_stream := out_data differs in egress beat [0-9]*. header beat
+COMPARE_CAUGHT_ring_stream := in_ready differs before release_1.4 took a header with 8 packets in its ring
 
-# Four-lane derivative, its sources and defines from its design file
-# Release 1.4 changed no RTL, so release 1.3's tree is release 1.4's RTL and
-# is the old side. Only the new side reads the defines, since that tree has no
-# PRA_LANES. The lane-pair define turns on the bench's cases of the derivative.
+# The bound run plants nothing and sets the bound on differing in_ready cycles to 0
+COMPARE_PLANT_bound :=
+COMPARE_CAUGHT_bound_stream := in_ready differs in [0-9]* cycles. more than the bound of 0
+
+# Four-lane derivative, release 1.5 against rtl/, both built from the design file's defines
+# Each side gets its own prefixed copy of the defines, such as old_PRA_LANES.
+# The lane-pair define turns on the bench's cases of the derivative.
 COMPARE_L4_DESIGN := design_l4.json
 COMPARE_L4_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(COMPARE_L4_DESIGN)"))["files"] if f.startswith("rtl/")))')
-COMPARE_L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPARE_L4_DESIGN)")).get("defines", [])))') \
-  COMPARE_LANE_PAIR
+COMPARE_L4_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPARE_L4_DESIGN)")).get("defines", [])))')
+COMPARE_L4_BENCH_DEFINES := COMPARE_LANE_PAIR
 COMPARE_L4_SEEDS ?= 1 2 3 4 5 6 7 8
 COMPARE_L4_CYCLES ?= 2000000
-COMPARE_L4_OPTIONS := +stream +old=release_1.4 +new=rtl_l4
+COMPARE_L4_OPTIONS := +stream +old=release_1.5_l4 +new=rtl_l4 $(COMPARE_RING_OPTIONS)
 
 # Planted faults in the derivative's lane pair and row issue
 COMPARE_L4_PLANT_swap := pra_lane_pair.sv 'odd_record[lane*32 +: 32] <= row_data[(2*lane + 1)*32 +: 32];' \
@@ -95,12 +110,13 @@ COMPARE_L4_CAUGHT_cadence := rtl_l4 does not read a row in this cycle of a lefto
 compare: compare-release11 compare-release12 compare-release13 compare-release13-latency compare-l4
 
 # Write prefixed copies of two versions and their file list
-# Arguments: pair, old files, new files, plant on the new files
+# Arguments: pair, old files, new files, plant on the new files, defines of both
 define compare_sources
 	@rm -rf $(COMPARE_DIR)/$(1)
-	@python3 tests/compare/prefix_rtl.py --prefix old_ --out $(COMPARE_DIR)/$(1)/old --list $(COMPARE_DIR)/$(1)/old.f $(2)
+	@python3 tests/compare/prefix_rtl.py --prefix old_ --out $(COMPARE_DIR)/$(1)/old --list $(COMPARE_DIR)/$(1)/old.f \
+	  $(addprefix --define ,$(5)) $(2)
 	@python3 tests/compare/prefix_rtl.py --prefix new_ --out $(COMPARE_DIR)/$(1)/new --list $(COMPARE_DIR)/$(1)/new.f \
-	  $(if $(4),--plant $(4)) $(3)
+	  $(addprefix --define ,$(5)) $(if $(4),--plant $(4)) $(3)
 	@cat $(COMPARE_DIR)/$(1)/old.f $(COMPARE_DIR)/$(1)/new.f > $(COMPARE_DIR)/$(1)/files.f
 	@printf '%s\n' $(COMPARE_SHARED) >> $(COMPARE_DIR)/$(1)/files.f
 endef
@@ -128,6 +144,10 @@ endef
 # Old versions' trees
 # A tree is written again whenever rtl/ or its patch changes, and its rule
 # fails when the patch no longer gives the tree recorded in its header.
+$(COMPARE_RELEASE15)/applied: tests/compare/release15.patch tests/compare/rtl_patch.sh rtl $(wildcard rtl/*)
+	@$(COMPARE_PATCH) apply $< . $(@D)
+	@touch $@
+
 $(COMPARE_RELEASE13)/applied: tests/compare/release13.patch tests/compare/rtl_patch.sh rtl $(wildcard rtl/*)
 	@$(COMPARE_PATCH) apply $< . $(@D)
 	@touch $@
@@ -170,33 +190,33 @@ compare-release12: $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied
 	$(call compare_sources,release12_release13,$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_RELEASE13)/rtl/*.sv)
 	$(call compare_seeds,release12_release13,$(COMPARE_RELEASE12_OPTIONS))
 
-# Release 1.3 against rtl/ in the mode set above
+# Release 1.4 against rtl/ in the mode set above
 compare-release13: $(COMPARE_RELEASE13)/applied
 	@case "$(COMPARE_RELEASE13_MODE)" in \
-	  strict|stream) echo "compare: release13_rtl in $(COMPARE_RELEASE13_MODE) mode" ;; \
+	  strict|stream) echo "compare: release14_rtl in $(COMPARE_RELEASE13_MODE) mode" ;; \
 	  *) echo "compare: FAIL, COMPARE_RELEASE13_MODE is '$(COMPARE_RELEASE13_MODE)', not strict or stream"; exit 1 ;; \
 	esac
-	$(call compare_sources,release13_rtl,$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES))
-	$(call compare_seeds,release13_rtl,$(COMPARE_MODE_$(COMPARE_RELEASE13_MODE)) $(COMPARE_RELEASE13_OPTIONS))
+	$(call compare_sources,release14_rtl,$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES))
+	$(call compare_seeds,release14_rtl,$(COMPARE_MODE_$(COMPARE_RELEASE13_MODE)) $(COMPARE_RELEASE13_OPTIONS))
 
-# Release 1.4 against the four-lane derivative, in stream mode
+# Release 1.5 against rtl/, both at four lanes, in stream mode
 # Arguments of compare_l4_sources: pair, plant on the new files
 define compare_l4_sources
-	$(call compare_sources,$(1),$(COMPARE_RELEASE13)/rtl/*.sv,$(COMPARE_L4_FILES),$(2))
-	@{ printf '+define+%s\n' $(COMPARE_L4_DEFINES); cat $(COMPARE_DIR)/$(1)/files.f; } > $(COMPARE_DIR)/$(1)/files.f.new
+	$(call compare_sources,$(1),$(COMPARE_RELEASE15)/rtl/*.sv,$(COMPARE_L4_FILES),$(2),$(COMPARE_L4_DEFINES))
+	@{ printf '+define+%s\n' $(COMPARE_L4_BENCH_DEFINES); cat $(COMPARE_DIR)/$(1)/files.f; } > $(COMPARE_DIR)/$(1)/files.f.new
 	@mv $(COMPARE_DIR)/$(1)/files.f.new $(COMPARE_DIR)/$(1)/files.f
 endef
 
 compare-l4: COMPARE_SEEDS = $(COMPARE_L4_SEEDS)
 compare-l4: COMPARE_CYCLES = $(COMPARE_L4_CYCLES)
-compare-l4: $(COMPARE_RELEASE13)/applied
-	$(call compare_l4_sources,release14_l4)
-	$(call compare_seeds,release14_l4,$(COMPARE_L4_OPTIONS))
+compare-l4: $(COMPARE_RELEASE15)/applied
+	$(call compare_l4_sources,release15_l4)
+	$(call compare_seeds,release15_l4,$(COMPARE_L4_OPTIONS))
 
 # Stream mode on rtl/ with one more cycle before each fill header, which it must pass
 compare-release13-latency: $(COMPARE_RELEASE13)/applied
 	$(call compare_sources,release13_latency,$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES),$(COMPARE_PLANT_latency))
-	$(call compare_seeds,release13_latency,$(COMPARE_MODE_stream) +old=release_1.3 +new=rtl_late_header)
+	$(call compare_seeds,release13_latency,$(COMPARE_MODE_stream) +old=release_1.4 +new=rtl_late_header)
 
 # Show the comparison failing on each planted fault
 # The tag fault is also planted in release 1.2 against release 1.1, so the
@@ -217,11 +237,11 @@ define compare_bad_run
 	fi
 endef
 
-# One planted fault in rtl/ against release 1.3
-# Arguments: fault, mode
+# One planted fault in rtl/ against release 1.4
+# Arguments: fault, mode, more plusargs
 define compare_bad_release13
 	$(call compare_sources,bad_$(1)_$(2),$(COMPARE_RELEASE13)/rtl/*.sv,$(RTL_FILES),$(COMPARE_PLANT_$(1)))
-	$(call compare_bad_run,bad_$(1)_$(2),$(COMPARE_MODE_$(2)) $(COMPARE_RELEASE13_OPTIONS),$(COMPARE_CAUGHT_$(1)_$(2)))
+	$(call compare_bad_run,bad_$(1)_$(2),$(COMPARE_MODE_$(2)) $(COMPARE_RELEASE13_OPTIONS) $(3),$(COMPARE_CAUGHT_$(1)_$(2)))
 endef
 
 compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied compare-l4-bad
@@ -237,16 +257,21 @@ compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE
 	$(call compare_bad_release13,md_late,stream)
 	$(call compare_bad_release13,drop,stream)
 	$(call compare_bad_release13,latency,strict)
+	$(call compare_bad_release13,product,stream)
+	$(call compare_bad_release13,open,stream)
+	$(call compare_bad_release13,ring,stream)
+	$(call compare_bad_release13,bound,stream,+in_ready_bound=0)
 	@echo "compare-bad: every planted fault was caught"
 
 # Show the derivative's comparison failing on each fault planted in its lane pair or row issue
-compare-l4-bad: $(COMPARE_RELEASE13)/applied
+compare-l4-bad: $(COMPARE_RELEASE15)/applied
 	$(foreach plant,swap lost early top cadence,$(call compare_l4_sources,bad_l4_$(plant),$(COMPARE_L4_PLANT_$(plant)))$(newline)$(call \
 	  compare_bad_run,bad_l4_$(plant),$(COMPARE_L4_OPTIONS),$(COMPARE_L4_CAUGHT_$(plant)))$(newline))
 	@echo "compare-l4-bad: every fault planted in the derivative was caught"
 
 # Write the version patches again, from the git history and the working tree's rtl/
 compare-patch:
+	@$(COMPARE_PATCH) write tests/compare/release15.patch "release 1.5" $(COMPARE_COMMIT_release15)
 	@$(COMPARE_PATCH) write tests/compare/release13.patch "release 1.3" $(COMPARE_COMMIT_release13)
 	@$(COMPARE_PATCH) write tests/compare/release12.patch "release 1.2" $(COMPARE_COMMIT_release12)
 	@$(COMPARE_PATCH) write tests/compare/release11.patch "release 1.1" $(COMPARE_COMMIT_release11) $(COMPARE_COMMIT_release12)

@@ -110,6 +110,18 @@ module batfish_pra_compare_tb;
   int in_ready_differences;
   int drains;
 
+  // ring of the old version against the depth of the new one, in stream mode
+  // Apart from the ring the versions run alike cycle for cycle, so they fall
+  // out of step only when the old version takes a header while its ring holds
+  // as many packets as the new ring can. The new version then lags, and
+  // in_ready may differ until both are idle with the same beats taken. Those
+  // cycles make the bound.
+  int ring_limit;
+  int in_ready_bound;
+  bit out_of_step;
+  int out_of_step_cycles;
+  int ring_over_differences;
+
   // levels that exercise the row split of the four-lane derivative
   int top_even_levels;
   int top_odd_levels;
@@ -310,6 +322,11 @@ module batfish_pra_compare_tb;
       new_packets_in == new_packets_out;
   endfunction
 
+  // Tell whether both versions took the same beats and answered every packet
+  function automatic bit in_step();
+    return old_position == new_position && old_packets_in == old_packets_out && new_packets_in == new_packets_out;
+  endfunction
+
   function automatic void drain_timeout();
     differences++;
     $error("compare: cycle %0d, no drain in %0d cycles, %s answered %0d of %0d packets and %s %0d of %0d", cycle,
@@ -337,8 +354,23 @@ module batfish_pra_compare_tb;
       $error("compare: cycle %0d, a control output is not low in the reset window", cycle);
     end
     if (stream) begin
-      if (!in_window && old_in_ready !== new_in_ready)
+      if (in_window || in_step())
+        out_of_step = 1'b0;
+      if (!in_window && out_of_step)
+        out_of_step_cycles++;
+      if (!in_window && old_in_ready !== new_in_ready) begin
         in_ready_differences++;
+        ring_over_differences += int'(int'(old_dut.u_ingress.ring_used) > ring_limit);
+        if (ring_limit > 0 && !out_of_step)
+          report("in_ready", 512'(old_in_ready), 512'(new_in_ready),
+                 $sformatf(" before %s took a header with %0d packets in its ring", old_name, ring_limit));
+      end
+
+      // Mark the header that the new ring would have no room for
+      if (!in_window && ring_limit > 0 && old_dut.u_ingress.pop === 1'b1 &&
+          old_dut.u_ingress.in_records === 1'b0 &&
+          int'(old_dut.u_ingress.ring_used) + int'(old_dut.u_ingress.header_valid) >= ring_limit)
+        out_of_step = 1'b1;
     end else begin
       compare_control("in_ready", 16'(old_in_ready), 16'(new_in_ready));
       compare_control("out_valid", 16'(old_out_valid), 16'(new_out_valid));
@@ -712,6 +744,18 @@ module batfish_pra_compare_tb;
     scan_in = 16'($urandom);
   endtask
 
+  // Bound on the cycles in which in_ready differs, the cycles out of step unless set
+  function automatic int in_ready_limit();
+    return (in_ready_bound >= 0) ? in_ready_bound : out_of_step_cycles;
+  endfunction
+
+  function automatic string ring_note();
+    if (ring_limit == 0)
+      return "";
+    return $sformatf(" against a bound of %0d, %0d of them with more than %0d packets in %s's ring", in_ready_limit(),
+                     ring_over_differences, ring_limit, old_name);
+  endfunction
+
   function automatic void progress(string label);
     $display("%s%s%s%s", $sformatf("compare: %s cycle %0d, resets %0d, levels %0d (%0d rejected), ", label, cycle,
                                  resets, levels, rejected_levels),
@@ -732,8 +776,8 @@ module batfish_pra_compare_tb;
 `endif
     if (stream)
       $display("compare: %s cycle %0d, egress beats compared %0d, drains %0d, %s", label, cycle, stream_beats, drains,
-               $sformatf("beats past the other version at other resets %0d (most %0d), in_ready differences %0d",
-                         stream_tail_beats, stream_tail_most, in_ready_differences));
+               $sformatf("beats past the other version at other resets %0d (most %0d), in_ready differences %0d%s",
+                         stream_tail_beats, stream_tail_most, in_ready_differences, ring_note()));
   endfunction
 
   initial begin
@@ -752,6 +796,10 @@ module batfish_pra_compare_tb;
     idle_data_undefined = $test$plusargs("idle_data_undefined");
     stream = $test$plusargs("stream");
     drain_limit = 40000;
+    ring_limit = 0;
+    void'($value$plusargs("ring_limit=%d", ring_limit));
+    in_ready_bound = -1;
+    void'($value$plusargs("in_ready_bound=%d", in_ready_bound));
     void'($value$plusargs("drain_limit=%d", drain_limit));
 
     rst_n = 1'b0;
@@ -786,8 +834,12 @@ module batfish_pra_compare_tb;
     pair_issuing_before = 1'b0;
     alloc_stall = 1'b0;
     issue_read_before = 1'b0;
-    $display("compare: %s has the lane pair at %0d lanes, %s", new_name, new_dut.LANES,
-             "resets met in both cycles of a row and one allocation pass in three under egress stall");
+    $display("compare: %s has the lane pair at %0d lanes and %s %0d lanes, %s", new_name, new_dut.LANES, old_name,
+             old_dut.LANES, "resets met in both cycles of a row and one allocation pass in three under egress stall");
+    if (old_dut.LANES != new_dut.LANES) begin
+      $error("compare: %s has %0d lanes and %s %0d", old_name, old_dut.LANES, new_name, new_dut.LANES);
+      differences++;
+    end
 `endif
     $display("compare: %s against %s, %0d cycles, %s", old_name, new_name, cycles,
              $sformatf("zero-aggressor status %s, data in the reset window %s, out_data with out_valid low %s",
@@ -795,8 +847,9 @@ module batfish_pra_compare_tb;
                        window_data_undefined ? "not compared" : "compared",
                        idle_data_undefined ? "not compared" : "compared"));
     if (stream)
-      $display("compare: stream mode, egress beats compared in order, ingress offered to each version apart, %s",
-               "in_ready not compared, a drain before half of the resets and at the end");
+      $display("compare: stream mode, egress beats compared in order, ingress offered to each version apart, %s%s",
+               "a drain before half of the resets and at the end, ", (ring_limit == 0) ? "in_ready not compared" :
+               $sformatf("in_ready compared until %s takes a header with %0d packets in its ring", old_name, ring_limit));
 
     // Compare after each edge, then drive the next inputs
     for (cycle = 1; cycle <= cycles; cycle++) begin
@@ -832,6 +885,13 @@ module batfish_pra_compare_tb;
       end_stream_epoch(drained());
     end
     progress("end,");
+
+    // Hold the cycles in which in_ready differs to the bound
+    if (stream && ring_limit > 0 && in_ready_differences > in_ready_limit()) begin
+      $error("compare: cycle %0d, in_ready differs in %0d cycles, more than the bound of %0d", cycle,
+             in_ready_differences, in_ready_limit());
+      differences++;
+    end
 
     // Fail a run that never met the cases it is meant to compare
     if (levels == 0 || rejected_levels == 0 || zero_aggressor_headers == 0 || zero_aggressor_rejected == 0 ||
