@@ -10,6 +10,9 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+FUNCTION = re.compile(r"^([A-Z]+\d*?)(?:x\w*)?_ASAP7_75t_\w+$")
+SYMMETRIC = re.compile(r"^(N?AND|N?OR|XN?OR)\d$")
+OUTPUTS = ("Y", "GCLK", "QN", "Q", "CON", "SN")
 
 
 def merge_clones(text):
@@ -42,6 +45,21 @@ def merge_clones(text):
                 break
         return (net, inverted)
 
+    # Describe a net by the function that drives it, so that a driver copied by timing repair
+    # (the same cell function on the same inputs) counts as the same source
+    def signature(net, depth=0):
+        net, inverted = source(net)
+        if depth == 3 or net not in driver:
+            return (net, inverted)
+        cell, pins, _ = instances[driver[net]]
+        function = FUNCTION.match(cell)
+        if not function or cell.startswith(("DFF", "SDF", "ICG")):
+            return (net, inverted)
+        inputs = [(pin, signature(value, depth + 1)) for pin, value in sorted(pins.items()) if pin not in OUTPUTS]
+        if SYMMETRIC.match(function.group(1)):
+            inputs = sorted((signature for _, signature in inputs), key=repr)
+        return (function.group(1), tuple(inputs), inverted)
+
     spans = []
     renames = {}
     for name, (cell, pins, span) in instances.items():
@@ -53,7 +71,7 @@ def merge_clones(text):
             sys.exit(f"equiv_ports: clone {name} has no gate {gate}")
         gate_pins = instances[gate][1]
         for pin in ("CLK", "ENA", "SE"):
-            if source(pins[pin]) != source(gate_pins[pin]):
+            if signature(pins[pin]) != signature(gate_pins[pin]):
                 sys.exit(f"equiv_ports: clone {name} pin {pin} comes from {source(pins[pin])}, "
                          f"its gate's from {source(gate_pins[pin])}")
         renames[pins["GCLK"]] = gate_pins["GCLK"]
