@@ -46,6 +46,7 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/compare.mk
 include mk/port.mk
+include mk/unit_bad.mk
 
 # RTL sources from the design file, else every file in rtl/ after the package
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_FILE)"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
@@ -241,7 +242,7 @@ ci-level: function gds early check route-check clock-check loop-report equiv sca
 	@echo "ci: $(LEVEL) PASS"
 
 # Checks that serve both levels
-ci-shared: model-check sim-unit clock-check-bad loop-report-bad compare compare-bad port-check port-before port-check-bad \
+ci-shared: model-check sim-unit sim-unit-bad clock-check-bad loop-report-bad compare compare-bad port-check port-before port-check-bad \
   level-steps
 
 # Reset check from 30 random start states

@@ -30,10 +30,12 @@ module pra_lane_pair_tb;
   logic [LANES-1:0]        lane_top;
   logic [LANES-1:0]        lane_out_valid;
   logic [LANES*QTY_W-1:0]  lane_fill;
-  logic [LANES*32-1:0]     lane_payload;
+  logic [LANES*SLOT_W-1:0] lane_slot;
+  logic [LANES-1:0]        lane_open;
   logic [LANES-1:0]        fill_valid;
   logic [ROW_W-1:0]        fill_row;
-  logic [RECORDS*32-1:0]   payload_row;
+  logic [RECORDS*SLOT_W-1:0] slot_row;
+  logic [RECORDS-1:0]      open_row;
 
   pra_lane_pair #(
     .LANES (LANES)
@@ -49,10 +51,12 @@ module pra_lane_pair_tb;
     .lane_top       (lane_top),
     .lane_out_valid (lane_out_valid),
     .lane_fill      (lane_fill),
-    .lane_payload   (lane_payload),
+    .lane_slot      (lane_slot),
+    .lane_open      (lane_open),
     .fill_valid     (fill_valid),
     .fill_row       (fill_row),
-    .payload_row    (payload_row)
+    .slot_row       (slot_row),
+    .open_row       (open_row)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -70,17 +74,19 @@ module pra_lane_pair_tb;
       .ratio         (ratio),
       .min_lot       (min_lot),
       .fill_all      (fill_all),
-      .payload_in    (lane_record[lane*32 +: 32]),
+      .slot_in       (lane_record[lane*32 + QTY_W +: SLOT_W]),
       .out_valid     (lane_out_valid[lane]),
       .fill          (lane_fill[lane*QTY_W +: QTY_W]),
-      .payload_out   (lane_payload[lane*32 +: 32])
+      .slot_out      (lane_slot[lane*SLOT_W +: SLOT_W]),
+      .open          (lane_open[lane])
     );
   end
 
   // Reference of eight lanes, one record each, as at eight lanes
   logic [RECORDS-1:0]      reference_valid;
   logic [ROW_W-1:0]        reference_fill;
-  logic [RECORDS*32-1:0]   reference_payload;
+  logic [RECORDS*SLOT_W-1:0] reference_slot;
+  logic [RECORDS-1:0]      reference_open;
 
   for (genvar k = 0; k < RECORDS; k++) begin : g_reference
     pra_lane u_lane (
@@ -97,19 +103,21 @@ module pra_lane_pair_tb;
       .ratio         (ratio),
       .min_lot       (min_lot),
       .fill_all      (fill_all),
-      .payload_in    (row_data[k*32 +: 32]),
+      .slot_in       (row_data[k*32 + QTY_W +: SLOT_W]),
       .out_valid     (reference_valid[k]),
       .fill          (reference_fill[k*QTY_W +: QTY_W]),
-      .payload_out   (reference_payload[k*32 +: 32])
+      .slot_out      (reference_slot[k*SLOT_W +: SLOT_W]),
+      .open          (reference_open[k])
     );
   end
 
   always #388 clk = ~clk;
 
   typedef struct {
-    logic [RECORDS*32-1:0] data;
     logic [RECORDS-1:0]    top;
     logic [ROW_W-1:0]      fill;
+    logic [RECORDS*SLOT_W-1:0] slot;
+    logic [RECORDS-1:0]    open;
     longint                write_cycle;
     bit                    partial;
     bit                    after_reset;
@@ -134,6 +142,12 @@ module pra_lane_pair_tb;
   int lane_cycles_checked = 0;
   int hold_gate_cycles = 0;
   int even_gate_cycles = 0;
+  int open_even = 0;
+  int open_odd = 0;
+  int closed_even = 0;
+  int closed_odd = 0;
+  int pairs_even_open_only = 0;
+  int pairs_odd_open_only = 0;
 
   // checker state from the edge before
   bit                    second_expected = 1'b0;
@@ -141,7 +155,8 @@ module pra_lane_pair_tb;
   logic [RECORDS-1:0]    held_top;
   logic                  reference_valid_before = 1'b0;
   logic [ROW_W-1:0]      reference_fill_before;
-  logic [RECORDS*32-1:0] reference_payload_before;
+  logic [RECORDS*SLOT_W-1:0] reference_slot_before;
+  logic [RECORDS-1:0]    reference_open_before;
   longint                last_row_cycle = -100;
   logic                  rst_n_before = 1'b0;
   int                    resets_in_traffic = 0;
@@ -245,15 +260,26 @@ module pra_lane_pair_tb;
     if (reference_valid_before !== 1'b1) begin
       fail("the reference lanes gave no row in the cycle before the write");
     end
-    if (fill_row !== reference_fill_before || payload_row !== reference_payload_before) begin
-      fail($sformatf("row read at cycle %0d differs from the eight-lane reference\n  fills    %h\n  expected %h%s",
+    if (fill_row !== reference_fill_before || slot_row !== reference_slot_before ||
+        open_row !== reference_open_before) begin
+      fail($sformatf("row read at cycle %0d differs from the eight-lane reference\n  fills    %h\n  expected %h%s%s",
                      cycle - WRITE_DELAY, fill_row, reference_fill_before,
-                     $sformatf("\n  payloads %h\n  expected %h", payload_row, reference_payload_before)));
+                     $sformatf("\n  slots    %h\n  expected %h", slot_row, reference_slot_before),
+                     $sformatf("\n  open     %b\n  expected %b", open_row, reference_open_before)));
     end
-    if (fill_row !== row.fill || payload_row !== row.data) begin
-      fail($sformatf("row read at cycle %0d differs from the share model\n  fills    %h\n  expected %h%s",
+    if (fill_row !== row.fill || slot_row !== row.slot || open_row !== row.open) begin
+      fail($sformatf("row read at cycle %0d differs from the share model\n  fills    %h\n  expected %h%s%s",
                      cycle - WRITE_DELAY, fill_row, row.fill,
-                     $sformatf("\n  payloads %h\n  expected %h", payload_row, row.data)));
+                     $sformatf("\n  slots    %h\n  expected %h", slot_row, row.slot),
+                     $sformatf("\n  open     %b\n  expected %b", open_row, row.open)));
+    end
+    for (int j = 0; j < LANES; j++) begin
+      open_even += int'(row.open[2*j]);
+      closed_even += int'(!row.open[2*j]);
+      open_odd += int'(row.open[2*j + 1]);
+      closed_odd += int'(!row.open[2*j + 1]);
+      pairs_even_open_only += int'(row.open[2*j] && !row.open[2*j + 1]);
+      pairs_odd_open_only += int'(!row.open[2*j] && row.open[2*j + 1]);
     end
     partial_rows += int'(row.partial);
     for (int k = 0; k < RECORDS; k++) begin
@@ -287,10 +313,11 @@ module pra_lane_pair_tb;
       check_written_row();
       if (row_valid === 1'b1) begin
         row_t row;
-        row.data = row_data;
         row.top = row_top;
         for (int k = 0; k < RECORDS; k++) begin
           row.fill[k*QTY_W +: QTY_W] = share(row_data[k*32 +: QTY_W], row_top[k]);
+          row.slot[k*SLOT_W +: SLOT_W] = row_data[k*32 + QTY_W +: SLOT_W];
+          row.open[k] = row.fill[k*QTY_W +: QTY_W] < row_data[k*32 +: QTY_W];
         end
         row.write_cycle = cycle + WRITE_DELAY;
         row.partial = row_short;
@@ -312,7 +339,8 @@ module pra_lane_pair_tb;
     rst_n_before = rst_n;
     reference_valid_before = reference_valid[0];
     reference_fill_before = reference_fill;
-    reference_payload_before = reference_payload;
+    reference_slot_before = reference_slot;
+    reference_open_before = reference_open;
   end
 
   // Drive one cycle, a row or noise on the row inputs, with the reset schedule
@@ -374,7 +402,8 @@ module pra_lane_pair_tb;
       case (style)
         0: q = QTY_W'($urandom());
         1: q = 16'hffff - QTY_W'($urandom_range(511));
-        default: q = QTY_W'($urandom_range(300));
+        2: q = QTY_W'($urandom_range(300));
+        default: q = ($urandom_range(2) == 0) ? '0 : QTY_W'($urandom());
       endcase
       if (RECORDS * r + k == level_top && q < top_grant) begin
         q = top_grant;
@@ -399,7 +428,7 @@ module pra_lane_pair_tb;
     int rows;
     int style;
     rows = (count + RECORDS - 1) / RECORDS;
-    style = $urandom_range(2);
+    style = $urandom_range(3);
     @(negedge clk);
     active = 1'b1;
     idle(2);
@@ -527,11 +556,17 @@ module pra_lane_pair_tb;
              $sformatf("%0d lane cycles checked", lane_cycles_checked));
     $display("pra_lane_pair_tb: hold clocks ran %0d cycles for rows and %0d for first fills, reset cycles apart",
              hold_gate_cycles, even_gate_cycles);
+    $display("pra_lane_pair_tb: open %0d even and %0d odd, closed %0d even and %0d odd, %s",
+             open_even, open_odd, closed_even, closed_odd,
+             $sformatf("pairs with only the even open %0d, only the odd open %0d", pairs_even_open_only,
+                       pairs_odd_open_only));
     if (pending.size() != 0) begin
       fail($sformatf("%0d rows never written", pending.size()));
     end
     if (rows_back_to_back == 0 || rows_after_gap == 0 || partial_rows == 0 || top_even == 0 || top_odd == 0 ||
-        resets_first_cycle == 0 || resets_second_cycle == 0 || rows_dropped == 0 || rows_after_reset == 0) begin
+        resets_first_cycle == 0 || resets_second_cycle == 0 || rows_dropped == 0 || rows_after_reset == 0 ||
+        open_even == 0 || open_odd == 0 || closed_even == 0 || closed_odd == 0 || pairs_even_open_only == 0 ||
+        pairs_odd_open_only == 0) begin
       fail("the run met too few cases to count");
     end
     report("end");
