@@ -30,6 +30,10 @@ set spare_clusters 60
 set spare_units {u_sequencer u_egress u_residue}
 set spare_unit_clusters 6
 set spare_spacing 8
+# The spare check's spread map, whose regions with a quarter of their area free each get a cluster
+set spare_map {6 4}
+set spare_map_free 0.25
+set spare_map_margin 3.0
 set spare_flavor R
 set spare_mix {INVx1 2 BUFx2 1 NAND2xp5 2 NOR2xp33 2 AOI21xp5 1 OAI21xp5 1 AOI22xp5 1 OAI22xp5 1 XOR2xp5 1 AO22x1 1 SDFHx1 1}
 set spare_tie_high {INVx1 NOR2xp33 AOI21xp5 AOI22xp5 OAI22xp5 XOR2xp5 AO22x1}

@@ -68,14 +68,15 @@ proc clear_of_keepouts {x y} {
   return 1
 }
 
-# Pick the free point nearest a lattice cell's centre
-proc free_point {x0 y0 x1 y1} {
+# Pick the free point nearest a box's centre, from a grid of steps x steps points
+proc free_point {x0 y0 x1 y1 {steps 9}} {
   set candidates {}
-  for {set i 0} {$i < 9} {incr i} {
-    for {set j 0} {$j < 9} {incr j} {
-      set x [expr {$x0 + ($x1 - $x0) * (2 * $i + 1) / 18}]
-      set y [expr {$y0 + ($y1 - $y0) * (2 * $j + 1) / 18}]
-      lappend candidates [list [expr {hypot($i - 4, $j - 4)}] $x $y]
+  set middle [expr {($steps - 1) / 2.0}]
+  for {set i 0} {$i < $steps} {incr i} {
+    for {set j 0} {$j < $steps} {incr j} {
+      set x [expr {$x0 + ($x1 - $x0) * (2 * $i + 1) / (2 * $steps)}]
+      set y [expr {$y0 + ($y1 - $y0) * (2 * $j + 1) / (2 * $steps)}]
+      lappend candidates [list [expr {hypot($i - $middle, $j - $middle)}] $x $y]
     }
   }
   foreach candidate [lsort -real -index 0 $candidates] {
@@ -179,6 +180,109 @@ foreach unit $spare_units {
   }
   puts "spares: $added clusters beside $unit, at the busiest of its bins of $spare_spacing um ([dict get $unit_cells $unit] cells)"
 }
+
+# Give every region of the spare check's map with a quarter of its area free a cluster
+# Thinning by crowding can leave such a region empty, and legalizing can carry a cluster placed
+# near a region's edge into the next one. So a region counts as held only by a cluster at least
+# spare_map_margin inside it, and an empty one takes the nearest cluster that no region needs:
+# one near an edge, or one of two or more inside a region.
+lassign $spare_map map_columns map_rows
+set map_width [expr {[$core dx] / double($map_columns)}]
+set map_height [expr {[$core dy] / double($map_rows)}]
+set map_margin [expr {round($spare_map_margin * $dbu)}]
+proc map_inside {x y} {
+  set column [expr {int(($x - [$::core xMin]) / $::map_width)}]
+  set row [expr {int(($y - [$::core yMin]) / $::map_height)}]
+  set left [expr {[$::core xMin] + $column * $::map_width + $::map_margin}]
+  set bottom [expr {[$::core yMin] + $row * $::map_height + $::map_margin}]
+  if {$x < $left || $x > $left + $::map_width - 2 * $::map_margin || $y < $bottom || $y > $bottom + $::map_height - 2 * $::map_margin} {
+    return ""
+  }
+  return [list $column $row]
+}
+set step [expr {$dbu / 2}]
+set moved 0
+for {set row 0} {$row < $map_rows} {incr row} {
+  for {set column 0} {$column < $map_columns} {incr column} {
+    set x0 [expr {round([$core xMin] + $column * $map_width)}]
+    set y0 [expr {round([$core yMin] + $row * $map_height)}]
+    set x1 [expr {round([$core xMin] + ($column + 1) * $map_width)}]
+    set y1 [expr {round([$core yMin] + ($row + 1) * $map_height)}]
+
+    # Sample the free area on a 0.5 um grid
+    set free 0
+    set points 0
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+      for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {incr y $step} {
+        incr points
+        set clear 1
+        foreach keepout $keepouts {
+          lassign $keepout left bottom right top
+          if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            set clear 0
+            break
+          }
+        }
+        incr free $clear
+      }
+    }
+    if {$free < $spare_map_free * $points} continue
+
+    # Count the clusters held inside each region
+    set counts [dict create]
+    foreach site $sites {
+      set region [map_inside {*}$site]
+      if {$region ne ""} {
+        dict incr counts $region
+      }
+    }
+    if {[dict exists $counts [list $column $row]]} continue
+
+    # Move the nearest base cluster that no region needs
+    set centre_x [expr {($x0 + $x1) / 2.0}]
+    set centre_y [expr {($y0 + $y1) / 2.0}]
+    set donor -1
+    set nearest inf
+    for {set i 0} {$i < $base_clusters} {incr i} {
+      lassign [lindex $sites $i] x y
+      set region [map_inside $x $y]
+      if {$region ne "" && [dict get $counts $region] < 2} continue
+      set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set donor $i
+      }
+    }
+
+    # Search the region's inside on a 0.5 um grid, since the free area may lie in strips beside
+    # macros. Where the inside has no room, a cluster near the region's edge stays, or else one
+    # goes anywhere in the region.
+    set steps [expr {int(($x1 - $x0) / $step)}]
+    set point [free_point [expr {$x0 + $map_margin}] [expr {$y0 + $map_margin}] \
+      [expr {$x1 - $map_margin}] [expr {$y1 - $map_margin}] $steps]
+    if {$point eq ""} {
+      set near_edge 0
+      foreach site $sites {
+        lassign $site x y
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set near_edge 1
+        }
+      }
+      if {$near_edge} {
+        puts "spares: region $column$row keeps a cluster near its edge, with no room inside"
+        continue
+      }
+      set point [free_point $x0 $y0 $x1 $y1 $steps]
+    }
+    if {$donor < 0 || $point eq ""} {
+      error "spares: no cluster or free point for region $column$row of the spread map"
+    }
+    puts [format "spares: cluster moved into region %d%d, %.0f%% free" $column $row [expr {100.0 * $free / $points}]]
+    lset sites $donor $point
+    incr moved
+  }
+}
+puts "spares: $moved clusters moved into regions of the spread map"
 
 # Build one cluster with inputs tied and outputs open
 # Every flop input goes to the low tie, so that no spare flop is a clock sink or joins a chain.

@@ -13,6 +13,13 @@ A cell whose master is neither a module of the netlist nor in a LEF stops
 the script, so no area goes uncounted.
 
     python3 scripts/unit_area.py NETLIST [--flat-total NETLIST] [--rst]
+
+With --def it reads a placed or routed DEF instead, whose netlist is flat, and
+sorts the cells by the unit that their names carry and by the kind of cell
+that the flow added (hold cells, clock-tree buffers, port buffers, spares).
+Cells that synthesis left without a unit name form a row of their own.
+
+    python3 scripts/unit_area.py --def DEF
 """
 
 import argparse
@@ -116,12 +123,78 @@ def sum_module(name, modules, sizes, memo):
     return memo[name]
 
 
+def read_def(path):
+    """Return [(instance, master)] of the COMPONENTS section of a placed or routed DEF."""
+    components = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside and line.lstrip().startswith("- "):
+                words = line.split()
+                components.append((words[1].replace("\\", ""), words[2]))
+    if not components:
+        sys.exit(f"unit_area: no components in {path}")
+    return components
+
+
+def kind_of(instance, master):
+    """Sort a cell of a flat layout by what put it there."""
+    if re.match(r"^(TAPCELL|FILLER|DECAP)", master):
+        return "taps and fill"
+    if instance.startswith("spare_"):
+        return "spare cells"
+    if re.match(r"^(clkbuf_|clock_|.*_early$)", instance):
+        return "clock-tree buffers"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if re.match(r"^hold\d+$", instance):
+        return "hold cells"
+    if re.match(r"^(input|output)\d+$", instance):
+        return "port buffers"
+    unit = instance.split(".")[0]
+    if re.match(r"^(u_|g_)", unit) and "." in instance:
+        return re.sub(r"\[\d+\]", "[*]", unit)
+    return "logic without a unit name"
+
+
+def report_def(path, sizes):
+    """Print the standard-cell area of a placed or routed DEF by unit name and by kind of cell."""
+    rows = defaultdict(lambda: [0, 0.0])
+    for instance, master in read_def(path):
+        if master not in sizes:
+            sys.exit(f"unit_area: master {master} of {instance} is in no LEF")
+        if master in MACROS:
+            continue
+        width, height = sizes[master]
+        row = rows[kind_of(instance, master)]
+        row[0] += 1
+        row[1] += width * height
+    order = sorted((key for key in rows if key != "taps and fill"), key=lambda key: -rows[key][1])
+    total = [sum(rows[key][0] for key in order), sum(rows[key][1] for key in order)]
+    width = max(len(key) for key in rows)
+    print(f"{'cells by name or kind'.ljust(width)}  {'cells':>7}  {'area um2':>9}")
+    for key in order + ["taps and fill"] * ("taps and fill" in rows):
+        print(f"{key.ljust(width)}  {rows[key][0]:>7,}  {rows[key][1]:>9,.1f}")
+    print(f"\nunit_area: {path}: {total[0]:,} cells, {total[1]:.1f} um2 of standard cells without taps and fill")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", help="a synthesized netlist, or with --def a placed or routed DEF")
     parser.add_argument("--flat-total", help="a flat netlist whose total to reconcile against")
+    parser.add_argument("--def", dest="def_file", action="store_true",
+                        help="read a DEF and sort its cells by unit name and kind")
     parser.add_argument("--rst", action="store_true", help="print an RST list-table")
     args = parser.parse_args()
+
+    if args.def_file:
+        report_def(args.netlist, lef_sizes())
+        return
 
     sizes = lef_sizes()
     modules, top = read_netlist(args.netlist)
