@@ -293,9 +293,9 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG_1406) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 	signoff run signoff/batfish_pra_l4.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
-	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.4-1406 \
+	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.6-1406 \
 	  POWER_LIMITS=signoff/batfish_pra_1406.limits.toml
-	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 power-report SIGNOFF_OUT=build/signoff/batfish_pra_l4 POWER_LABEL=1.5-l4 \
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 power-report SIGNOFF_OUT=build/signoff/batfish_pra_l4 POWER_LABEL=1.6-l4 \
 	  POWER_LIMITS=signoff/batfish_pra_l4.limits.toml
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
 
@@ -306,7 +306,7 @@ signoff-level: gds check route-check route-usage clock-check loop-report equiv s
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-POWER_LABEL ?= 1.4-1289
+POWER_LABEL ?= 1.6-1289
 POWER_LIMITS ?= signoff/batfish_pra.limits.toml
 .PHONY: power-report
 power-report:

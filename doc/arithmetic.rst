@@ -141,6 +141,10 @@ The lane then applies the allocation rule:
   ``r = q - g`` from the start, and the grant itself is never zeroed.
 - When ``fill_all`` is set, the estimate is replaced by ``r`` and neither
   correction nor the minimum lot applies, so the fill is ``q``.
+- The lane also flags an order whose fill stays below its quantity, for the
+  count of open orders. Below ``fill_all``, A < T and both lose the grant, so
+  A' < T', every share is below ``r`` and the flag is ``r != 0``. At
+  ``fill_all`` every order fills and the flag is 0.
 
 Pipeline
 --------
@@ -156,19 +160,21 @@ Stage  Step in ``pra_lane``
 =====  =============================================================
 1      Capture q from the level bank (about 218 ps after the edge)
 2      ``r = q - g`` for the top order
-3      Slice products of ``A' x r``, group sums of the estimate
-4      ``A' x r`` (low 27 bits) and ``Qe``
-5      Slice products of ``Qe x T'``, ``fill_all`` bypass
-6      ``Qe x T'`` (low 27 bits)
+3      Group sums of the estimate
+4      ``Qe``
+5      Slice products of ``Qe x T'`` and of ``A' x r``, ``fill_all`` bypass
+6      ``Qe x T'`` and ``A' x r`` (low 27 bits each)
 7      Remainder and its two sign tests
 8      Corrected share
-9      Minimum lot, top-order grant, fill register
+9      Minimum lot, top-order grant, fill and open-flag registers
 =====  =============================================================
 
 ``LANE_DEPTH`` is 9. Inputs present in cycle c give ``fill`` in cycle
 c + 9, so a level-bank read in cycle 0 reaches the allocation-bank macro in
 cycle 10, two cycles inside the limit of 12. Assertions in ``pra_lane`` check
-the valid, payload and fill timing against ``LANE_DEPTH``. The level-wide
+the valid, slot, fill and open-flag timing against ``LANE_DEPTH``. Since
+release 1.6 the exact product starts from ``r`` carried to stage 4, so that it
+is ready beside ``Qe x T'`` without two carry stages. The level-wide
 operands are copied into lane registers every enabled cycle, which is safe
 because they are stable for a whole pass.
 

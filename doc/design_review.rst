@@ -5,8 +5,9 @@ Each row below is a fault in the plan that a worked case showed, before
 design work started (R1 to R11) or after a later change (R12 to R18), with its
 fix and the testbench run, flow stage or test that covers it. S1 to S4 are
 the faults found in the plan of the 711.1 ps speed grade (release 1.4), and
-D1 to D5 those in the plan of the four-lane derivative (release 1.5). Run
-records are kept in ``runs/``.
+D1 to D5 those in the plan of the four-lane derivative (release 1.5), and A1
+to A4 those in the plan of the area recovery (release 1.6). Run records are
+kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +296,10 @@ records are kept in ``runs/``.
        derivative's logic sits in generate branches that do not elaborate at
        8 lanes, and its floorplan choices in ``flow/batfish_pra_l4.tcl``.
        Release 1.4's die size and pin table sit in ``flow/batfish_pra.tcl``.
-     - CI rebuilds release 1.4 and compares its DEF's MD5
-       (e4f0377f9e44750f36a03fad341e0b40). The release run compares the
-       synthesized netlist too.
+     - In release 1.5, CI rebuilt release 1.4 and compared its DEF's MD5
+       (e4f0377f9e44750f36a03fad341e0b40), and the release run the
+       synthesized netlist too. Release 1.6 changes both blocks and retires
+       the check. Releases 1.4 and 1.5 build at their own commits.
    * - D5
      - Four-lane derivative. The specification had lane j take record
        j + LANES x c, so lane 0 would read LB0 and LB4 from opposite halves
@@ -307,3 +309,62 @@ records are kept in ``runs/``.
        specification is changed to match.
      - Unit bench ``pra_lane_pair_tb`` against eight reference lanes.
        ``make compare-l4`` against release 1.4 with its planted faults.
+   * - A1
+     - Area recovery. A die goal of 28,800 um2, set from a target of
+       8,200 um2 of standard cells, is tighter than that target. 8,200 um2
+       needs a core of 27,306.6 um2, and the nearest row count, 481, gives a
+       die of 214.704 x 134.190 um (28,811 um2), so the floorplan check fails
+       for any area from about 8,175 to 8,200 um2.
+     - medium
+     - The goal is the die itself, at most 29,000 um2, which the rule meets
+       at 482 rows or fewer (up to 8,315 um2 of standard cells). One row
+       moves the die by about 116 um2. ``doc/plan.rst`` tabulates area, rows
+       and die.
+     - Floorplan check (``make check``) at each synthesis, and the sign-off
+       goal ``die_area_um2`` in ``signoff/batfish_pra.toml`` and
+       ``signoff/batfish_pra_1406.toml``. Run 21: 8,188.3 um2, 481 rows,
+       28,811.1 um2, and the goal passes in the sign-off of both grades.
+   * - A2
+     - Area recovery. The egress queue and the ingress beat FIFO, named as
+       candidates, are at their minimum depth. At depth 2 the egress queue
+       sends a beat every second cycle, because the read credit counts a
+       beat for three cycles, and the locked residue test's second header
+       misses its deadline (64 cycles against 54). At depth 2 the beat FIFO
+       takes two beats in three cycles, about 110 cycles a level against the
+       locked 104. The lanes' operand copies launch the worst paths at
+       711.1 ps (+13.9 to +15.2 ps).
+     - high
+     - The queues and the operand copies are not candidates. The packet
+       ring, the lane's carried product and quantity, and combinational
+       area are, and the target was set from them.
+     - Locked testbench on both blocks (``make function``,
+       ``make l4-function``): residue and workload tests pass, 98 and 127
+       cycles a level.
+   * - A3
+     - Area recovery. The comparison benches cannot see a depth change.
+       Stream mode compares neither ``in_ready`` nor ``out_valid``, so a
+       ring of 8 entries, which takes 8 packets while egress is stalled and
+       not 16, passes the comparison and every locked test, and so does a
+       ring one entry short.
+     - medium
+     - ``doc/interface.rst`` states the packets accepted while egress is
+       stalled and the egress beat rate of both blocks. A port-level test
+       checks both on each block, and the comparison bench reports its count
+       of differing ``in_ready`` cycles against a bound.
+     - ``make port-check``: 17 configuration packets and 8 levels accepted
+       while egress is stalled (25 and 8 before), 35 cycles for a 33-beat
+       fill packet, on both blocks. ``make port-check-bad``: a ring and an
+       egress queue one entry short each fail it. ``make compare``: the
+       ``in_ready`` rule and bound, with a ring one entry short caught.
+   * - A4
+     - Area recovery. Unit areas cannot be read from the flat synthesis.
+       42,101 of its 59,860 instances carry no unit name, so a table from it
+       shows registers only, and the floorplan script's ingress figure
+       (1,392 um2) counts only named cells.
+     - low
+     - The unit table comes from a synthesis that keeps the units apart,
+       reconciled to the flat total. The column check says that it counts
+       named cells only.
+     - ``make unit-area`` on both blocks: the units sum to 8,964.5 um2
+       against 8,865.5 um2 flat at eight lanes and 7,011.0 against
+       6,900.9 um2 at four, for release 1.5 (``runs/21_area``).

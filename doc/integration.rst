@@ -8,15 +8,101 @@ and it carries the feed encoder's market-data bus from its west edge to the
 gateway on its east edge. The ports and their behavior are specified in
 interface.rst, and the block itself in plan.rst.
 
-Release 1.5 adds ``batfish_pra_l4``, the same engine at four lanes on a
-smaller outline, and keeps release 1.4 as released. Its figures come from run
-19b (``runs/19_lanes4.rst``). Release 1.4's figures come from run 17c
+Release 1.6 puts both blocks on smaller outlines. Its figures come from
+runs 21g (eight lanes) and 21f (four lanes) and their sign-off
+(``runs/21_area.rst``). Release 1.5 added ``batfish_pra_l4``, the same
+engine at four lanes on a smaller outline, with figures from run 19b
+(``runs/19_lanes4.rst``). Release 1.4's figures come from run 17c
 (``runs/17_speed_grade.rst``). The sections after Release 1.4 describe the
 releases before it. Their figures
 come from run 08, the layout of commit ``a24888a``, unless another run is
 named, and release 1.3's come from run 15 (``runs/15_eco2.rst``).
 
 
+
+Release 1.6: smaller outlines
+-----------------------------
+
+Release 1.6 keeps both blocks, their ports, function, macros and memory map,
+and puts each on a smaller outline derived from its own synthesis at 62%.
+Both outlines and the pin positions change. The edges, the order of the
+pins along each edge and their layers do not, so a chip's routing to the
+block keeps its topology and only its pin coordinates move. Both blocks
+still carry the cell name ``batfish_pra``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``batfish_pra``
+     - ``batfish_pra_l4``
+   * - ``clk``
+     - 775.8 ps or 711.1 ps
+     - 775.8 ps
+   * - Die, release 1.6
+     - 214.704 x 134.190 um (28,811 um2)
+     - 202.608 x 126.630 um (25,656 um2)
+   * - Die, releases 1.4 and 1.5
+     - 222.048 x 138.780 um (30,816 um2)
+     - 206.496 x 129.060 um (26,650 um2)
+   * - Cycles a level, 256 orders and one leftover pass
+     - 98
+     - 127
+   * - Configuration packets taken while egress is stalled
+     - 17 (25 before)
+     - 17 (25 before)
+   * - Levels of 256 orders taken while egress is stalled
+     - 8
+     - 8
+   * - Setup at SS, hold at FF and SS (sign-off)
+     - +73.8, +9.9, +26.9 ps at 775.8 ps; setup +9.1 ps at 711.1 ps
+     - +33.6, +10.8, +27.1 ps
+   * - Logic power on the workload (TT)
+     - 26.45 mW at 775.8 ps, 28.81 mW at 711.1 ps
+     - 21.44 mW
+   * - Hand-off views
+     - ``build/batfish_pra/handoff/``
+     - ``build/batfish_pra_l4/handoff/``
+
+The packet ring holds 8 packets, not 16, so with ``out_ready`` low ingress
+stops after 17 configuration packets where it took 25. A sender that needs
+more packets in flight while egress is stalled must hold them itself
+(``doc/interface.rst``, Egress backpressure and beat rate). Latency, cycles
+a level and the egress beat rate are unchanged.
+
+.. list-table:: Pin regions of release 1.6
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - Ports
+     - Edge
+     - ``batfish_pra``
+     - ``batfish_pra_l4``
+   * - ``in_*``, ``rst_n``, ``scan_en``
+     - north
+     - x 81.864 to 132.820 um
+     - x 75.816 to 126.772 um
+   * - ``out_*``
+     - south
+     - x 67.216 to 147.528 um
+     - x 61.168 to 141.480 um
+   * - ``md_in_*``
+     - west
+     - y 89.952 to 132.030 um
+     - y 82.368 to 124.470 um
+   * - ``md_out_*``
+     - east
+     - y 89.952 to 132.030 um
+     - y 82.368 to 124.470 um
+
+``clk`` stands at the north centre on M7 and each chain port at the centre
+of its sixteenth of the die's width on M5. ``make pin-check`` and ``make
+l4-pin-check`` hold the pins to ``flow/pin_order.txt``, the list of release
+1.4's edges, order and layers, and to the regions of the floorplan. ``make
+handoff`` and ``make l4-handoff`` write the new views: GDS, LEF, routed
+netlist, SPEF, Liberty of ``func`` (each grade) and ``shift`` at SS, TT and
+FF with the block's derates, and the resolved SDC of each mode and corner.
 
 Release 1.5: the four-lane derivative
 -------------------------------------
@@ -97,7 +183,8 @@ release 1.4's (Hand-off views below), with grade 1289 only: the GDS, LEF,
 routed netlist, SPEF, Liberty of ``func`` and ``shift`` at SS, TT and FF,
 the resolved SDC of each mode and corner, and the loop reports. ``make
 l4-pin-check`` holds its pins to the order list
-``flow/batfish_pra_l4_pins.txt`` and to the floorplan's regions.
+``flow/batfish_pra_l4_pins.txt`` (``flow/pin_order.txt`` since release 1.6)
+and to the floorplan's regions.
 
 Release 1.4
 -----------

@@ -111,15 +111,17 @@ level banks.
    * - 2
      - Remaining quantity, q less g for the top order
    * - 2 to 4
-     - Exact product P = A' x remaining quantity and the estimate
-       Qe = trunc(remaining quantity x F), side by side
+     - Estimate Qe = trunc(remaining quantity x F)
    * - 5 to 7
-     - Low 27 bits of Qe x T'
+     - Low 27 bits of Qe x T' and, side by side, the exact product
+       P = A' x remaining quantity, from the remaining quantity carried to
+       cycle 4 (release 1.6; release 1.5 formed P beside Qe and carried it)
    * - 8
      - Signed remainder P - Qe x T' and its two compares
    * - 9
      - Corrected quotient, minimum-lot zeroing, fill selection (q when
-       A >= T), output register
+       A >= T), the open flag (remaining quantity not zero, below fill-all),
+       output register
    * - 10
      - Fill at the allocation-bank data pins, written at the end of the cycle
 
@@ -1709,7 +1711,7 @@ depend on the lane that computes it, so the fills are those of 8 lanes.
    * - ``out_second``
      - free
      - second fill of each pair at the lane outputs
-   * - ``even_fill``, ``even_payload``
+   * - ``even_fill``, ``even_slot``, ``even_open``
      - gated by the first fill of a pair
      - fills and records 2j until the row is written
 
@@ -1991,11 +1993,11 @@ against its worst estimated path.
        2, and the level-wide copy must hold under a row for two more
        cycles, which it already does for the grant (stage 1 to 8).
    * - Open flag formed in the lane, record quantity not carried
-     - 83.9 (93.9); 115 registers a lane
+     - 334.7 (181.6); 137 registers a lane
      - quantity carry +30.3 ps, lane fill to sequencer +38.9 ps
-     - None at the ports. The sequencer's count of open orders reads one
-       flag a record in place of a 16-bit compare, and a lane gains three
-       gap flags and a 16-bit subtract at stage 5.
+     - None at the ports. The sequencer counts one flag a record in place
+       of a 16-bit compare of fill and quantity, and a lane carries one bit
+       of R != 0 from stage 2.
    * - Egress queue of 2 beats
      - not taken
      - 
@@ -2033,11 +2035,17 @@ their quantity. Release 1.5 carried each record's quantity through the lane
 for that compare. The lane now forms the answer itself. With R the remaining
 quantity after the top grant, the fill is the kept share plus the grant, and
 the quantity is R plus the grant, so an order stays open exactly when its
-kept share is below R. The share is the quotient Q, one more or one less,
-so three flags of D = R - Q at stage 5 (D >= 2, D >= 1, D >= 0) decide it
-once the correction is known at stage 8. A share zeroed below the minimum
-lot leaves the order open when R is not zero. An assertion in the lane
-checks the flag against the quantity that entered, on every row.
+kept share is below R. Below fill-all the reciprocal leaves A' < T' (A < T,
+and both lose the grant), so every share is below R and the order is open
+exactly when R is not zero. At fill-all every order fills. The lane carries
+R != 0 from stage 2 as one bit. An assertion in the lane checks A' < T'
+below fill-all on every row, and another checks the flag against the
+quantity that entered.
+
+A first version formed the flag from three flags of R less the quotient,
+picked by the correction at stage 8 (8,276.3 um2 at eight lanes). In the
+lanes' range those flags could not change the result, so faults planted in
+them passed every locked test, and they were taken out.
 
 Outlines
 ~~~~~~~~
@@ -2046,8 +2054,8 @@ Both outlines follow the rule of the derivative: standard cells and macros at
 62% of the core, the die 1.6 times as wide as it is high with the 2.16 um
 inset, and the row count nearest the area. One row moves the eight-lane die
 by about 116 um2. The goal of at most 29,000 um2 is met at 482 rows or fewer,
-which the rule gives for up to 8,315 um2 of standard cells (482 rows from
-8,245 um2 on).
+which the rule gives for up to 8,315 um2 of standard cells. Release 1.6 has
+8,188.3 um2, which gives 481 rows (from 8,175 to 8,245 um2).
 
 .. list-table:: Synthesized area, rows and die
    :header-rows: 1
@@ -2069,25 +2077,78 @@ which the rule gives for up to 8,315 um2 of standard cells (482 rows from
      - 218.592 x 136.620
      - 29,864.0
    * - ``batfish_pra``, release 1.6
-     - 8,276.3
-     - 482
-     - 215.136 x 134.460
-     - 28,927.2 (goal 29,000)
+     - 8,188.3
+     - 481
+     - 214.704 x 134.190
+     - 28,811.1 (goal 29,000)
    * - ``batfish_pra_l4``, release 1.5
      - 6,900.9
      - 462
      - 206.496 x 129.060
      - 26,650.4
    * - ``batfish_pra_l4``, release 1.6
-     - 6,371.4
-     - 454
-     - 203.040 x 126.900
-     - 25,765.8 (goal 25,766)
+     - 6,301.3
+     - 453
+     - 202.608 x 126.630
+     - 25,656.3 (goal 25,657)
+
+By unit, with the same kept borders as above (``runs/21_area``), the
+changes fall where they were made:
+
+.. list-table:: Standard-cell area by unit at synthesis, um2
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Eight lanes, 1.5
+     - Eight lanes, 1.6
+     - Four lanes, 1.5
+     - Four lanes, 1.6
+   * - Lanes
+     - 4,225.1
+     - 3,696.3
+     - 2,127.1
+     - 1,855.1
+   * - Ingress
+     - 1,837.0
+     - 1,564.1
+     - 1,842.1
+     - 1,560.0
+   * - Residue unit
+     - 996.2
+     - 1,011.3
+     - 1,003.8
+     - 998.6
+   * - Sequencer
+     - 805.9
+     - 786.7
+     - 808.4
+     - 781.2
+   * - Lane pair
+     - none
+     - none
+     - 122.2
+     - 102.0
+   * - Egress, market-data stages, reciprocal, reset tree and top
+     - 1,100.3
+     - 1,102.0
+     - 1,107.4
+     - 1,099.5
+   * - Sum of the units
+     - 8,964.5
+     - 8,160.4
+     - 7,011.0
+     - 6,396.4
+   * - Flat synthesis
+     - 8,865.5
+     - 8,188.3
+     - 6,900.9
+     - 6,301.3
 
 The centre column fits both cores. At eight lanes with release 1.4's
-arrangement it needs 121.9 of the 130.14 um core, because the ring's saving
+arrangement it needs 121.9 of the 129.87 um core, because the ring's saving
 shrinks the ingress strip to 1,163 um2 of named cells. The four-lane block
-keeps its 76 um ingress gap and needs 117.0 of 122.58 um, against 123.4 um
+keeps its 76 um ingress gap and needs 117.0 of 122.31 um, against 123.4 um
 on the base's arrangement. The column check counts only cells that carry a
 unit name, so it is a floor. ``make column-check-bad`` sees it stop on an
 80% core at eight lanes and on the base's arrangement at four.

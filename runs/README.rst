@@ -48,6 +48,15 @@ Run   Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
 19c   routing    +14.5 [7]  0       +8.3   --         0       --          59,782
 19d   routing    +16.8 [7]  0       +9.1   --         0       --          59,681
 19bs  sign-off   +22.6 [3]  0       +8.9   --         0       9,265       59,088
+21a   routing    +0.7 [8]   0       +10.3  --         0       10,828      74,370
+21b   routing    +13.8 [8]  0       +9.5   --         0       8,517       54,842
+21c   routing    +6.3 [8]   0       +10.0  --         0       10,975      74,695
+21d   routing    +17.4 [8]  0       +10.7  --         0       8,538       55,039
+21e   routing    +5.2 [8]   0       +8.7   --         0       10,795      72,819
+21f   routing    +25.5 [8]  0       +11.0  --         0       8,517       55,032
+21fs  sign-off   +33.6 [3]  0       +10.8  --         0       8,517       55,032
+21g   routing    +0.4 [8]   0       +10.3  --         0       10,978      76,181
+21gs  sign-off   +9.1 [3]   0       +9.9   --         0       10,978      76,181
 ====  =========  =========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -69,6 +78,11 @@ die over capacity. Detailed routing closed it.
 (``19_lanes4.rst``). 19b is release 1.5's layout of ``batfish_pra_l4``, 19c
 and 19d are trials of its clock tree. Run 19bs's area is the sign-off's cell
 area, taps and fill included.
+
+[8] Runs 21a to 21g are release 1.6 on the derived outlines
+(``21_area.rst``): 21a, 21c, 21e and 21g at eight lanes, timed at 711.1 ps,
+and 21b, 21d and 21f at four lanes. 21g and 21f are release 1.6's layouts.
+Run 21gs is timed at 711.1 ps, where the sign-off at 775.8 ps gives +73.8 ps.
 The flow's worst path of run 17a is ``scan_en`` to a clock gate's test
 enable, which the sign-off's functional mode holds at 0. Runs 17as to 17cs
 were timed with ``--only timing`` (``17_speed_grade.rst``).
@@ -142,15 +156,23 @@ clock gates of ``13_release12.rst``. Runs 13a to 13h are the trials of the
 clock tree recorded there.
 
 Run 17c is release 1.4, rebuilt from synthesis with ECO 2 in the RTL and
-closed at 711.1 ps (``17_speed_grade.rst``). ``batfish_pra_clock.png`` shows
-its routed layout with the macros and clock wires on M4 to M7,
+closed at 711.1 ps (``17_speed_grade.rst``). Up to ``eb4128b``,
+``batfish_pra_clock.png`` showed its routed layout with the macros and clock wires on M4 to M7,
 ``batfish_pra_placed.png`` its placed cells and ``batfish_pra_density.png``
 the cell density of its routed DEF in 2.16 um bins (``make picture``): the
 level banks in pairs along the north edge, the allocation-bank pair in the
 centre column, the fill banks on the south edge, and the two market-data
 regions in the north-west and north-east corners.
 
+Runs 21g and 21f are release 1.6 (``21_area.rst``). ``batfish_pra_clock.png``,
+``batfish_pra_placed.png`` and ``batfish_pra_density.png`` show run 21g's
+routed layout with the clock, its placed cells and its cell density, and the
+``batfish_pra_l4_`` pictures run 21f's (``make picture`` and ``make
+l4-picture``). The pictures of runs 17c and 19b are in the history at
+``eb4128b``.
+
 Run 19b is the four-lane derivative of release 1.5 (``19_lanes4.rst``).
 ``batfish_pra_l4_clock.png``, ``batfish_pra_l4_placed.png`` and
-``batfish_pra_l4_density.png`` show its routed layout with the clock, its
-placed cells and its cell density (``make l4-picture`` at ``3964d68``).
+``batfish_pra_l4_density.png`` showed its routed layout with the clock, its
+placed cells and its cell density up to ``eb4128b`` (``make l4-picture`` at
+``3964d68``).
