@@ -5,7 +5,7 @@ Run 07's die, 220.806 x 139.86 um (1.579:1, the core alone at 1.6:1), must
 fail the aspect check; an outline at 1.6:1 within the area goal must pass,
 and one over the goal must fail the area check. Each level's goal is read
 from its sign-off configuration, so release 1.4's outline must fail the
-four-lane derivative's goal.
+eight-lane goal of release 1.6 and release 1.5's the four-lane one.
 """
 import os
 import sys
@@ -19,11 +19,11 @@ print(f"test_die: die-area goals {', '.join(f'{level} {goal} um2' for level, goa
 
 CASES = [
     # level, width, height, expected (aspect ok, area ok)
-    ("batfish_pra", 220.806, 139.86, (False, True)),
-    ("batfish_pra", 222.048, 138.78, (True, True)),
-    ("batfish_pra", 224.0, 140.0, (True, False)),
-    ("batfish_pra_l4", 206.496, 129.06, (True, True)),
-    ("batfish_pra_l4", 222.048, 138.78, (True, False)),
+    ("batfish_pra", 220.806, 139.86, (False, False)),
+    ("batfish_pra", 214.704, 134.19, (True, True)),
+    ("batfish_pra", 222.048, 138.78, (True, False)),
+    ("batfish_pra_l4", 202.608, 126.63, (True, True)),
+    ("batfish_pra_l4", 206.496, 129.06, (True, False)),
 ]
 
 failures = 0
