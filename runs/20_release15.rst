@@ -1,7 +1,7 @@
 Run 20: release 1.5
 ===================
 
-A fresh clone of commit ``eb4128b`` beside the shared folder ran ``make
+A fresh clone of commit ``eb4128b`` ran ``make
 signoff SIGNOFF_FLAGS=--release THREADS=8`` in 88 minutes. It built both
 levels from a clean checkout side by side, ran their own checks and
 hand-off views, the shared checks and the three configurations with the

@@ -1,7 +1,7 @@
 Run 22: release 1.6
 ===================
 
-A fresh clone of commit ``f9b3f34`` beside the shared folder ran ``make
+A fresh clone of commit ``f9b3f34`` ran ``make
 signoff SIGNOFF_FLAGS=--release THREADS=8`` in 106 minutes, while CI ran
 on a second clone. It built both levels from a clean checkout side by side,
 ran their own checks and hand-off views, the shared checks and the three

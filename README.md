@@ -35,7 +35,7 @@ PASS for `signoff/batfish_pra_1406.toml`, `signoff/batfish_pra.toml` and
 `signoff/batfish_pra_l4.toml`, 28 checks each, with the die-area goals among
 them (`runs/21_area.rst`), and the project's own checks passed on the same
 layouts (`make signoff-level` at both sizes). **Release 1.6 is commit
-`f9b3f34`**: a fresh clone of it beside the shared folder ran `make signoff
+`f9b3f34`**: a fresh clone of it ran `make signoff
 SIGNOFF_FLAGS=--release`, rebuilt runs 21g and 21f byte for byte and ended in
 SIGNOFF PASS for `batfish_pra`, `batfish_pra_1406` and `batfish_pra_l4` with
 29 checks each, the lock and the record included (`runs/22_release16.rst`).
