@@ -2152,3 +2152,197 @@ keeps its 76 um ingress gap and needs 117.0 of 122.31 um, against 123.4 um
 on the base's arrangement. The column check counts only cells that carry a
 unit name, so it is a floor. ``make column-check-bad`` sees it stop on an
 80% core at eight lanes and on the base's arrangement at four.
+
+Wide-bank derivative (release 1.7)
+----------------------------------
+
+Release 1.7 adds a third block for partitions whose chip keeps fewer, wider
+SRAM macros. ``batfish_pra_l4_wide`` is the four-lane engine with its eight
+256x32 level banks replaced by four ``fakeram_256x64``, one per lane. The
+function, the ports, the 775.8 ps clock, the schedule and the other four
+macros are those of ``batfish_pra_l4``, and the locked testbench runs on it
+unchanged. ``design_l4_wide.json`` defines ``PRA_LANES=4`` and
+``PRA_LB_WIDTH=64``, and ``signoff/batfish_pra_l4_wide.toml`` signs it off
+under the locked ``signoff/batfish_pra_l4_wide.limits.toml``. Release 1.6's
+two blocks stay in the tree and rebuild byte for byte.
+
+Memories
+~~~~~~~~
+
+.. list-table:: Level store of the four-lane blocks
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - ``batfish_pra_l4`` (release 1.6)
+     - ``batfish_pra_l4_wide``
+   * - Level banks
+     - 8 ``fakeram7_256x32``, 8.36 x 42 um
+     - 4 ``fakeram_256x64``, 16.72 x 42 um
+   * - Signal pins of a bank
+     - 75 on one edge at a 0.528 um pitch
+     - 139 on one edge at a 0.288 um pitch
+   * - Word of bank j at row address a
+     - banks 2j and 2j + 1 hold records 2j and 2j + 1
+     - bits 31:0 record 2j, bits 63:32 record 2j + 1
+   * - Macros in all, macro area
+     - 12, 8,730.1 um2
+     - 8, 8,730.1 um2
+   * - Level-bank inputs and clock pins
+     - 336 and 8
+     - 296 and 4
+   * - Level-store SRAM power at full access rate
+     - 8 x 1.2 = 9.6 mW
+     - 4 x 1.97 = 7.87 mW (estimate)
+
+Lane j takes records 2j and 2j + 1 of a row in the two cycles of the row
+(``pra_lane_pair``), and ingress writes the eight records of a beat at one
+address in one cycle. A 64-bit word holds exactly the two records of one
+lane, so the wide bank j takes bits 64j + 63:64j of the beat and returns the
+same bits of the row. The read data reaches ``pra_lane_pair`` in the same
+order and cycle as from two narrow banks, so the derivative is the four-lane
+block at every port, cycle for cycle. The two macros have the same timing
+tables, so the level-bank paths keep their budgets.
+
+The requirements give no power figure for a 256x64 macro. The estimate
+interpolates in word width between the two 256-word figures that they give:
+
+.. code-block:: text
+
+   P(w)  = 1.2 + (3.5 - 1.2) x (w - 32) / (128 - 32) mW = 0.433 + 0.0240 w mW
+   P(64) = 1.967 mW, 1.97 mW as locked in power.macro_mw
+
+The level store then takes 7.87 mW in place of 9.6 mW. The sign-off also
+charges each SRAM view a fixed 3.60 mW at 775.8 ps (1.345 pJ a clock edge
+and 0.129 mW of leakage), whatever the macro's size, on top of
+``power.macro_mw``. Four views fewer lower the sign-off's total by about
+14.4 mW more than the estimate's saving, so the saving is stated on
+``power.macro_mw`` alone, and total power and IR drop are given with the
+views' share beside them.
+
+The kit's simulation model of the 256x64 macro ORs each write into the old
+word, so a reused slot would read the union of two levels, and a 0 bit of the
+first write reads X in four-state simulation. ``macros/fakeram_256x64.sv``
+replaces the word on a write, as the models of the other three macros do.
+
+RTL
+~~~
+
+The level's design file sets the bank width, as it sets ``LANES``. The
+256x32 loop keeps its label ``g_level_bank`` and its place in the
+hierarchy, with its bound set to zero at 64 bits, because wrapping it in a
+new block would rename every bank instance and net of the released blocks.
+The wide banks sit in the labelled block ``g_level_wide`` around a loop of
+``pra_lb_bank_wide``, which elaborates only at 64 bits and four lanes. Any
+other pairing stops elaboration. The design file's ``macros`` list is the one
+list of a level's macros that synthesis, the flow, the scripts and the make
+rules read.
+
+North band
+~~~~~~~~~~
+
+The topology is the four-lane block's: the level banks along the north edge
+with a market-data strip at each end of the band, one lane under each bank,
+the allocation-bank pair in the centre column with the residue unit in its
+channel, and the fill banks on the south edge. A wide bank has all 139
+signal pins on one edge, where a narrow pair had 75 on each of two edges
+facing each other. The band can give each bank a channel of its own, or
+put two banks on either side of one shared channel. The channel rule (hold
+buffers for five per input at half density, or half an M5 track for each
+pin, whichever is wider, plus both halos) gives:
+
+.. list-table:: Arrangements of the band
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arrangement
+     - Channel
+     - Band of banks and channels
+     - Inner banks face
+   * - Four-lane block, four narrow pairs
+     - 5.72 um (148 pins, 84 inputs)
+     - 4 x 22.44 = 89.76 um
+     - their pair
+   * - A channel for each wide bank
+     - 5.51 um (138 pins, 74 inputs)
+     - 4 x 22.23 = 88.92 um
+     - outward, else the gap narrows to about 65 um
+   * - Two wide banks on one channel
+     - 8.80 um (276 pins, 148 inputs)
+     - 2 x 42.24 = 84.48 um
+     - the other bank of the pair
+
+The derivative takes two banks on one shared channel, one pair in each half.
+Banks 0 and 1 form the west pair and banks 2 and 3 the east pair, so lanes 0
+and 1 stay in the west half and 2 and 3 in the east, as in the four-lane
+block. Each pair sits next to the 76 um ingress gap of the four-lane block
+(``ingress_gap`` in ``flow/batfish_pra_l4_wide.tcl``), its inner bank's pins
+face the shared channel away from the gap, and 9.07 um is left between each
+pair and its market-data strip. In both rows of pins the channel is set by
+pin access, not by the hold buffers (148 inputs need 54 um2, a 2.6 um
+channel).
+
+The centre column needs the 84 um of the allocation banks and the ingress and
+egress strips at 62%, as in the four-lane block. Its check runs in the
+floorplan before placement:
+
+.. code-block:: text
+
+   need = 84 + 413 / (80.3 x 0.62) + 1,163 / (gap x 0.62) um
+   gap = 76 um    need 117.0 um of the 122.58 um core
+   gap = 60 um    need 123.5 um, stops (make wide-column-check-bad)
+
+The 60 um gap is the one that release 1.4's arrangement leaves at four lanes.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the other blocks from the derivative's own
+synthesis at 775.8 ps: standard cells and macros at 62% of the core, the die
+1.6 times as wide as it is high with the 2.16 um inset, and the row count
+nearest the area. The macro area is unchanged, and the standard-cell area
+rises by 49.4 um2 (0.8%) because synthesis maps the lane arithmetic a little
+differently (68 fewer full adders, about 300 more inverters and XOR gates),
+so the die grows by one row.
+
+.. list-table:: Synthesized area, rows and die
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Block
+     - Standard cells, um2
+     - Rows
+     - Die, um
+     - Die area, um2
+   * - ``batfish_pra_l4``, release 1.6
+     - 6,301.3 (41,985 cells)
+     - 453
+     - 202.608 x 126.630
+     - 25,656.3
+   * - ``batfish_pra_l4_wide``
+     - 6,350.7 (42,754 cells)
+     - 454
+     - 203.040 x 126.900
+     - 25,765.8 (goal 25,766)
+
+The die goal of ``signoff/batfish_pra_l4_wide.toml`` is the derived die
+rounded up, under the locked backstop of 26,000 um2. The floorplan check
+(``make wide-check``) holds 62%, 1.6:1 and the goal. Pins keep release
+1.4's edges, order along each edge and layers from ``flow/pin_order.txt``
+and are placed by query in the regions of this floorplan. The M6
+market-data band, the grid, the bumps, 50 spare clusters (the base's 60
+scaled by the die) and the 16 scan chains are derived for this outline by
+the same scripts as for the other blocks.
+
+Budgets
+~~~~~~~
+
+Every target of the four-lane block stands at 775.8 ps, with the same
+limits: setup at SS with 5% OCV and 23 ps, hold at SS and FF with 8 ps,
+shift, the port budgets, both loops single-cycle with no exception, the
+clock-gate enables, port-register skew within 38.8 ps and insertion delay
+at most 400 ps, lane latency at most 12 cycles, the market-data bus at
+exactly two cycles, at most 136 cycles a level, SLVT at most 35%, IR drop at
+most 3% per rail, M1 to M7 signal and M8 and M9 power. The logic power on
+``test=workload,seed=6`` is at most 21.9 mW (release 1.6's 21.44 mW plus 2%),
+so that the logic does not spend the level store's saving.
