@@ -29,6 +29,13 @@ COLUMN_TRIAL := tests/floorplan/column_dense.tcl
 endif
 SETTINGS := flow/settings.tcl flow/$(LEVEL).tcl
 
+# The level's macros, the one list that synthesis, the flow and the scripts take them from
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
+ifeq ($(strip $(MACROS)),)
+$(error no macros listed in $(DESIGN_FILE))
+endif
+export FLOW_MACROS := $(MACROS)
+
 # Pass the design file's defines to synthesis, and stamp the file where it has some
 SYNTH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))')
 ifneq ($(SYNTH_DEFINES),)
@@ -184,7 +191,7 @@ picture: $(BUILD)/3_place.odb $(BUILD)/6_final.gds
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture_clock.log 2>&1
 	python3 scripts/density_map.py $(BUILD)/6_final.def --png runs/$(LEVEL)_density.png \
 	  --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+	  $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 	@echo "picture: runs/$(LEVEL)_placed.png, runs/$(LEVEL)_clock.png, runs/$(LEVEL)_density.png"
 
 # Standard-cell area by unit, from a second synthesis that keeps each unit apart

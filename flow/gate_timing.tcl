@@ -19,7 +19,7 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
 }
-foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
+foreach macro $::env(FLOW_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 

@@ -19,7 +19,10 @@ def main():
     config = options.lefdef_config
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram7_256x32", "fakeram_256x128", "fakeram7_64x256")]
+    macros = os.environ.get("FLOW_MACROS", "").split()
+    if not macros:
+        sys.exit("merge_gds: FLOW_MACROS names no macros")
+    lefs += [os.path.join(platform, "lef", name + ".lef") for name in macros]
     config.lef_files = lefs
     config.read_lef_with_def = False
 

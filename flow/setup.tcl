@@ -18,7 +18,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
 set design batfish_pra
-set macros {fakeram7_256x32 fakeram_256x128 fakeram7_64x256}
+set macros $::env(FLOW_MACROS)
 
 # Load the stage before, or the layout views
 if {[info exists from_stage]} {

@@ -23,7 +23,7 @@ ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f | sort)
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
   $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-  $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(ECO_LIB_DIR)/$(macro).lib)
+  $(foreach macro,$(MACROS),$(ECO_LIB_DIR)/$(macro).lib)
 
 .PHONY: eco-source eco-synth eco-plan eco-route eco-gds eco-check eco-route-check eco-clock-check \
   eco-loop-report eco-scan-sim eco-equiv eco-function eco-sim eco-xcheck eco-model-check eco-signoff eco-handoff \

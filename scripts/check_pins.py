@@ -19,7 +19,9 @@ EDGES = ("north", "south", "west", "east")
 # beside it on the south edge, and the level banks of the north band
 ALLOC_BANK = "fakeram_256x128"
 FILL_BANK = "fakeram7_64x256"
-LEVEL_BANK = "fakeram7_256x32"
+# The level banks are the level's other macro, 256x32 or 256x64
+LEVEL_BANKS = [name for name in os.environ.get("FLOW_MACROS", "").split() if name not in (ALLOC_BANK, FILL_BANK)]
+LEVEL_BANK = LEVEL_BANKS[0] if len(LEVEL_BANKS) == 1 else None
 CLOCK_PORT = "clk"
 SCAN_PORT = re.compile(r"scan_(in|out)\[(\d+)\]$")
 # Tracks of the clock pin's layer, M7, on either side of the die's centre
@@ -217,6 +219,8 @@ def check_placed(args):
         if master not in sizes:
             fail(f"no LEF size of {master} under {lef_dir}")
         boxes[master].append((x, y, x + sizes[master][0], y + sizes[master][1]))
+    if LEVEL_BANK is None:
+        fail(f"FLOW_MACROS must name one level-bank macro beside {ALLOC_BANK} and {FILL_BANK}")
     if len(boxes[ALLOC_BANK]) != 2 or len(boxes[FILL_BANK]) != 2 or not boxes[LEVEL_BANK]:
         fail(f"expected 2 {ALLOC_BANK}, 2 {FILL_BANK} and the {LEVEL_BANK} macros placed")
     core_left, core_right = min(row[0] for row in rows), max(row[2] for row in rows)

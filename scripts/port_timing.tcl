@@ -6,7 +6,7 @@ set sdc_file $::env(PORT_SDC)
 set slack_file $::env(PORT_SLACKS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set macros {fakeram7_256x32 fakeram_256x128 fakeram7_64x256}
+set macros $::env(FLOW_MACROS)
 
 # Take the speed grade from the caller alone, since the functional constraints fall back on one
 if {![info exists ::env(PRA_GRADE)]} {

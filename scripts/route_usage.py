@@ -11,7 +11,7 @@ from collections import defaultdict, deque
 
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 ALLOC_BANK = re.compile(r"g_alloc_bank\[\d+\]\.u_alloc_bank\.u_macro")
-LEVEL_BANK = re.compile(r"g_level_bank\[\d+\]\.u_level_bank\.u_macro")
+LEVEL_BANK = re.compile(r"g_level_(bank|wide\.g_bank)\[\d+\]\.u_level_bank\.u_macro")
 STAGE1 = r"u_md_pipe\.(data1|valid1)\b"
 STAGE2 = r"u_md_pipe\.(out_data|out_valid)\b"
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
@@ -297,8 +297,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[
         f"{lef_dir}/asap7_tech_1x_201209.lef",
         *(f"{lef_dir}/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")),
-        f"{lef_dir}/fakeram_256x128.lef",
-        f"{lef_dir}/fakeram7_256x32.lef"],
+        *(f"{lef_dir}/{macro}.lef" for macro in os.environ.get("FLOW_MACROS", "").split())],
         help="technology, cell and macro LEFs")
     parser.add_argument("--band", nargs=2, type=float, metavar=("Y0", "Y1"), help="market-data band in um")
     parser.add_argument("--stage1", default=STAGE1, help="pattern of the first market-data stage's registers")

@@ -29,7 +29,7 @@ import re
 import sys
 from collections import defaultdict
 
-MACROS = ("fakeram7_256x32", "fakeram_256x128", "fakeram7_64x256")
+MACROS = tuple(os.environ.get("FLOW_MACROS", "").split())
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 
 
@@ -38,6 +38,8 @@ def lef_sizes():
     home = os.environ.get("FLOW_HOME")
     if not home:
         sys.exit("unit_area: FLOW_HOME is not set")
+    if not MACROS:
+        sys.exit("unit_area: FLOW_MACROS names no macros")
     lef_dir = os.path.join(home, "platforms", "asap7", "lef")
     files = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
     files += [os.path.join(lef_dir, f"{macro}.lef") for macro in MACROS]
