@@ -10,7 +10,7 @@ EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # SS cells as synthesis reads them, then the SRAM views
 EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
   $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-  $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(EQUIV_LIB_DIR)/$(macro).lib)
+  $(foreach macro,$(MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
 equiv_comma := ,
 EQUIV_LIBERTY_LIST = $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(EQUIV_LIBERTY)))
 

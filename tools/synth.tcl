@@ -14,7 +14,7 @@ foreach vt {LVT RVT SLVT} {
   }
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-foreach macro {fakeram7_256x32 fakeram_256x128 fakeram7_64x256} {
+foreach macro $::env(FLOW_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 
