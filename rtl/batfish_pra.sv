@@ -5,6 +5,11 @@
 `define PRA_LANES 8
 `endif
 
+// Level-bank word width of the level, 32 bits unless its design file sets 64
+`ifndef PRA_LB_WIDTH
+`define PRA_LB_WIDTH 32
+`endif
+
 module batfish_pra
   import pra_pkg::*;
 #(
@@ -40,10 +45,19 @@ module batfish_pra
   localparam int RESET_LANE = 6;
   localparam int RESET_COPIES = RESET_LANE + LANES;
   localparam int ROW_W = RECORDS * QTY_W;
+  localparam int LB_WIDTH = `PRA_LB_WIDTH;
+  localparam int NARROW_BANKS = LB_WIDTH == 32 ? RECORDS : 0;
+  localparam int WIDE_BANKS = LB_WIDTH == 64 ? RECORDS / 2 : 0;
 
   // One lane serves one record of a row, or two in turn at four lanes.
   if (LANES != RECORDS && LANES != RECORDS / 2) begin : g_lanes_unsupported
     $error("batfish_pra supports LANES = %0d or %0d only, not %0d", RECORDS, RECORDS / 2, LANES);
+  end
+
+  // Wide level banks serve four lanes only, one bank a lane.
+  if (!(LB_WIDTH == 32 || (LB_WIDTH == 64 && LANES == RECORDS / 2))) begin : g_lb_width_unsupported
+    $error("batfish_pra takes 64-bit level banks at LANES = %0d only, and 32-bit ones otherwise, not %0d at %0d",
+      RECORDS / 2, LB_WIDTH, LANES);
   end
 
   logic [RESET_COPIES-1:0] local_rst_n;
@@ -207,8 +221,8 @@ module batfish_pra
     .ring_pop          (ring_pop)
   );
 
-  // Hold the levels, one bank per lane
-  for (genvar lane = 0; lane < RECORDS; lane++) begin : g_level_bank
+  // Hold the levels, one 32-bit bank per record of a row
+  for (genvar lane = 0; lane < NARROW_BANKS; lane++) begin : g_level_bank
     pra_lb_bank u_level_bank (
       .clk   (clk),
       .ce    (lb_enable),
@@ -217,6 +231,20 @@ module batfish_pra
       .wdata (lb_write_data[lane*32 +: 32]),
       .rdata (lb_read_data[lane*32 +: 32])
     );
+  end
+
+  // Or one 64-bit bank per lane, records 2j and 2j+1 of a row in its low and high halves
+  if (WIDE_BANKS > 0) begin : g_level_wide
+    for (genvar lane = 0; lane < WIDE_BANKS; lane++) begin : g_bank
+      pra_lb_bank_wide u_level_bank (
+        .clk   (clk),
+        .ce    (lb_enable),
+        .we    (lb_write),
+        .addr  (lb_address),
+        .wdata (lb_write_data[lane*64 +: 64]),
+        .rdata (lb_read_data[lane*64 +: 64])
+      );
+    end
   end
 
   // Run the passes
