@@ -1,8 +1,9 @@
 # batfish_pra build
 
-# Level: release 1.4 (batfish_pra) by default, or the four-lane derivative (batfish_pra_l4)
+# Level: release 1.4 (batfish_pra) by default, the four-lane derivative (batfish_pra_l4), or the
+# four-lane derivative with 64-bit level banks (batfish_pra_l4_wide)
 LEVEL ?= batfish_pra
-LEVELS := batfish_pra batfish_pra_l4
+LEVELS := batfish_pra batfish_pra_l4 batfish_pra_l4_wide
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL '$(LEVEL)' is none of $(LEVELS))
 endif
@@ -22,6 +23,11 @@ DESIGN_FILE := design_l4.json
 GRADES := 1289
 export PRA_GRADE := 1289
 COLUMN_TRIAL := tests/floorplan/column_low.tcl
+else ifeq ($(LEVEL),batfish_pra_l4_wide)
+DESIGN_FILE := design_l4_wide.json
+GRADES := 1289
+export PRA_GRADE := 1289
+COLUMN_TRIAL := tests/floorplan/column_wide.tcl
 else
 DESIGN_FILE := design.json
 GRADES := 1289 1406
@@ -67,7 +73,7 @@ FLOW_COMMON := flow/setup.tcl $(SETTINGS) tools/flow.mk $(SDC)
 # Pin table or pin order that the level's floorplan reads
 PIN_INPUTS := $(shell sed -n 's/^set pin_\(table\|order\) //p' flow/$(LEVEL).tcl)
 
-.PHONY: all synth floorplan place cts route eco gds check picture unit l4 FORCE
+.PHONY: all synth floorplan place cts route eco gds check picture unit l4 wide FORCE
 all: gds
 .DEFAULT_GOAL := all
 
@@ -76,6 +82,12 @@ l4:
 	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 gds
 l4-%:
 	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 $*
+
+# Build the derivative with 64-bit level banks, or run a target at its level, as in make wide-check
+wide:
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4_wide gds
+wide-%:
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4_wide $*
 
 # Simulator runs of the testbench
 -include tools/sim.mk
@@ -197,7 +209,7 @@ picture: $(BUILD)/3_place.odb $(BUILD)/6_final.gds
 # Standard-cell area by unit, from a second synthesis that keeps each unit apart
 # The kept borders stop optimization across units, so the table's total is reconciled to the flat netlist's.
 UNIT_AREA_KEEP := pra_reset_tree pra_md_pipe pra_ingress pra_sequencer pra_recip pra_lane pra_residue pra_egress \
-  $(if $(filter batfish_pra_l4,$(LEVEL)),pra_lane_pair)
+  $(if $(filter batfish_pra_l4 batfish_pra_l4_wide,$(LEVEL)),pra_lane_pair)
 .PHONY: unit-area
 unit-area: $(BUILD)/1_synth.v
 	@mkdir -p $(BUILD)/unit_area $(BUILD)/reports

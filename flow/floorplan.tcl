@@ -76,11 +76,16 @@ proc find_macros {master_name pattern} {
   lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
 }
 
-set level_banks [find_macros fakeram7_256x32 {g_level_bank\[(\d+)\]}]
+# The level banks are the level's macro beside the allocation and fill banks, 256x32 or 256x64
+set level_master [lsearch -all -inline -not -regexp $macros {^(fakeram_256x128|fakeram7_64x256)$}]
+if {[llength $level_master] != 1} {
+  error "floorplan: the level names [llength $level_master] level-bank macros, not one"
+}
+set level_banks [find_macros $level_master {g_level_(?:bank|wide\.g_bank)\[(\d+)\]}]
 set alloc_banks [find_macros fakeram_256x128 {g_alloc_bank\[(\d+)\]}]
 set fill_banks [find_macros fakeram7_64x256 {g_fill_bank\[(\d+)\]}]
-if {[llength $level_banks] != 8 || [llength $alloc_banks] != 2 || [llength $fill_banks] != 2} {
-  error "floorplan: expected 8 level banks, 2 allocation banks and 2 fill banks"
+if {[llength $level_banks] != $level_bank_count || [llength $alloc_banks] != 2 || [llength $fill_banks] != 2} {
+  error "floorplan: expected $level_bank_count level banks, 2 allocation banks and 2 fill banks"
 }
 
 proc macro_size {inst} {
@@ -178,7 +183,7 @@ foreach pair {0 1 2 3} {
 # Move the inner pairs outward where the level sets an ingress gap, and close the outer pairs up to the strips
 # On a lower core the ingress strip above the allocation banks needs that width, so the gap is sized
 # for the centre column and the pairs take what is left of each half.
-if {[info exists ingress_gap]} {
+if {[info exists ingress_gap] && $level_bank_count == 8} {
   set pair_width [expr {2 * $lb_width + $lb_channel}]
   set outer [expr {$market_strip + $pair_width / 2}]
   set inner [expr {$centre - $ingress_gap / 2 - $pair_width / 2}]
@@ -190,7 +195,26 @@ if {[info exists ingress_gap]} {
   set pair_centres [list $outer $inner [expr {$core_width - $inner}] [expr {$core_width - $outer}]]
 }
 
-foreach pair {0 1 2 3} pair_centre $pair_centres {
+# Put the one pair of wide banks in each half next to the ingress gap, or in the middle of the half
+# The pair's shared channel lies between its banks, so the inner bank's pins face away from the gap.
+if {$level_bank_count == 4} {
+  set pair_width [expr {2 * $lb_width + $lb_channel}]
+  if {[info exists ingress_gap]} {
+    set inner [expr {$centre - $ingress_gap / 2 - $pair_width / 2}]
+  } else {
+    set inner [expr {$market_strip + $west_width / 2}]
+  }
+  set beside [expr {$inner - $pair_width / 2 - $market_strip}]
+  puts [format "floorplan: ingress gap %.2f um, %.2f um between the strip and the pair of each half" \
+    [expr {$core_width - 2 * $inner - $pair_width}] $beside]
+  if {$beside < $macro_halo} {
+    error "floorplan: no room for the level-bank pair of each half beside the ingress gap"
+  }
+  set pair_centres [list $inner [expr {$core_width - $inner}]]
+}
+
+set pairs [lsearch -all $pair_centres *]
+foreach pair $pairs pair_centre $pair_centres {
   set west [lindex $level_banks [expr {2 * $pair}]]
   set east [lindex $level_banks [expr {2 * $pair + 1}]]
   place_bank $west [expr {$pair_centre - $lb_channel / 2 - $lb_width}] $lb_y MY
@@ -200,7 +224,8 @@ foreach pair {0 1 2 3} pair_centre $pair_centres {
 # Check the column height: ingress spreads between the inner bank pairs, egress between the fill banks
 # The unit areas count only cells whose names carry the unit, so the need is a floor. Synthesis
 # leaves about 70% of the cells unnamed.
-set ingress_width [expr {[lindex [[lindex $level_banks 4] getLocation] 0] - [[[lindex $level_banks 3] getBBox] xMax]}]
+set inner_east [expr {$level_bank_count / 2}]
+set ingress_width [expr {[lindex [[lindex $level_banks $inner_east] getLocation] 0] - [[[lindex $level_banks [expr {$inner_east - 1}]] getBBox] xMax]}]
 set ingress_width [expr {$ingress_width / double($dbu)}]
 set egress_width [expr {$fb1_x - $fb0_x - $fb_width}]
 set needed_height [expr {$ab_height + $ingress_area / ($ingress_width * $core_utilization) + $egress_area / ($egress_width * $core_utilization)}]

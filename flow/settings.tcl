@@ -9,6 +9,7 @@ set channel_density 0.5
 set hold_buffers_per_pin 5
 set tap_distance 25
 set macro_orientations {R0 MY}
+set level_bank_count 8
 
 # Power grid
 set rail_layers {M1 M2}

@@ -12,6 +12,8 @@ PORT_FILES := $(call port_design_files,design.json)
 PORT_DEFINES := $(call port_design_defines,design.json)
 PORT_L4_FILES := $(call port_design_files,design_l4.json)
 PORT_L4_DEFINES := $(call port_design_defines,design_l4.json)
+PORT_WIDE_FILES := $(call port_design_files,design_l4_wide.json)
+PORT_WIDE_DEFINES := $(call port_design_defines,design_l4_wide.json)
 
 # Expected figures, one column of the interface's table as plusargs
 # The columns are release 1.4 and rtl/ of batfish_pra, then release 1.5 and
@@ -66,12 +68,14 @@ define port_run
 	fi
 endef
 
-# Both blocks of rtl/
+# The three blocks of rtl/, the wide-bank block against the four-lane block's column
 port-check:
 	$(call port_sources,batfish_pra,$(PORT_FILES),$(PORT_DEFINES))
 	$(call port_run,batfish_pra,2)
 	$(call port_sources,batfish_pra_l4,$(PORT_L4_FILES),$(PORT_L4_DEFINES))
 	$(call port_run,batfish_pra_l4,4)
+	$(call port_sources,batfish_pra_l4_wide,$(PORT_WIDE_FILES),$(PORT_WIDE_DEFINES))
+	$(call port_run,batfish_pra_l4_wide,4)
 
 # Release 1.4 at eight lanes and release 1.5 at four, from the comparison's trees
 port-before: $(COMPARE_RELEASE13)/applied $(COMPARE_RELEASE15)/applied

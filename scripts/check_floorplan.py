@@ -308,7 +308,8 @@ def main():
 
     # Macros: count, orientation, inside the core, keep-outs
     boxes = macro_boxes(placed, sizes)
-    report.item(len(boxes) == 12, f"{len(boxes)} macros placed, 12 expected")
+    expected = int(settings["level_bank_count"]) + 4
+    report.item(len(boxes) == expected, f"{len(boxes)} macros placed, {expected} expected")
     allowed = settings["macro_orientations"].split()
     for name, box in sorted(boxes.items()):
         orientation = ORIENTATIONS.get(box[4], box[4])
