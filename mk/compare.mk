@@ -17,10 +17,12 @@ COMPARE_RELEASE13_MODE := stream
 
 # Old versions, each from a generated patch on a copy of rtl/, release 1.1 on release 1.2's copy
 COMPARE_PATCH := sh tests/compare/rtl_patch.sh
+COMPARE_COMMIT_release16 := f9b3f34
 COMPARE_COMMIT_release15 := eb4128b
 COMPARE_COMMIT_release13 := c7e1e8d
 COMPARE_COMMIT_release12 := 17d66ce
 COMPARE_COMMIT_release11 := 4eb9f7c
+COMPARE_RELEASE16 := $(COMPARE_DIR)/release16
 COMPARE_RELEASE15 := $(COMPARE_DIR)/release15
 COMPARE_RELEASE13 := $(COMPARE_DIR)/release13
 COMPARE_RELEASE12 := $(COMPARE_DIR)/release12
@@ -104,19 +106,49 @@ COMPARE_L4_CAUGHT_early := no drain in [0-9]* cycles
 COMPARE_L4_CAUGHT_top := out_data differs in egress beat [0-9]*. header beat
 COMPARE_L4_CAUGHT_cadence := rtl_l4 does not read a row in this cycle of a leftover pass
 
-.PHONY: compare compare-release11 compare-release11-strict compare-release12 compare-release13 compare-release13-latency \
-  compare-l4 compare-bad compare-l4-bad compare-patch
+# Wide-bank derivative, release 1.6 at four lanes against rtl/ with 64-bit level banks, in strict mode
+# The old side takes the files and defines of release 1.6's four-lane design
+# file from the header of its patch, and the new side those of its own design
+# file, so no define list is shared. The bench stops before the first cycle
+# unless the old side has eight 256x32 level banks and the new side four 256x64.
+COMPARE_WIDE_DESIGN := design_l4_wide.json
+COMPARE_WIDE_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(COMPARE_WIDE_DESIGN)"))["files"] if f.startswith("rtl/")))')
+COMPARE_WIDE_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPARE_WIDE_DESIGN)")).get("defines", [])))')
+COMPARE_WIDE_OLD_DESIGN := design_l4.json
+COMPARE_WIDE_OLD_FILES = $(addprefix $(COMPARE_RELEASE16)/,$(shell $(COMPARE_PATCH) field tests/compare/release16.patch 'Design files'))
+COMPARE_WIDE_OLD_DEFINES = $(shell $(COMPARE_PATCH) field tests/compare/release16.patch 'Design defines')
+COMPARE_WIDE_BENCH_DEFINES := COMPARE_LANE_PAIR COMPARE_LEVEL_BANKS
+COMPARE_WIDE_BANKS := +old_level_banks=8 +old_bank_width=32 +new_level_banks=4 +new_bank_width=64
+COMPARE_WIDE_SEEDS ?= 1 2 3 4
+COMPARE_WIDE_CYCLES ?= 2000000
+COMPARE_WIDE_BAD_CYCLES ?= 5000
+COMPARE_WIDE_OPTIONS := +old=release_1.6_l4 +new=rtl_l4_wide $(COMPARE_WIDE_BANKS)
 
-compare: compare-release11 compare-release12 compare-release13 compare-release13-latency compare-l4
+# Planted faults in the wide banks' write data
+COMPARE_WIDE_PLANT_swap := batfish_pra.sv '.wdata (lb_write_data[lane*64 +: 64]),' \
+  '.wdata ({lb_write_data[lane*64 +: 32], lb_write_data[lane*64 + 32 +: 32]}),'
+COMPARE_WIDE_PLANT_half := pra_lb_bank_wide.sv '.wd_in   (wdata),' ".wd_in   ({32'd0, wdata[31:0]}),"
+
+# Report line that each planted fault of the wide banks must give
+COMPARE_WIDE_CAUGHT_swap := out_data differs. record beat
+COMPARE_WIDE_CAUGHT_half := out_data differs. header beat
+
+# Stop message of the bank count
+COMPARE_WIDE_CAUGHT_banks := elaborates [0-9]* level banks ([0-9]* of 256x32 and [0-9]* of 256x64) where [0-9]* of 256x[0-9]* are expected
+
+.PHONY: compare compare-release11 compare-release11-strict compare-release12 compare-release13 compare-release13-latency \
+  compare-l4 compare-wide compare-bad compare-l4-bad compare-wide-bad compare-wide-bad-banks compare-patch
+
+compare: compare-release11 compare-release12 compare-release13 compare-release13-latency compare-l4 compare-wide
 
 # Write prefixed copies of two versions and their file list
-# Arguments: pair, old files, new files, plant on the new files, defines of both
+# Arguments: pair, old files, new files, plant on the new files, defines of the old side, defines of the new side
 define compare_sources
 	@rm -rf $(COMPARE_DIR)/$(1)
 	@python3 tests/compare/prefix_rtl.py --prefix old_ --out $(COMPARE_DIR)/$(1)/old --list $(COMPARE_DIR)/$(1)/old.f \
 	  $(addprefix --define ,$(5)) $(2)
 	@python3 tests/compare/prefix_rtl.py --prefix new_ --out $(COMPARE_DIR)/$(1)/new --list $(COMPARE_DIR)/$(1)/new.f \
-	  $(addprefix --define ,$(5)) $(if $(4),--plant $(4)) $(3)
+	  $(addprefix --define ,$(6)) $(if $(4),--plant $(4)) $(3)
 	@cat $(COMPARE_DIR)/$(1)/old.f $(COMPARE_DIR)/$(1)/new.f > $(COMPARE_DIR)/$(1)/files.f
 	@printf '%s\n' $(COMPARE_SHARED) >> $(COMPARE_DIR)/$(1)/files.f
 endef
@@ -144,6 +176,10 @@ endef
 # Old versions' trees
 # A tree is written again whenever rtl/ or its patch changes, and its rule
 # fails when the patch no longer gives the tree recorded in its header.
+$(COMPARE_RELEASE16)/applied: tests/compare/release16.patch tests/compare/rtl_patch.sh rtl $(wildcard rtl/*)
+	@$(COMPARE_PATCH) apply $< . $(@D)
+	@touch $@
+
 $(COMPARE_RELEASE15)/applied: tests/compare/release15.patch tests/compare/rtl_patch.sh rtl $(wildcard rtl/*)
 	@$(COMPARE_PATCH) apply $< . $(@D)
 	@touch $@
@@ -202,7 +238,7 @@ compare-release13: $(COMPARE_RELEASE13)/applied
 # Release 1.5 against rtl/, both at four lanes, in stream mode
 # Arguments of compare_l4_sources: pair, plant on the new files
 define compare_l4_sources
-	$(call compare_sources,$(1),$(COMPARE_RELEASE15)/rtl/*.sv,$(COMPARE_L4_FILES),$(2),$(COMPARE_L4_DEFINES))
+	$(call compare_sources,$(1),$(COMPARE_RELEASE15)/rtl/*.sv,$(COMPARE_L4_FILES),$(2),$(COMPARE_L4_DEFINES),$(COMPARE_L4_DEFINES))
 	@{ printf '+define+%s\n' $(COMPARE_L4_BENCH_DEFINES); cat $(COMPARE_DIR)/$(1)/files.f; } > $(COMPARE_DIR)/$(1)/files.f.new
 	@mv $(COMPARE_DIR)/$(1)/files.f.new $(COMPARE_DIR)/$(1)/files.f
 endef
@@ -212,6 +248,23 @@ compare-l4: COMPARE_CYCLES = $(COMPARE_L4_CYCLES)
 compare-l4: $(COMPARE_RELEASE15)/applied
 	$(call compare_l4_sources,release15_l4)
 	$(call compare_seeds,release15_l4,$(COMPARE_L4_OPTIONS))
+
+# Release 1.6 against rtl/ with wide level banks, both at four lanes, in strict mode
+# Arguments of compare_wide_sources: pair, old files, old defines, new defines, plant on the new files
+define compare_wide_sources
+	@[ -n "$(strip $(2))" ] && [ -n "$(strip $(3))" ] && [ -n "$(strip $(4))" ] || \
+	  { echo "compare: FAIL, $(1) has no files or no defines for one of its sides"; exit 1; }
+	$(call compare_sources,$(1),$(2),$(COMPARE_WIDE_FILES),$(5),$(3),$(4))
+	@{ printf '+define+%s\n' $(COMPARE_WIDE_BENCH_DEFINES); cat $(COMPARE_DIR)/$(1)/files.f; \
+	  echo tests/compare/batfish_pra_bank_probe.sv; } > $(COMPARE_DIR)/$(1)/files.f.new
+	@mv $(COMPARE_DIR)/$(1)/files.f.new $(COMPARE_DIR)/$(1)/files.f
+endef
+
+compare-wide: COMPARE_SEEDS = $(COMPARE_WIDE_SEEDS)
+compare-wide: COMPARE_CYCLES = $(COMPARE_WIDE_CYCLES)
+compare-wide: $(COMPARE_RELEASE16)/applied
+	$(call compare_wide_sources,release16_wide,$(COMPARE_WIDE_OLD_FILES),$(COMPARE_WIDE_OLD_DEFINES),$(COMPARE_WIDE_DEFINES))
+	$(call compare_seeds,release16_wide,$(COMPARE_WIDE_OPTIONS))
 
 # Stream mode on rtl/ with one more cycle before each fill header, which it must pass
 compare-release13-latency: $(COMPARE_RELEASE13)/applied
@@ -244,7 +297,8 @@ define compare_bad_release13
 	$(call compare_bad_run,bad_$(1)_$(2),$(COMPARE_MODE_$(2)) $(COMPARE_RELEASE13_OPTIONS) $(3),$(COMPARE_CAUGHT_$(1)_$(2)))
 endef
 
-compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied compare-l4-bad
+compare-bad: $(COMPARE_RELEASE11)/applied $(COMPARE_RELEASE12)/applied $(COMPARE_RELEASE13)/applied compare-l4-bad compare-wide-bad \
+  compare-wide-bad-banks
 	$(foreach plant,tag rejected missing,$(call compare_sources,bad_$(plant),$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_RELEASE13)/rtl/*.sv,$(COMPARE_PLANT_$(plant)))$(newline)$(call \
 	  compare_bad_run,bad_$(plant),$(COMPARE_RELEASE12_OPTIONS),$(COMPARE_CAUGHT_$(plant)))$(newline))
 	$(call compare_sources,bad_release11_tag,$(COMPARE_RELEASE11)/rtl/*.sv,$(COMPARE_RELEASE12)/rtl/*.sv,$(COMPARE_PLANT_tag))
@@ -269,8 +323,45 @@ compare-l4-bad: $(COMPARE_RELEASE15)/applied
 	  compare_bad_run,bad_l4_$(plant),$(COMPARE_L4_OPTIONS),$(COMPARE_L4_CAUGHT_$(plant)))$(newline))
 	@echo "compare-l4-bad: every fault planted in the derivative was caught"
 
+# Show the wide pair failing on each fault planted in the wide banks
+compare-wide-bad: COMPARE_BAD_CYCLES = $(COMPARE_WIDE_BAD_CYCLES)
+compare-wide-bad: $(COMPARE_RELEASE16)/applied
+	$(foreach plant,swap half,$(call compare_wide_sources,bad_wide_$(plant),$(COMPARE_WIDE_OLD_FILES),$(COMPARE_WIDE_OLD_DEFINES),$(COMPARE_WIDE_DEFINES),$(COMPARE_WIDE_PLANT_$(plant)))$(newline)$(call \
+	  compare_bad_run,bad_wide_$(plant),$(COMPARE_WIDE_OPTIONS),$(COMPARE_WIDE_CAUGHT_$(plant)))$(newline))
+	@echo "compare-wide-bad: every fault planted in the wide banks was caught"
+
+# Show the bank count stopping the wide pair before its first cycle
+# The first run builds the old side from rtl/ with the wide defines, which is
+# how a define list shared by both sides goes wrong. The second builds the new
+# side with release 1.6's defines, so it keeps its eight 256x32 banks.
+# Arguments: pair, old files, old defines, new defines, names of the sides
+define compare_wide_bank_stop
+	$(call compare_wide_sources,$(1),$(2),$(3),$(4))
+	@log=$(COMPARE_DIR)/$(1)/bad.log; \
+	echo "compare-wide-bad-banks: $(1), expecting the bank count to stop the run"; \
+	$(call sim_run,$(COMPARE_DIR)/$(1)/files.f,$(COMPARE_TOP),1,+cycles=$(COMPARE_WIDE_BAD_CYCLES) \
+	  +progress=$(COMPARE_WIDE_BAD_CYCLES) $(5) $(COMPARE_WIDE_BANKS),$$log,$(COMPARE_DIR)/cache) \
+	  | grep --line-buffered -E '^(compare|COMPARE|ERROR)' || true; \
+	if [ "$$(cat $$log.exit)" != 0 ] && grep -qx 'COMPARE FAIL' $$log && \
+	    grep -q '^ERROR.*compare: .* $(COMPARE_WIDE_CAUGHT_banks), so the run stops before its first cycle' $$log && \
+	    ! grep -q '^compare: at cycle' $$log; then \
+	  echo "compare-wide-bad-banks: $(1) stopped as it should"; \
+	else \
+	  echo "compare-wide-bad-banks: FAIL, $(1) did not stop on its bank count, exit $$(cat $$log.exit), log $$log"; \
+	  exit 1; \
+	fi
+endef
+
+compare-wide-bad-banks: $(COMPARE_RELEASE16)/applied
+	$(call compare_wide_bank_stop,bad_banks_shared,$(COMPARE_WIDE_FILES),$(COMPARE_WIDE_DEFINES),$(COMPARE_WIDE_DEFINES),+old=rtl_l4_wide_as_old \
+	  +new=rtl_l4_wide)
+	$(call compare_wide_bank_stop,bad_banks_narrow,$(COMPARE_WIDE_OLD_FILES),$(COMPARE_WIDE_OLD_DEFINES),$(COMPARE_WIDE_OLD_DEFINES),+old=release_1.6_l4 \
+	  +new=rtl_l4_narrow)
+	@echo "compare-wide-bad-banks: the bank count stopped both runs"
+
 # Write the version patches again, from the git history and the working tree's rtl/
 compare-patch:
+	@$(COMPARE_PATCH) write --design $(COMPARE_WIDE_OLD_DESIGN) tests/compare/release16.patch "release 1.6" $(COMPARE_COMMIT_release16)
 	@$(COMPARE_PATCH) write tests/compare/release15.patch "release 1.5" $(COMPARE_COMMIT_release15)
 	@$(COMPARE_PATCH) write tests/compare/release13.patch "release 1.3" $(COMPARE_COMMIT_release13)
 	@$(COMPARE_PATCH) write tests/compare/release12.patch "release 1.2" $(COMPARE_COMMIT_release12)

@@ -185,6 +185,16 @@ module batfish_pra_compare_tb;
   int cadence_errors;
 `endif
 
+`ifdef COMPARE_LEVEL_BANKS
+  // level banks of each version, by word width
+  // A probe bound into each level-bank SRAM model reports its path at time 0.
+  int old_level_banks[int];
+  int new_level_banks[int];
+
+  bind fakeram7_256x32 batfish_pra_bank_probe #(.WIDTH(32)) u_bank_probe ();
+  bind fakeram_256x64 batfish_pra_bank_probe #(.WIDTH(64)) u_bank_probe ();
+`endif
+
   // last beat of the new version, which holds it from release 1.2 on
   logic [255:0] new_last_beat;
   bit new_last_valid;
@@ -627,6 +637,56 @@ module batfish_pra_compare_tb;
       alloc_stall_cycles++;
     pair_issuing_before = issuing;
   endfunction
+`endif
+
+`ifdef COMPARE_LEVEL_BANKS
+  // Count one level bank under the version whose path holds it
+  function automatic void count_level_bank(string path, int width);
+    string old_scope;
+    string new_scope;
+    old_scope = "batfish_pra_compare_tb.old_dut.";
+    new_scope = "batfish_pra_compare_tb.new_dut.";
+    if (path.substr(0, old_scope.len() - 1) == old_scope)
+      old_level_banks[width] = old_level_banks.exists(width) ? old_level_banks[width] + 1 : 1;
+    else if (path.substr(0, new_scope.len() - 1) == new_scope)
+      new_level_banks[width] = new_level_banks.exists(width) ? new_level_banks[width] + 1 : 1;
+  endfunction
+
+  // Check one version's level banks against the count and width expected
+  function automatic bit level_banks_match(string name, int banks[int], string count_plusarg, string width_plusarg);
+    int expected;
+    int width;
+    int narrow;
+    int wide;
+    if (!$value$plusargs({count_plusarg, "=%d"}, expected) || !$value$plusargs({width_plusarg, "=%d"}, width)) begin
+      $error("compare: +%s and +%s are not both given, so the level banks of %s cannot be checked", count_plusarg,
+             width_plusarg, name);
+      return 1'b0;
+    end
+    narrow = banks.exists(32) ? banks[32] : 0;
+    wide = banks.exists(64) ? banks[64] : 0;
+    if (narrow + wide == expected && (width == 32 ? narrow : wide) == expected) begin
+      $display("compare: %s elaborates %0d level banks of 256x%0d, as expected", name, expected, width);
+      return 1'b1;
+    end
+    $error("compare: %s elaborates %0d level banks (%0d of 256x32 and %0d of 256x64) where %0d of 256x%0d are expected, %s",
+           name, narrow + wide, narrow, wide, expected, width, "so the run stops before its first cycle");
+    return 1'b0;
+  endfunction
+
+  // Stop before the first edge unless both versions have the banks expected of them
+  // The probes report at time 0 in no set order, so the check waits 1 ps.
+  initial begin
+    bit old_match;
+    bit new_match;
+    #0.001;
+    old_match = level_banks_match(old_name, old_level_banks, "old_level_banks", "old_bank_width");
+    new_match = level_banks_match(new_name, new_level_banks, "new_level_banks", "new_bank_width");
+    if (!(old_match && new_match)) begin
+      $display("COMPARE FAIL");
+      $finish;
+    end
+  end
 `endif
 
   // Drive the inputs for the next edge
