@@ -233,8 +233,9 @@ unit:
 	$(call synthesize,$(UNIT),build/flow/$(UNIT),,775.8,$(RTL_FILES))
 	@grep -E "^(cells|registers|area|Note: \[FLOW-04[06]\])" build/flow/$(UNIT)/1_synth.log
 
-# Continuous integration: function, the flow through detailed routing, and its checks, for both levels
-# The two levels' flows run side by side, each at its own pinned thread count, with a log of its own.
+# Continuous integration: function, the flow through detailed routing, and its checks, for every level
+# The three levels' flows run side by side, each at its own pinned thread count, with a log of its own.
+# Release 1.6's netlist and layouts are then held to their MD5s before the shared checks.
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CONFIG_1406 := signoff/batfish_pra_1406.toml
 SIGNOFF_FLAGS ?=
@@ -242,16 +243,22 @@ CI_LOG_DIR := build/ci
 .PHONY: ci ci-level ci-shared model-check function early route-check signoff signoff-level
 ci:
 	@mkdir -p $(CI_LOG_DIR)
-	@echo "ci: both levels side by side, logs $(CI_LOG_DIR)/batfish_pra.log and $(CI_LOG_DIR)/batfish_pra_l4.log"
-	@$(MAKE) --no-print-directory LEVEL=batfish_pra ci-level > $(CI_LOG_DIR)/batfish_pra.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 ci-level > $(CI_LOG_DIR)/batfish_pra_l4.log 2>&1 & derivative=$$!; \
-	wait $$base; base_code=$$?; wait $$derivative; derivative_code=$$?; \
-	for level in batfish_pra batfish_pra_l4; do \
-	  grep -E "^(ci|synth|floorplan|place|cts|route|eco|finish|report|check_|equiv|scan|clock|loop|pin|column|SIGNOFF|PASS|FAIL|make)" \
-	    $(CI_LOG_DIR)/$$level.log | sed "s/^/$$level: /"; \
+	@echo "ci: the three levels side by side, logs $(foreach level,$(LEVELS),$(CI_LOG_DIR)/$(level).log)"
+	@pids=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level ci-level > $(CI_LOG_DIR)/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	echo "ci: batfish_pra exit $$base_code, batfish_pra_l4 exit $$derivative_code"; \
-	test $$base_code -eq 0 && test $$derivative_code -eq 0
+	status=0; set -- $(LEVELS); \
+	for pid in $$pids; do \
+	  wait $$pid; code=$$?; \
+	  grep -E "^(ci|synth|floorplan|place|cts|route|eco|finish|report|check_|equiv|scan|clock|loop|pin|column|SIGNOFF|PASS|FAIL|make)" \
+	    $(CI_LOG_DIR)/$$1.log | sed "s/^/$$1: /"; \
+	  echo "ci: $$1 exit $$code"; \
+	  test $$code -eq 0 || status=1; \
+	  shift; \
+	done; \
+	test $$status -eq 0
+	$(MAKE) --no-print-directory release16-check release16-check-bad
 	$(MAKE) --no-print-directory ci-shared
 	@echo "ci: PASS"
 
@@ -263,6 +270,25 @@ ci-level: function gds early check route-check clock-check loop-report equiv sca
 # Checks that serve both levels
 ci-shared: model-check sim-unit sim-unit-bad clock-check-bad loop-report-bad compare compare-bad port-check port-before port-check-bad \
   level-steps
+
+# Release 1.6's eight-lane netlist and both routed layouts, rebuilt byte for byte from this checkout
+# Run it after both levels have built. The bad run checks a copy of the netlist with one line added.
+RELEASE16_SUMS := tests/release16/release16.md5
+.PHONY: release16-check release16-check-bad
+release16-check:
+	@echo "release16-check: $(RELEASE16_SUMS)"
+	md5sum --check $(RELEASE16_SUMS)
+	@echo "release16-check: PASS"
+
+release16-check-bad: build/batfish_pra/1_synth.v
+	@mkdir -p build/release16_bad/build/batfish_pra
+	@cp build/batfish_pra/1_synth.v build/release16_bad/build/batfish_pra/1_synth.v
+	@echo "// changed" >> build/release16_bad/build/batfish_pra/1_synth.v
+	@if (cd build/release16_bad && grep batfish_pra/1_synth.v $(CURDIR)/$(RELEASE16_SUMS) | md5sum --check); then \
+	  echo "release16-check-bad: FAIL, a changed netlist passed"; exit 1; \
+	else \
+	  echo "release16-check-bad: the changed netlist failed as it must"; \
+	fi
 
 # Reset check from 30 random start states
 .PHONY: xcheck-starts
@@ -295,27 +321,38 @@ route-check: $(BUILD)/6_final.gds
 route-usage: $(BUILD)/6_final.gds
 	python3 scripts/route_usage.py $(BUILD)/6_final.def --map M4 M6 --csv $(BUILD)/reports/route_usage.csv
 
-# Full sign-off from a clean checkout: both levels and their own checks, then the three configurations
+# Full sign-off from a clean checkout: the three levels and their own checks, then the four configurations
 # The levels build side by side, each at its own pinned thread count, with a log of its own. Each
 # configuration records its figures into runs/signoff.csv, except in a release run, which compares them.
 SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 signoff:
 	@mkdir -p build/signoff_logs
-	@$(MAKE) --no-print-directory LEVEL=batfish_pra signoff-level > build/signoff_logs/batfish_pra.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 signoff-level > build/signoff_logs/batfish_pra_l4.log 2>&1 & derivative=$$!; \
-	wait $$base; base_code=$$?; wait $$derivative; derivative_code=$$?; \
-	tail -n 5 build/signoff_logs/batfish_pra.log build/signoff_logs/batfish_pra_l4.log; \
-	echo "signoff: batfish_pra exit $$base_code, batfish_pra_l4 exit $$derivative_code"; \
-	test $$base_code -eq 0 && test $$derivative_code -eq 0
+	@pids=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level > build/signoff_logs/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $(LEVELS); \
+	for pid in $$pids; do \
+	  wait $$pid; code=$$?; \
+	  tail -n 5 build/signoff_logs/$$1.log; \
+	  echo "signoff: $$1 exit $$code"; \
+	  test $$code -eq 0 || status=1; \
+	  shift; \
+	done; \
+	test $$status -eq 0
+	$(MAKE) --no-print-directory release16-check release16-check-bad
 	$(MAKE) --no-print-directory ci-shared
 	signoff run signoff/batfish_pra.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_CONFIG_1406) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 	signoff run signoff/batfish_pra_l4.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+	signoff run signoff/batfish_pra_l4_wide.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report
 	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.6-1406 \
 	  POWER_LIMITS=signoff/batfish_pra_1406.limits.toml
 	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 power-report SIGNOFF_OUT=build/signoff/batfish_pra_l4 POWER_LABEL=1.6-l4 \
 	  POWER_LIMITS=signoff/batfish_pra_l4.limits.toml
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4_wide power-report SIGNOFF_OUT=build/signoff/batfish_pra_l4_wide \
+	  POWER_LABEL=1.7-l4-wide POWER_LIMITS=signoff/batfish_pra_l4_wide.limits.toml
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
 
 # Builds and own checks of one level
