@@ -349,10 +349,9 @@ signoff:
 	$(MAKE) --no-print-directory power-report
 	$(MAKE) --no-print-directory power-report SIGNOFF_OUT=build/signoff/$(DESIGN)_1406 POWER_LABEL=1.6-1406 \
 	  POWER_LIMITS=signoff/batfish_pra_1406.limits.toml
-	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 power-report SIGNOFF_OUT=build/signoff/batfish_pra_l4 POWER_LABEL=1.6-l4 \
-	  POWER_LIMITS=signoff/batfish_pra_l4.limits.toml
-	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4_wide power-report SIGNOFF_OUT=build/signoff/batfish_pra_l4_wide \
-	  POWER_LABEL=1.7-l4-wide POWER_LIMITS=signoff/batfish_pra_l4_wide.limits.toml
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4 power-report
+	$(MAKE) --no-print-directory LEVEL=batfish_pra_l4_wide power-report
+	$(MAKE) --no-print-directory power-compare
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
 
 # Builds and own checks of one level
@@ -361,11 +360,28 @@ signoff-level: gds check route-check route-usage clock-check loop-report equiv s
 	@echo "signoff: $(LEVEL) builds and checks PASS"
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-POWER_LABEL ?= 1.6-1289
-POWER_LIMITS ?= signoff/batfish_pra.limits.toml
+# Each level's own sign-off, 775.8 ps, unless the rule names another
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
+POWER_LABEL_batfish_pra := 1.6-1289
+POWER_LABEL_batfish_pra_l4 := 1.6-l4
+POWER_LABEL_batfish_pra_l4_wide := 1.7-l4-wide
+POWER_LABEL ?= $(POWER_LABEL_$(LEVEL))
+POWER_LIMITS ?= signoff/$(LEVEL).limits.toml
 .PHONY: power-report
 power-report:
 	python3 scripts/power_report.py --power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
 	  --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --label $(POWER_LABEL) --limits $(POWER_LIMITS) \
 	  --json $(BUILD)/reports/power_report_$(POWER_LABEL).json
+
+# The wide-bank block's breakdown beside the four-lane block's, with the SRAM views and the locked
+# SRAM figures in rows of their own
+.PHONY: power-compare
+power-compare:
+	@mkdir -p build/batfish_pra_l4_wide/reports
+	python3 scripts/power_report.py --label 1.7-l4-wide --power build/signoff/batfish_pra_l4_wide/power/instances.tsv \
+	  --report build/signoff/batfish_pra_l4_wide/report.json --netlist build/batfish_pra_l4_wide/6_final.v \
+	  --def build/batfish_pra_l4_wide/6_final.def --limits signoff/batfish_pra_l4_wide.limits.toml \
+	  --before-label 1.6-l4 --before-power build/signoff/batfish_pra_l4/power/instances.tsv \
+	  --before-report build/signoff/batfish_pra_l4/report.json --before-netlist build/batfish_pra_l4/6_final.v \
+	  --before-def build/batfish_pra_l4/6_final.def --before-limits signoff/batfish_pra_l4.limits.toml \
+	  --json build/batfish_pra_l4_wide/reports/power_compare.json
