@@ -9,7 +9,7 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 FUNCTION = re.compile(r"^([A-Z]+\d*?)(?:x\w*)?_ASAP7_75t_\w+$")
 SYMMETRIC = re.compile(r"^(N?AND|N?OR|XN?OR)\d$")
 OUTPUTS = ("Y", "GCLK", "QN", "Q", "CON", "SN")
