@@ -2,7 +2,7 @@
 
 UNIT_BAD_DIR = $(SIM_DIR)/unit_bad
 UNIT_BAD_FAULTS := lane_open_fill_all lane_open_early lane_remains_quantity lane_remains_granted lane_product \
-  lane_slot pair_open pair_slot
+  lane_slot pair_open pair_slot sequencer_allocating_reset sequencer_drain_early recip_busy_held
 
 # Planted faults, each a replacement in one file of a copy of rtl/
 # The quantity fault also takes its flag from the next row's quantity, so the granted fault
@@ -21,6 +21,16 @@ UNIT_BAD_PLANT_pair_open := pra_lane_pair.sv 'open_row[2*lane] = even_open[lane]
 UNIT_BAD_PLANT_pair_slot := pra_lane_pair.sv 'slot_row[2*lane*SLOT_W +: SLOT_W] = even_slot[lane*SLOT_W +: SLOT_W];' \
   'slot_row[2*lane*SLOT_W +: SLOT_W] = lane_slot[lane*SLOT_W +: SLOT_W];'
 
+# The sequencer's reset no longer clears the allocation flag, the allocation and leftover
+# passes enter their drain one cycle after they start, and the reciprocal unit's busy
+# stays high after done. The first two reach no port of the sequencer, so its bench
+# reads the pass state and the flag for them.
+UNIT_BAD_PLANT_sequencer_allocating_reset := pra_sequencer.sv "levels_done <= '0;" "levels_done <= '0; if (1'b0)"
+UNIT_BAD_PLANT_sequencer_drain_early := pra_sequencer.sv 'PASS_ALLOC, PASS_LEFTOVER: begin' \
+  'PASS_ALLOC, PASS_LEFTOVER: begin pass_state <= PASS_DRAIN;'
+UNIT_BAD_PLANT_recip_busy_held := pra_recip.sv 'end else if (done) begin' \
+  "end else if (done) begin busy <= 1'b1; end else if (1'b0) begin"
+
 # Bench that must catch each fault, and the line it must print
 UNIT_BAD_BENCH_lane_open_fill_all := pra_lane_tb
 UNIT_BAD_BENCH_lane_open_early := pra_lane_tb
@@ -30,6 +40,9 @@ UNIT_BAD_BENCH_lane_product := pra_lane_tb
 UNIT_BAD_BENCH_lane_slot := pra_lane_tb
 UNIT_BAD_BENCH_pair_open := pra_lane_pair_tb
 UNIT_BAD_BENCH_pair_slot := pra_lane_pair_tb
+UNIT_BAD_BENCH_sequencer_allocating_reset := pra_sequencer_tb
+UNIT_BAD_BENCH_sequencer_drain_early := pra_sequencer_tb
+UNIT_BAD_BENCH_recip_busy_held := pra_recip_tb
 UNIT_BAD_OPEN_RECORD := .quantity [0-9]*, grant [0-9]*, remaining [0-9]*, [a-z]
 UNIT_BAD_GRANTED_WHOLE := open 1 with fill [0-9]*, expected 0 .quantity [1-9][0-9]*, grant [1-9][0-9]*, \
   remaining 0, [a-z]
@@ -42,6 +55,9 @@ UNIT_BAD_CAUGHT_lane_product := fill [0-9]*, expected [0-9]* at cycle
 UNIT_BAD_CAUGHT_lane_slot := slot [0-9a-f]*, expected [0-9a-f]*
 UNIT_BAD_CAUGHT_pair_open := differs from the eight-lane reference
 UNIT_BAD_CAUGHT_pair_slot := differs from the eight-lane reference
+UNIT_BAD_CAUGHT_sequencer_allocating_reset := pass state 0, allocation flag 1 after reset
+UNIT_BAD_CAUGHT_sequencer_drain_early := pass [0-9]* in its drain after [0-9]* of [0-9]* rows
+UNIT_BAD_CAUGHT_recip_busy_held := busy high in cycle 1 after done
 
 .PHONY: sim-unit-bad
 

@@ -94,9 +94,15 @@ module pra_recip_tb;
       $display("       expected fill_all %0d g %0d A' %0d T' %0d F %0d", all, g, a - g, t - g, expected_ratio);
       errors++;
     end
-    repeat (2) begin
+
+    // Check busy falls after done and stays low without a start
+    for (int idle = 1; idle <= 2; idle++) begin
       @(negedge clk);
-      if (done || busy || top_grant !== QTY_W'(g) || ratio !== RATIO_W'(expected_ratio)) begin
+      if (busy !== 1'b0) begin
+        $display("ERROR: busy high in cycle %0d after done", idle);
+        errors++;
+      end
+      if (done || top_grant !== QTY_W'(g) || ratio !== RATIO_W'(expected_ratio)) begin
         $display("ERROR: result not held after done");
         errors++;
       end
