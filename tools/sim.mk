@@ -81,7 +81,7 @@ sim-xcheck:
 	exit $$status
 
 # Unit benches; the fixed-width product is compared with the lane model's vectors
-UNIT_BENCHES ?= pra_lane_tb pra_lane_pair_tb pra_md_pipe_tb pra_recip_tb pra_residue_tb pra_serial_div_tb pra_mul_fixed_tb
+UNIT_BENCHES ?= pra_lane_tb pra_lane_pair_tb pra_md_pipe_tb pra_recip_tb pra_residue_tb pra_serial_div_tb pra_mul_fixed_tb pra_sequencer_tb
 UNIT_VECTORS_SEED ?= 1
 
 .PHONY: sim-unit
