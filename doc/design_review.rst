@@ -4,10 +4,11 @@ Design review
 Each row below is a fault in the plan that a worked case showed, before
 design work started (R1 to R11) or after a later change (R12 to R18), with its
 fix and the testbench run, flow stage or test that covers it. S1 to S4 are
-the faults found in the plan of the 711.1 ps speed grade (release 1.4), and
-D1 to D5 those in the plan of the four-lane derivative (release 1.5), and A1
-to A4 those in the plan of the area recovery (release 1.6). Run records are
-kept in ``runs/``.
+the faults found in the plan of the 711.1 ps speed grade (release 1.4), D1 to
+D5 those in the plan of the four-lane derivative (release 1.5), A1 to A4
+those in the plan of the area recovery (release 1.6) and W1 to W4 those in
+the plan of the wide-bank derivative (release 1.7). Run records are kept in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +369,67 @@ kept in ``runs/``.
      - ``make unit-area`` on both blocks: the units sum to 8,964.5 um2
        against 8,865.5 um2 flat at eight lanes and 7,011.0 against
        6,900.9 um2 at four, for release 1.5 (``runs/21_area``).
+   * - W1
+     - Wide-bank derivative. The sign-off charges every SRAM view 1.345 pJ a
+       clock edge and 0.129 mW of leakage whatever its size, 3.60 mW an
+       instance at 775.8 ps, on top of the locked ``power.macro_mw``. In
+       release 1.6's four-lane block 68.3 mW of the 89.70 mW total is SRAM
+       power (12 x 3.60 + 24.6 + 0.5 mW). Four views fewer lower the
+       derivative's total by about 16.1 mW, of which only 1.73 mW is the
+       estimated saving, so the total and the IR drop would overstate it.
+     - high
+     - The SRAM saving is stated on ``power.macro_mw`` alone, 9.6 to
+       7.87 mW for the level store (an estimate). The total power and the IR
+       drop are reported with the views' share beside them.
+     - Power breakdown of the derivative against release 1.6's four-lane
+       block, with the views' share and the locked estimates in separate
+       rows (``make power-compare``, ``runs/24_wide.rst``).
+   * - W2
+     - Wide-bank derivative. Wrapping the 256x32 bank loop in a new named
+       or unnamed generate block renames
+       ``g_level_bank[k].u_level_bank.u_macro`` and its nets, so the netlist
+       and DEFs of runs 21g and 21f no longer rebuild to their MD5s.
+     - medium
+     - The loop keeps its label and its place in the hierarchy, with its
+       bound set to zero at 64 bits. The wide banks sit in a labelled block
+       of their own, ``g_level_wide``.
+     - ``make release16-check`` in CI and in the release run: the netlists
+       and routed DEFs of both release 1.6 blocks against
+       ``tests/release16/release16.md5``. ``make release16-check-bad``: a
+       netlist with one line added fails it.
+   * - W3
+     - Wide-bank derivative. The comparison as planned passed one define
+       list to both sides, and its old side was the current four-lane RTL, so
+       with the wide defines both sides would elaborate the wide banks. The
+       planted faults go into the new side only and would still fail, so the
+       fault check would pass while the comparison proved nothing.
+     - medium
+     - The old side is built from release 1.6's commit with the files and
+       defines of its own design file, as release 1.5's side is. The bench
+       stops before its first cycle unless the old side has eight 256x32
+       level banks and the new side four 256x64.
+     - ``make compare-wide-bad-banks``: a run with both sides wide and a
+       run with the new side narrow each stop on the bank count.
+       ``make compare-wide`` in strict mode, and ``make compare-wide-bad``
+       with two faults planted in the wide banks, each caught.
+   * - W4
+     - Wide-bank derivative. The kit's model of the 256x64 macro ORs each
+       write into the old word (``mem <= wd_in | mem``). A slot written with
+       0x0005 and reused eight levels later with 0x000A reads 0x000F, and in
+       four-state simulation every 0 bit of the first write reads X.
+     - low
+     - The project's own model, ``macros/fakeram_256x64.sv``, replaces the
+       word on a write, as the models of the other three macros do, and
+       ``signoff/batfish_pra_l4_wide.toml`` names it.
+     - The locked testbench on the derivative, whose runs reuse every level
+       slot: 15 of 15 bench items passed in the sign-off. The four-state
+       reset check (``make wide-sim-xcheck``) and the same check from 30
+       random starts (``make wide-xcheck-starts``).
+
+Worked cases found the rest of the wide-bank plan sound: the word layout
+against the lane pair's record order, the equal Liberty timing of the two
+macros, the channel widths (5.51 um for a bank alone and 8.80 um for two
+banks on one channel, against 5.72 um), the north band (84.5 to 88.9 um
+against 89.8 um), the column check (117.0 um of core height needed), the
+macro area, the SRAM inputs (1,100 against 1,140), the 256x64 power
+estimate, the logic-power goal (21.87 mW) and the die backstop.

@@ -8,16 +8,147 @@ and it carries the feed encoder's market-data bus from its west edge to the
 gateway on its east edge. The ports and their behavior are specified in
 interface.rst, and the block itself in plan.rst.
 
-Release 1.6 puts both blocks on smaller outlines. Its figures come from
-runs 21g (eight lanes) and 21f (four lanes) and their sign-off
-(``runs/21_area.rst``). Release 1.5 added ``batfish_pra_l4``, the same
-engine at four lanes on a smaller outline, with figures from run 19b
-(``runs/19_lanes4.rst``). Release 1.4's figures come from run 17c
-(``runs/17_speed_grade.rst``). The sections after Release 1.4 describe the
-releases before it. Their figures
-come from run 08, the layout of commit ``a24888a``, unless another run is
+Release 1.7 adds ``batfish_pra_l4_wide``, the four-lane engine with four
+256x64 level banks, on an outline of its own. Its outline and pin figures
+come from the floorplan and pin checks of its layout. Release 1.6 puts both
+blocks on smaller outlines. Its figures come from runs 21g (eight lanes) and
+21f (four lanes) and their sign-off (``runs/21_area.rst``). Release 1.5
+added ``batfish_pra_l4``, the same engine at four lanes on a smaller
+outline, with figures from run 19b (``runs/19_lanes4.rst``). Release 1.4's
+figures come from run 17c (``runs/17_speed_grade.rst``). The sections after
+Release 1.4 describe the releases before it. Their figures come from run 08,
+the layout of commit ``a24888a``, unless another run is
 named, and release 1.3's come from run 15 (``runs/15_eco2.rst``).
 
+
+
+Release 1.7: the wide-bank derivative
+-------------------------------------
+
+Release 1.7 has three blocks. ``batfish_pra`` and ``batfish_pra_l4`` are
+release 1.6's, and their netlists and routed layouts rebuild byte for byte
+(``make release16-check``). ``batfish_pra_l4_wide`` is ``batfish_pra_l4``
+with four ``fakeram_256x64`` level banks, one for each lane, in place of
+eight ``fakeram7_256x32``, for a chip that keeps fewer and wider SRAM
+macros. It runs at 775.8 ps only. All three blocks carry the cell name
+``batfish_pra`` and the same ports, so a chip uses one of them. At its ports
+the derivative behaves as ``batfish_pra_l4`` in every cycle (interface.rst,
+Wide-bank derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``batfish_pra_l4`` (release 1.6)
+     - ``batfish_pra_l4_wide``
+   * - ``clk``
+     - 775.8 ps
+     - 775.8 ps
+   * - Die
+     - 202.608 x 126.630 um (25,656.3 um2)
+     - 203.040 x 126.900 um (25,765.8 um2)
+   * - Core, 2.16 um inside the die
+     - 198.29 x 122.31 um, 453 rows
+     - 198.72 x 122.58 um, 454 rows
+   * - Macros
+     - 12: eight ``fakeram7_256x32``, two ``fakeram_256x128``, two
+       ``fakeram7_64x256``
+     - 8: four ``fakeram_256x64``, two ``fakeram_256x128``, two
+       ``fakeram7_64x256``
+   * - Cycles a level, 256 orders and one leftover pass
+     - 127
+     - 127
+   * - Hand-off views
+     - ``build/batfish_pra_l4/handoff/``
+     - ``build/batfish_pra_l4_wide/handoff/``
+
+The outline is derived from the derivative's own synthesis at 62% and 1.6:1,
+as for the other blocks. Its standard cells take 0.8% more area than those
+of ``batfish_pra_l4`` and the macro area is the same, so the die is one row
+taller and 0.432 um wider.
+
+The outline and every pin position change. The edges, the order of the pins
+along each edge and their layers are release 1.4's, from
+``flow/pin_order.txt``, and the floorplan places the pins by query in its
+own regions. A chip's routing to the block keeps its topology, and only the
+pin coordinates move. ``clk`` stands at the north centre (x 101.520 um) on
+M7, and the 16 scan ports of the north and south edges are spread from
+x 8.364 to 194.652 um on M5.
+
+.. list-table:: Pins of ``batfish_pra_l4_wide``
+   :header-rows: 1
+   :widths: 10 12 12 30 36
+
+   * - Edge
+     - Signal pins
+     - Layers
+     - Pins placed
+     - Region of the data ports
+   * - North
+     - 277
+     - M5, M7
+     - x 8.364 to 194.652 um
+     - x 76.032 to 126.988 um (``in_*``, ``rst_n``, ``scan_en``)
+   * - South
+     - 274
+     - M5, M7
+     - x 8.364 to 194.652 um
+     - x 61.384 to 141.696 um (``out_*``)
+   * - West
+     - 513
+     - M4, M6
+     - y 82.716 to 124.716 um
+     - y 82.656 to 124.740 um (``md_in_*``)
+   * - East
+     - 513
+     - M4, M6
+     - y 82.716 to 124.688 um
+     - y 82.656 to 124.740 um (``md_out_*``)
+
+The block has 1,577 signal pins. ``make wide-pin-check`` holds the
+floorplan's pins to ``flow/pin_order.txt`` and to these regions, and ``make
+wide-handoff`` runs the same check on the routed layout.
+
+``make wide-handoff`` writes the views into
+``build/batfish_pra_l4_wide/handoff/`` from the routed database, with the
+recipe of ``make handoff`` (Hand-off views below) at grade 1289 only:
+
+.. list-table:: Views of ``batfish_pra_l4_wide``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - File
+   * - Layout
+     - ``batfish_pra.gds``
+   * - Abstract
+     - ``batfish_pra.lef``
+   * - Netlist, routed, chains stitched
+     - ``batfish_pra.v``
+   * - Parasitics
+     - ``batfish_pra.spef``
+   * - Timing, functional mode, with the block's derates
+     - ``batfish_pra_1289_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - Timing, shift mode, with the block's derates
+     - ``batfish_pra_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - Constraints, functional mode, resolved
+     - ``batfish_pra_func_1289_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+   * - Constraints, shift mode, resolved
+     - ``batfish_pra_shift_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+   * - Loop timing
+     - ``loops/1289/``, with ``residue_ss.rpt``, ``residue_ff.rpt``,
+       ``total_ss.rpt`` and ``total_ff.rpt``
+
+The 256x64 macro has a typical timing view only, as the other three do, so
+every SRAM figure of the derivative is an estimate. Its power at the full
+access rate, 1.97 mW, is interpolated in word width between the 256x32 and
+256x128 figures (plan.rst, Wide-bank derivative), and the level store takes
+7.87 mW in place of 9.6 mW. The sign-off also charges each SRAM view a fixed
+3.60 mW whatever its size, so the block's total falls by about 14.4 mW more
+than that saving. Compare the blocks on the locked SRAM figures, not on the
+difference of their totals. The power breakdown of the sign-off gives the
+SRAM views' share and the locked figures in separate rows.
 
 
 Release 1.6: smaller outlines

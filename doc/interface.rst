@@ -335,6 +335,34 @@ the eight level slots fill. A receiver that works with one block works with
 the other, because neither the order of the egress stream nor the handshake
 changes.
 
+Wide-bank derivative
+--------------------
+
+``batfish_pra_l4_wide`` (release 1.7) is ``batfish_pra_l4`` with its eight
+256x32 level banks replaced by four 256x64 banks, one for each lane. Bank j
+keeps record 2j of a row in bits 31:0 of its word and record 2j + 1 in bits
+63:32, which are the two records that lane j takes from the row. The block
+has the ports, edges, packet formats, allocation rule, ordering, reset
+behavior and scan of ``batfish_pra_l4``, at 775.8 ps only. For the same
+ingress stream and the same ``out_ready`` it drives the same ``in_ready``,
+``out_valid``, ``out_data`` and market-data bus as ``batfish_pra_l4`` in
+every cycle.
+
+Its figures are therefore those of ``batfish_pra_l4`` in the table above and
+in the release 1.6 column of the table under Egress backpressure and beat
+rate. A stream of 256-order levels with one leftover pass moves at 127
+cycles a level, and each lane still writes its allocation row 11 cycles
+after its bank read.
+
+Two runs hold the block to this. ``make compare-wide`` runs it against
+release 1.6's four-lane RTL in strict mode, where both get the same input
+in every cycle and every output is compared after every rising edge of
+``clk``, on four seeds of 2,000,000 cycles with resets and egress stalls. The
+run stops before its first cycle unless the old side elaborates eight 256x32
+level banks and the new side four 256x64 banks. ``make port-check`` measures
+the figures of the egress backpressure table on the block and compares them
+with the release 1.6 column of ``batfish_pra_l4``.
+
 Egress backpressure and beat rate
 ---------------------------------
 
