@@ -57,6 +57,8 @@ Run   Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
 21fs  sign-off   +33.6 [3]  0       +10.8  --         0       8,517       55,032
 21g   routing    +0.4 [8]   0       +10.3  --         0       10,978      76,181
 21gs  sign-off   +9.1 [3]   0       +9.9   --         0       10,978      76,181
+24    routing    +16.3 [9]  0       +8.7   --         0       8,454       54,589
+24s   sign-off   +21.7 [3]  0       +8.3   --         0       8,454       54,589
 ====  =========  =========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
@@ -83,6 +85,9 @@ area, taps and fill included.
 (``21_area.rst``): 21a, 21c, 21e and 21g at eight lanes, timed at 711.1 ps,
 and 21b, 21d and 21f at four lanes. 21g and 21f are release 1.6's layouts.
 Run 21gs is timed at 711.1 ps, where the sign-off at 775.8 ps gives +73.8 ps.
+[9] Run 24 is the wide-bank derivative ``batfish_pra_l4_wide`` on its own
+outline (``24_wide.rst``), release 1.7's layout of that block.
+
 The flow's worst path of run 17a is ``scan_en`` to a clock gate's test
 enable, which the sign-off's functional mode holds at 0. Runs 17as to 17cs
 were timed with ``--only timing`` (``17_speed_grade.rst``).
@@ -139,6 +144,19 @@ Records:
   before and after, and release 1.4 against release 1.3 at both grades.
 - ``18_release14.rst``: the release run of 1.4 from a fresh clone of
   ``611c376``, both grades signed off.
+- ``19_lanes4.rst``: the four-lane derivative of release 1.5, its outline,
+  floorplan, clock-tree trials and sign-off.
+- ``20_release15.rst``: the release run of 1.5 from a fresh clone of
+  ``eb4128b``.
+- ``21_area.rst``: release 1.6, the area recovery, both blocks on derived
+  outlines, and their sign-off against releases 1.4 and 1.5.
+- ``22_release16.rst``: the release run of 1.6 from a fresh clone of
+  ``f9b3f34``.
+- ``23_review16.rst``: release 1.6's layouts traced: the four-lane block's
+  hold cells and clock insertion, the eight-lane density patch and the
+  eight-lane setup at 711.1 ps.
+- ``24_wide.rst``: the wide-bank derivative of release 1.7, its floorplan,
+  sign-off and comparison with release 1.6's four-lane block.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.
@@ -176,3 +194,8 @@ Run 19b is the four-lane derivative of release 1.5 (``19_lanes4.rst``).
 ``batfish_pra_l4_density.png`` showed its routed layout with the clock, its
 placed cells and its cell density up to ``eb4128b`` (``make l4-picture`` at
 ``3964d68``).
+
+Run 24 is the wide-bank derivative of release 1.7 (``24_wide.rst``).
+``batfish_pra_l4_wide_clock.png``, ``batfish_pra_l4_wide_placed.png`` and
+``batfish_pra_l4_wide_density.png`` show its routed layout with the clock,
+its placed cells and its cell density (``make wide-picture``).

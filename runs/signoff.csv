@@ -41,3 +41,17 @@ batfish_pra_l4,setup_slack_ns,0.033554
 batfish_pra_l4,synth_cells,41985
 batfish_pra_l4,timed_endpoints,56610
 batfish_pra_l4,wire_length_um,525446
+batfish_pra_l4_wide,bench_level_cycles,127
+batfish_pra_l4_wide,cell_area_um2,8454.07
+batfish_pra_l4_wide,core_area_um2,24359.1
+batfish_pra_l4_wide,die_area_um2,25765.8
+batfish_pra_l4_wide,excepted_endpoints,0
+batfish_pra_l4_wide,exceptions,2
+batfish_pra_l4_wide,hold_slack_ns,0.008252
+batfish_pra_l4_wide,logic_power_mw,20.6967
+batfish_pra_l4_wide,period_ns,0.7758
+batfish_pra_l4_wide,power_mw,72.7904
+batfish_pra_l4_wide,setup_slack_ns,0.021731
+batfish_pra_l4_wide,synth_cells,42754
+batfish_pra_l4_wide,timed_endpoints,56530
+batfish_pra_l4_wide,wire_length_um,520528
