@@ -48,7 +48,9 @@ market-data strip. The floorplan log of the level:
 and the check stops it (123.5 um needed of 122.6 um). The pins passed the pin
 check in release 1.4's edges, order and layers, and two swapped pins failed it.
 The spare check's map has a cluster in every region with a quarter of its
-area free (50 clusters), and the 16 chains hold 814 or 815 flops.
+area free (50 clusters), and the 16 chains hold 814 or 815 flops. The
+market-data bus keeps 80.7% of its horizontal wire inside the M6 band over
+the four level banks (``make wide-route-usage``: 77,849 of 96,429 um).
 
 Against release 1.6's four-lane block
 -------------------------------------

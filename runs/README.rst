@@ -157,6 +157,8 @@ Records:
   eight-lane setup at 711.1 ps.
 - ``24_wide.rst``: the wide-bank derivative of release 1.7, its floorplan,
   sign-off and comparison with release 1.6's four-lane block.
+- ``25_release17.rst``: the release run of 1.7 from a fresh clone of
+  ``d7e0365``, the four configurations signed off.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.

@@ -37,7 +37,14 @@ ended in SIGNOFF PASS with 28 checks, the die and logic-power goals among
 them (`runs/24_wide.rst`), and the project's own checks passed on the same
 layout (`make wide-signoff-level`). Release 1.6's three configurations keep
 their sign-off of runs 21g and 21f (`runs/21_area.rst`, `runs/22_release16.rst`).
-The figures below come from commit `5ff773c` and the runs that it names.
+**Release 1.7 is commit `d7e0365`**: a fresh clone of it ran `make signoff
+SIGNOFF_FLAGS=--release`, rebuilt release 1.6's netlists and routed DEFs to
+their MD5s and run 24 byte for byte, and ended in SIGNOFF PASS for
+`batfish_pra`, `batfish_pra_1406`, `batfish_pra_l4` and `batfish_pra_l4_wide`
+with 29 checks each, the lock and the record included
+(`runs/25_release17.rst`). CI passed on a clean clone of it in 22.2
+minutes. The figures below come from the runs that it names. Everything
+after it is docs only.
 
 `make` builds the eight-lane block in `build/batfish_pra/`, `make l4` the
 four-lane block in `build/batfish_pra_l4/` and `make wide` the wide-bank
