@@ -153,8 +153,9 @@ release 1.1 (ECO 1) gives R there. The largest R of the plan's cases is
 65535 and A = T - 1.
 
 The top order is the oldest order with q >= L of the level's class. It is
-reported present only when A < T and the fraction P is not zero. When it is
-not present, bits 184:160 are zero.
+reported present exactly when it exists, A < T and the fraction P is not
+zero, also where its grant g is 0. When it is not present, bits 184:160 are
+zero.
 
 Fill record beat
 ~~~~~~~~~~~~~~~~
@@ -284,8 +285,9 @@ falls to three edges after it rises. Within it:
 ``in_ready`` is high after edge e1 + 3, so the first ingress beat can move at
 edge e1 + 4. Outside the window the market-data bus is exactly two cycles from
 pin to pin: a beat sampled at edge e leaves on ``md_out_*`` after edge e + 1,
-for the receiver to take at edge e + 2. Outside the window ``md_out_data``
-holds its last beat while ``md_out_valid`` is low. Within the window the data
+for the receiver to take at edge e + 2. If ``rst_n`` is low at edge e, a
+beat sampled at edge e + 2 is dropped as well. Outside the window
+``md_out_data`` holds its last beat while ``md_out_valid`` is low. Within the window the data
 registers keep loading, because every clock gate opens during reset, so
 ``md_out_data`` is not defined there.
 
@@ -369,15 +371,18 @@ Egress backpressure and beat rate
 While you hold ``out_ready`` low, ingress keeps taking packets until its
 buffers are full. Every packet holds an entry of the packet ring from its
 header until egress starts its answer, and a level also holds one of the eight
-level slots until egress has read its fill rows. Release 1.6 halves the ring
-to 8 entries in both blocks, so ingress stops after 17 configuration packets
-instead of 25. Of these, six wait in egress (four answers in its queue, one on
+level slots until egress has read its fill rows. A rejected level holds no
+level slot. Release 1.6 halves the ring to 8 entries in both blocks, so
+ingress stops after 17 configuration packets instead of 25. The figure 17
+holds for every one-beat packet (configuration, unknown kind or rejected
+level). Of these, six wait in egress (four answers in its queue, one on
 the port and one being formed), eight in the ring and three in the ingress
 beat buffer. Levels of 256 orders are held back by the level slots before the
 ring fills, so their count does not change.
 
-The figures are taken with ``out_ready`` low from reset and a sender that
-offers packets back to back. A packet counts when every one of its beats was
+The figures are taken with ``out_ready`` low from reset, or from any state in
+which every accepted packet has been answered, and a sender that offers
+packets back to back. A packet counts when every one of its beats was
 accepted. ``in_ready`` then stays low until ``out_ready`` rises, and every
 accepted packet is answered in order.
 
@@ -400,22 +405,26 @@ accepted packet is answered in order.
      - 8
      - 8
      - 8
-   * - Cycles of a fill packet of 256 orders (33 beats), ``out_ready`` high
+   * - Cycles of a fill packet of 256 orders (33 beats), ``out_ready`` high,
+       header not waiting in the egress queue
      - 35
      - 35
      - 35
      - 35
-   * - Cycles from one answer to the next, configuration packets back to back
+   * - Cycles from one answer to the next, configuration packets back to
+       back, ``out_ready`` high throughout
      - 2
      - 2
      - 2
      - 2
 
 With ``out_ready`` high, egress sends the record beats of a fill packet one a
-cycle, starting three cycles after the header. Answers to configuration
-packets and unknown kinds leave every second cycle. On a sustained stream of
-levels, fill packets leave at the rate of the levels themselves (see the
-table of the four-lane derivative), so egress is not the limit.
+cycle, starting at most three cycles after the header, and exactly three when
+the header did not wait in the egress queue. Answers to configuration packets
+and unknown kinds are formed every second cycle, and answers that waited in
+the egress queue leave one a cycle. On a sustained stream of levels, fill
+packets leave at the rate of the levels themselves (see the table of the
+four-lane derivative), so egress is not the limit.
 
 Scan
 ----

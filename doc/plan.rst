@@ -284,8 +284,9 @@ skid buffer already holds the beat behind it, otherwise each level loses one
 cycle (97). Egress sends 33 beats a level and does not bind.
 
 With p leftover passes the port needs 32 x (2 + p) cycles and the engine
-about 52 + 43p. The port sets the rate for one leftover pass (96 against 95
-cycles) and the engine from two on.
+about 20 + 32k + 43p, with k as under Sizing parameter LANES, that is
+52 + 43p at eight lanes and 84 + 43p at four. The port sets the rate for one
+leftover pass (96 against 95 cycles) and the engine from two on.
 
 The workload run of the testbench prints ``FIGURE level_cycles N``, the mean
 number of cycles between the first output beats of consecutive levels over at
@@ -328,11 +329,12 @@ With r = ceil(N / 8) rows, the pass engine therefore spends at most
 
 cycles on one level, from the first read of its allocation pass to the last
 write of its last leftover pass. For N = 256 that is
-42 + 513 x 72 = 36,978 cycles, or 28.7 us. This is the longest level that any
-input can cause. On an engine with nothing else to do, its fill header leaves
-no more than W(N) + 40 cycles after the last beat of the level is accepted,
-which allows 32 cycles for the reciprocal and 8 for the start of the
-allocation pass and the egress pipeline.
+42 + 513 x 72 = 36,978 cycles, or 28.7 us. At four lanes the first term is
+2r + 10, and the bound W(N) + 40 below takes that W(N). This is the longest
+level that any input can cause. On an engine with nothing else to do, its
+fill header leaves no more than W(N) + 40 cycles after the last beat of the
+level is accepted, which allows 32 cycles for the reciprocal and 8 for the
+start of the allocation pass and the egress pipeline.
 
 The bound is loose. The hardest case known has minimum lot 65535, quantum 1,
 fraction 0 and 256 orders of 65535, with A = T - 1. Every share is
