@@ -405,14 +405,12 @@ accepted packet is answered in order.
      - 8
      - 8
      - 8
-   * - Cycles of a fill packet of 256 orders (33 beats), ``out_ready`` high,
-       header not waiting in the egress queue
+   * - Cycles of a fill packet of 256 orders (33 beats), ``out_ready`` high, header not waiting in the egress queue
      - 35
      - 35
      - 35
      - 35
-   * - Cycles from one answer to the next, configuration packets back to
-       back, ``out_ready`` high throughout
+   * - Cycles from one answer to the next, configuration packets back to back, ``out_ready`` high throughout
      - 2
      - 2
      - 2
