@@ -15,8 +15,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Widen the derate to 10% on the SRAMs, which have only a typical view
+# Delay derates leave the setup and hold checks of their inputs at the view's 50 ps, so the checks
+# get a factor of their own, 1.10 on both sides, since a hold check takes the early one.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

@@ -20,7 +20,7 @@ from liberty_summary import Table, arcs, parse, pins_of, templates_of  # noqa: E
 
 CLOCK = "clk"
 TOLERANCE_PS = 1.0
-DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+(\S+)\s+-(cell_delay|net_delay)\s*(.*)$")
+DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+(\S+)\s+-(cell_delay|net_delay|cell_check)\s*(.*)$")
 LOAD = re.compile(r"^set_load\s+(\S+)\s+\[all_outputs\]\s*$")
 DELAY_TABLES = ("cell_rise", "cell_fall")
 NUMBER_LIST = re.compile(r'"([^"]*)"')
@@ -43,6 +43,8 @@ def read_sdc(path):
             if not match:
                 fail(f"{path}:{number}: unparsed derate {line!r}")
             side, value, kind, targets = match.groups()
+            if kind == "cell_check" and not targets:
+                fail(f"{path}:{number}: a check derate on every cell, which the view's checks would need")
             if targets:
                 objects.append(line)
             else:
@@ -114,7 +116,10 @@ def apply(args):
     factors, objects, _ = read_sdc(args.sdc)
     print(f"view_derate: {args.raw}, late {factors['late']}, early {factors['early']} from {args.sdc}")
     for line in objects:
-        print(f"view_derate:   not applied, held by the arrival check: {line}")
+        if "-cell_check" in line:
+            print(f"view_derate:   not applied, checks inside the block: {line}")
+        else:
+            print(f"view_derate:   not applied, held by the arrival check: {line}")
     lines = Path(args.raw).read_text().splitlines()
     if not lines or "library" not in " ".join(lines[:3]):
         fail(f"{args.raw}: no library header")
