@@ -258,7 +258,7 @@ ci:
 	  shift; \
 	done; \
 	test $$status -eq 0
-	$(MAKE) --no-print-directory release16-check release16-check-bad
+	$(MAKE) --no-print-directory release-check release-check-bad
 	$(MAKE) --no-print-directory ci-shared
 	@echo "ci: PASS"
 
@@ -271,23 +271,24 @@ ci-level: function gds early check route-check clock-check sram-timing sram-timi
 ci-shared: model-check sim-unit sim-unit-bad clock-check-bad loop-report-bad compare compare-bad port-check port-before port-check-bad \
   level-steps
 
-# Release 1.6's eight-lane netlist and both routed layouts, rebuilt byte for byte from this checkout
-# Run it after both levels have built. The bad run checks a copy of the netlist with one line added.
-RELEASE16_SUMS := tests/release16/release16.md5
-.PHONY: release16-check release16-check-bad
-release16-check:
-	@echo "release16-check: $(RELEASE16_SUMS)"
-	md5sum --check $(RELEASE16_SUMS)
-	@echo "release16-check: PASS"
+# Release 1.6's netlists and routed layouts of the eight-lane and four-lane blocks, and release 1.7's of
+# the wide-bank block, rebuilt byte for byte from this checkout
+# Run it after the levels have built. The bad run checks a copy of the netlist with one line added.
+RELEASE_SUMS := tests/release16/release16.md5 tests/release17/release17.md5
+.PHONY: release-check release-check-bad
+release-check:
+	@echo "release-check: $(RELEASE_SUMS)"
+	md5sum --check $(RELEASE_SUMS)
+	@echo "release-check: PASS"
 
-release16-check-bad: build/batfish_pra/1_synth.v
-	@mkdir -p build/release16_bad/build/batfish_pra
-	@cp build/batfish_pra/1_synth.v build/release16_bad/build/batfish_pra/1_synth.v
-	@echo "// changed" >> build/release16_bad/build/batfish_pra/1_synth.v
-	@if (cd build/release16_bad && grep batfish_pra/1_synth.v $(CURDIR)/$(RELEASE16_SUMS) | md5sum --check); then \
-	  echo "release16-check-bad: FAIL, a changed netlist passed"; exit 1; \
+release-check-bad: build/batfish_pra/1_synth.v
+	@mkdir -p build/release_bad/build/batfish_pra
+	@cp build/batfish_pra/1_synth.v build/release_bad/build/batfish_pra/1_synth.v
+	@echo "// changed" >> build/release_bad/build/batfish_pra/1_synth.v
+	@if (cd build/release_bad && grep batfish_pra/1_synth.v $(CURDIR)/tests/release16/release16.md5 | md5sum --check); then \
+	  echo "release-check-bad: FAIL, a changed netlist passed"; exit 1; \
 	else \
-	  echo "release16-check-bad: the changed netlist failed as it must"; \
+	  echo "release-check-bad: the changed netlist failed as it must"; \
 	fi
 
 # Reset check from 30 random start states
@@ -340,7 +341,7 @@ signoff:
 	  shift; \
 	done; \
 	test $$status -eq 0
-	$(MAKE) --no-print-directory release16-check release16-check-bad
+	$(MAKE) --no-print-directory release-check release-check-bad
 	$(MAKE) --no-print-directory ci-shared
 	signoff run signoff/batfish_pra.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_CONFIG_1406) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
