@@ -132,3 +132,28 @@ level-steps:
 	  fi; \
 	done; \
 	exit $$status
+
+# Shift-mode bench: scan_en raised with the RTL's checks on, idle and in mid-traffic, then a reset
+# A run passes on exit 0 with BENCH PASS as its last line, since a failed RTL check leaves the
+# bench's own line at BENCH PASS and only the exit code shows it.
+SHIFT_TOP := batfish_pra_shift_tb
+SHIFT_SEEDS ?= 1 2 3
+.PHONY: sim-shift
+sim-shift:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_RTL_FILES) tb/pra_tb_pkg.sv tests/scan/batfish_pra_shift_tb.sv > $(SIM_DIR)/shift.f
+	@status=0; \
+	for seed in $(SHIFT_SEEDS); do \
+	  log=$(SIM_DIR)/shift.$$seed.log; \
+	  echo "sim-shift: $(SHIFT_TOP), seed $$seed"; \
+	  $(SIM) sim -f $(SIM_DIR)/shift.f --top $(SHIFT_TOP) $(SIM_OPTIONS) +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qE 'ERROR|BENCH FAIL' $$log; then \
+	    echo "sim-shift: seed $$seed passed"; \
+	  else \
+	    grep -E 'ERROR|FAIL|Scope' $$log | head -n 6; \
+	    echo "sim-shift: seed $$seed FAILED, exit $$code, log $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
