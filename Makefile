@@ -264,7 +264,7 @@ ci:
 
 # Checks of one level
 ci-level: function gds early check route-check clock-check sram-timing sram-timing-bad loop-report equiv scan-sim sim-xcheck \
-  pin-check pin-check-bad column-check-bad
+  sim-shift pin-check pin-check-bad column-check-bad
 	@echo "ci: $(LEVEL) PASS"
 
 # Checks that serve both levels
@@ -357,7 +357,7 @@ signoff:
 
 # Builds and own checks of one level
 signoff-level: gds check route-check route-usage clock-check sram-timing sram-timing-bad loop-report equiv scan-sim sim-xcheck \
-  xcheck-starts handoff pin-check pin-check-bad view-check-bad gate-timing column-check-bad
+  sim-shift xcheck-starts handoff pin-check pin-check-bad view-check-bad gate-timing column-check-bad
 	@echo "signoff: $(LEVEL) builds and checks PASS"
 
 # Power by group, unit, register and clock branch from the sign-off's per-instance power
