@@ -477,20 +477,26 @@ module batfish_pra
   assign scan_in_unused = ^scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Arm the check at the first reset
-  // A random start state can break the rule before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n[RESET_RECIP]) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!local_rst_n[RESET_RECIP]) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the reciprocal unit is idle at every start
   always_ff @(posedge clk) begin
-    if (local_rst_n[RESET_RECIP] && checks_armed && recip_start) begin
+    if (local_rst_n[RESET_RECIP] && !scan_en && checks_armed && recip_start) begin
       assert (!recip_busy);
     end
   end
@@ -501,7 +507,7 @@ module batfish_pra
   // a record within the 14 cycles up to now.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
     gate_window : assert property (@(posedge clk)
-      disable iff (local_rst_n[RESET_LANE + lane] !== 1'b1 || !checks_armed)
+      disable iff (local_rst_n[RESET_LANE + lane] !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
       $past(local_rst_n[RESET_LANE + lane] === 1'b1 && g_lane[lane].u_lane.u_gate.gate_enable, 2)
         |-> g_lane[lane].u_lane.in_valid || (|g_lane[lane].u_lane.valid) || (|$past(g_lane[lane].u_lane.valid, 4)));
   end

@@ -238,34 +238,40 @@ module pra_egress
     out_data <= fifo_data[fifo_read_pointer];
   end
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the queue never overflows
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && !scan_en && checks_armed) begin
       assert (fifo_count <= 3'(FIFO_DEPTH));
       assert (!(beat_go && bank_return));
     end
   end
 
   // Check each data clock runs only for the load it serves
-  packet_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  packet_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !(state == EGRESS_IDLE && ring_valid) |-> !u_packet_gate.gate_enable);
 
-  out_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  out_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !((!out_valid || out_ready === 1'b1) && fifo_count != '0) |-> !u_out_gate.gate_enable);
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_check
-    fifo_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    fifo_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
       rst_n === 1'b1 && !((beat_go || bank_return) && fifo_write_pointer == 2'(entry)) |-> !g_fifo[entry].u_gate.gate_enable);
   end
 

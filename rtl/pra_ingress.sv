@@ -479,6 +479,7 @@ module pra_ingress
   pra_prefix_tree u_prefix_tree (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_first    (beat_first),
     .beat_last     (beat_last),
@@ -541,65 +542,71 @@ module pra_ingress
   assign desc_top_position = slot_top_position[desc_slot];
   assign desc_top_quantity = slot_top_quantity[desc_slot];
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the skid buffer never overflows
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && !scan_en && checks_armed) begin
       assert (fifo_count_next <= 3'(FIFO_DEPTH));
       assert (!(lb_read && pop && in_records));
     end
   end
 
   // Check the header fields load only with a popped header
-  header_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  header_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n === 1'b1 && !(pop && !in_records)) |->
       $stable(header_kind) && $stable(header_level_ok) && $stable(header_class) && $stable(header_count)
       && $stable(header_aggressor) && $stable(header_tag) && $stable(header_min_lot)
       && $stable(header_quantum) && $stable(header_fraction) && $stable(header_slot));
 
   // Check the write data and the beat fields load only with a written record beat
-  beat_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  beat_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n === 1'b1 && !(pop && in_records)) |->
       $stable(lb_write_data) && $stable(beat_first) && $stable(beat_last) && $stable(beat_slot)
       && $stable(beat_number));
 
   // Check each data clock runs only for the load it serves
-  capture_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  capture_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !(in_valid === 1'b1 && in_ready) |-> !u_capture_gate.gate_enable);
 
-  header_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  header_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !(pop && !in_records) |-> !u_header_gate.gate_enable);
 
-  beat_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  beat_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !(pop && in_records) |-> !u_beat_gate.gate_enable);
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_check
-    fifo_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    fifo_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
       rst_n === 1'b1 && !(capture_valid && fifo_fill_index == 2'(entry)) && !(pop && entry + 1 < FIFO_DEPTH)
         |-> !g_fifo[entry].u_gate.gate_enable);
   end
 
   for (genvar entry = 0; entry < RING_DEPTH; entry++) begin : g_ring_check
-    ring_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    ring_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
       rst_n === 1'b1 && !(header_valid && ring_write_pointer[RING_W-1:0] == RING_W'(entry)) |-> !g_ring[entry].u_gate.gate_enable);
   end
 
   for (genvar slot = 0; slot < LEVEL_SLOTS; slot++) begin : g_slot_check
-    slot_header_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    slot_header_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
       rst_n === 1'b1 && !(header_valid && header_kind == KIND_LEVEL && header_level_ok && header_slot == 3'(slot))
         |-> !g_slot_header[slot].u_gate.gate_enable);
 
-    slot_result_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    slot_result_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
       rst_n === 1'b1 && !(tree_done && tree_slot == 3'(slot)) |-> !g_slot_result[slot].u_gate.gate_enable);
   end
 

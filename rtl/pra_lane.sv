@@ -201,40 +201,46 @@ module pra_lane
     open <= remains[STAGES-1] && !fill_all_local;
   end
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the latency against the package once the lane has been out of reset that long
   // The reset copy is unknown for the first edges after power-up, so only a known high counts.
-  latency_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  latency_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || out_valid === $past(in_valid, LANE_DEPTH));
 
-  latency_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  latency_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || slot_out === $past(slot_in, LANE_DEPTH));
 
-  latency_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  latency_fill : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || fill <= $past(quantity, LANE_DEPTH));
 
   // Check the open flag against the quantity that entered the lane
-  latency_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  latency_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !out_valid || open === (fill < $past(quantity, LANE_DEPTH)));
 
   // Check the operand range that the open flag relies on
-  open_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  open_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !valid[STAGES - 1] || fill_all_local || aggressor_local < total_local);
 
   // Check that the product's operand is the one the row met at stage 2
   // The product takes aggressor_local two stages after the estimate took its
   // level-wide operands, so the copy must not change under a row in between.
-  product_operand : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  product_operand : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH) !== 1'b1 || !valid[4] || aggressor_local === $past(aggressor_local, 2));
 
 endmodule

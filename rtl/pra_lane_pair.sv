@@ -124,21 +124,27 @@ module pra_lane_pair
     end
   end
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the row latency from the bank read to the row write
   // The bank read is the cycle before row_valid, so the row is written
   // LANE_DEPTH + 2 cycles after its read, within the 12 that the lane allows.
-  row_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  row_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || fill_valid[0] === $past(row_valid, LANE_DEPTH + 1));
 
   logic [RECORDS*SLOT_W-1:0] row_slots;
@@ -149,25 +155,25 @@ module pra_lane_pair
     end
   end
 
-  row_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  row_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || !fill_valid[0] || slot_row === $past(row_slots, LANE_DEPTH + 1));
 
   // Check the lanes run in step
   // Each lane has its own reset copy, and from a random start state a copy can
   // read high before the pin's low reaches it, so the checks below wait until
   // this copy has been high for a whole lane pipeline.
-  lanes_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  lanes_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH + 1) !== 1'b1 || lane_out_valid == '0 || lane_out_valid == '1);
 
   // Check the hold clocks run only for the registers they load
-  hold_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  hold_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH + 1) === 1'b1 && !row_valid |-> !u_hold_gate.gate_enable);
 
-  even_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  even_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH + 1) === 1'b1 && !(lane_out_valid[0] && !out_second) |-> !u_even_gate.gate_enable);
 
   // Check rows come at most every second cycle
-  row_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  row_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n, LANE_DEPTH + 1) === 1'b1 && row_valid |=> !row_valid);
 
 endmodule

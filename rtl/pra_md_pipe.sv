@@ -52,22 +52,28 @@ module pra_md_pipe
     out_data <= data1;
   end
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check each stage clock runs only for a valid beat
-  stage1_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  stage1_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && in_valid !== 1'b1 |-> !u_gate1.gate_enable);
 
-  stage2_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  stage2_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !valid1 |-> !u_gate2.gate_enable);
 
 endmodule

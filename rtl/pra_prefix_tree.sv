@@ -4,6 +4,7 @@ module pra_prefix_tree
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic                      beat_valid,
   input  logic                      beat_first,
@@ -106,19 +107,26 @@ module pra_prefix_tree
     end
   end
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
+  // Nothing but these checks reads scan_en in this unit.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the chunk fields load only with a beat
-  chunk_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  chunk_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n === 1'b1 && !beat_valid) |->
       $stable(chunk_first) && $stable(chunk_last) && $stable(chunk_slot) && $stable(chunk_index)
       && $stable(chunk_sum) && $stable(chunk_found) && $stable(chunk_record) && $stable(chunk_quantity));

@@ -115,6 +115,7 @@ module pra_recip
   ) u_divider (
     .clk         (unit_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (phase[4] & ~fill_all),
     .numerator   ({rem_aggressor, RATIO_FRAC'(0)}),
     .denominator (rem_total),
@@ -126,25 +127,31 @@ module pra_recip
 
   assign ratio = fill_all ? '0 : quotient[RATIO_W-1:0];
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check busy falls after done and the unit clock stops until the next start
-  busy_clears : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  busy_clears : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && done && !start |=> !busy);
 
-  busy_needs_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  busy_needs_start : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !busy && !start |=> !busy);
 
-  gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !start && !busy |-> !u_gate.gate_enable);
 
 endmodule

@@ -233,19 +233,25 @@ module pra_residue
   // Check the depth against the package
   depth_matches : assert property (@(posedge clk) STAGES == RESIDUE_DEPTH);
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the unit clock runs only for the set-up and the rows of a pass
-  gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !start && setup == '0 && !row_valid && valid[STAGES-1:1] == '0
       |-> !u_gate.gate_enable);
 

@@ -381,6 +381,7 @@ module pra_sequencer
   ) u_rounds_div (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (divide_start),
     .numerator   ({1'b0, residue}),
     .denominator (round_size),
@@ -622,29 +623,35 @@ module pra_sequencer
     end
   end
 
-  // Arm the checks at the first reset
-  // A random start state can break these rules before the reset reaches the
-  // unit, so nothing is checked until the local reset has been low once.
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
   // Check the level conserves the aggressor quantity
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed && level_finish) begin
+    if (rst_n && !scan_en && checks_armed && level_finish) begin
       assert (pass_sum == filled_target);
     end
-    if (rst_n && checks_armed && allocating) begin
+    if (rst_n && !scan_en && checks_armed && allocating) begin
       assert (lane_out_valid == '0 || lane_out_valid == '1);
     end
-    if (rst_n && checks_armed && divide_start) begin
+    if (rst_n && !scan_en && checks_armed && divide_start) begin
       assert (!divide_busy);
     end
-    if (rst_n && checks_armed && divide_done) begin
+    if (rst_n && !scan_en && checks_armed && divide_done) begin
       assert (divide_remainder < round_size);
       assert (!divide_quotient[AGG_W]);
     end
@@ -653,16 +660,16 @@ module pra_sequencer
   // Check the allocation flag follows the pass state
   // Only the drain keeps the flag of the pass before it. Nothing reads the flag
   // between levels, so only this check sees it left over from before a reset.
-  allocating_state : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  allocating_state : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && pass_state != PASS_DRAIN |-> allocating === (pass_state == PASS_ALLOC));
 
   // Check a pass issues all its rows before its drain
-  drain_after_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  drain_after_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && pass_state == PASS_DRAIN |-> !issue);
 
   // Check the launch registers and the descriptor behind them hold from the reciprocal start to the capture
   // The descriptor check is what makes an open load enable on these registers harmless.
-  launch_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  launch_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n === 1'b1 && launch_state != LAUNCH_EMPTY) |->
       $stable(recip_aggressor) && $stable(recip_total) && $stable(recip_top_present)
       && $stable(recip_top_quantity) && $stable(recip_fraction) && $stable(launch_rows_last)
@@ -670,22 +677,22 @@ module pra_sequencer
 
   // Sample the local reset at both edges. The disable reads rst_n after the edge, so at an edge where the
   // reset acts it can already see the next value, which a random start state sets high after one low cycle.
-  launch_source_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  launch_source_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n === 1'b1 && launch_state != LAUNCH_EMPTY) && rst_n === 1'b1 && launch_state != LAUNCH_EMPTY |->
       $stable(desc_aggressor) && $stable(desc_total) && $stable(desc_top_found)
       && $stable(desc_top_quantity) && $stable(desc_fraction) && $stable(desc_count)
       && $stable(desc_min_lot) && $stable(desc_quantum) && $stable(desc_top_position));
 
   // Check the leftover row and slot delay clocks run only for leftover rows
-  row_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  row_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !residue_fetch |-> !u_row_gate.gate_enable);
 
-  slot_delay_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  slot_delay_gate_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     rst_n === 1'b1 && !residue_row_valid && $past(!residue_row_valid, 1) && $past(!residue_row_valid, 2)
       && $past(!residue_row_valid, 3) && $past(!residue_row_valid, 4) |-> !u_slot_delay_gate.gate_enable);
 
   // Check the leftover row registers load only with a leftover row
-  row_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  row_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n === 1'b1 && !residue_fetch) |->
       $stable(row_quantity) && $stable(row_slot) && $stable(row_fill));
 

@@ -5,6 +5,7 @@ module pra_serial_div #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [NUM_W-1:0] numerator,
   input  logic [DEN_W-1:0] denominator,
@@ -71,12 +72,21 @@ module pra_serial_div #(
   assign quotient = bits;
   assign remainder = partial;
 
-  // Arm the checks at the first reset
+  // Arm the checks at a reset outside shift
+  // A random start state or a scan shift can break these rules before the
+  // reset reaches the unit, so nothing is checked until the local reset has
+  // been low with scan_en at 0. An unknown scan_en also clears the flag. The
+  // flag clears only at the first shift edge, so each check tests scan_en too.
+  // Nothing but these checks reads scan_en in this unit.
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
+    if (scan_en == 1'b0) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      checks_armed <= 1'b0;
     end
   end
 
@@ -85,7 +95,7 @@ module pra_serial_div #(
 
   // Check the divider holds its result from done to the next start
   // The reciprocal unit reads no remainder, so only this check sees it move.
-  result_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  result_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed)
     $past(rst_n === 1'b1 && !start && !busy) |->
       $stable(partial) && $stable(bits) && $stable(steps_left) && $stable(divisor));
 

@@ -29,6 +29,7 @@ module pra_serial_div_tb;
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .start       (start),
     .numerator   (numerator),
     .denominator (denominator),
@@ -53,6 +54,7 @@ module pra_serial_div_tb;
   ) small_dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .start       (small_start),
     .numerator   (small_numerator),
     .denominator (small_denominator),
