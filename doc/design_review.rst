@@ -119,9 +119,11 @@ the plan of the wide-bank derivative (release 1.7). Run records are kept in
      - Hold at FF and SS after the clock tree and on the routed layout,
        with the hold cells counted by the load they serve
        (``runs/07_clock_tree.rst``). The early SRAM clock tap (32 to 62 ps
-       at FF) leaves 31 hold cells at the SRAM inputs, which keep at least
-       16.8 ps of hold at FF. Of the 2,686 hold cells in all, 648 serve the
-       scan chains and 1,766 the inputs at 0 ps minimum delay.
+       at FF) leaves 31 hold cells at the SRAM inputs. Of the 2,686 hold
+       cells in all, 648 serve the scan chains and 1,766 the inputs at 0 ps
+       minimum delay. ``make sram-timing`` times the SRAM checks at 55 ps in
+       both modes, and the release 1.7 layouts keep at least 17.4 ps of
+       hold at FF there (``runs/26_sram_checks.rst``).
    * - R11
      - Leftover passes cannot run back to back on a single-port AB, so a
        pass costs about 40 cycles and not 32.
@@ -393,9 +395,10 @@ the plan of the wide-bank derivative (release 1.7). Run records are kept in
      - The loop keeps its label and its place in the hierarchy, with its
        bound set to zero at 64 bits. The wide banks sit in a labelled block
        of their own, ``g_level_wide``.
-     - ``make release16-check`` in CI and in the release run: the netlists
+     - ``make release-check`` in CI and in the release run: the netlists
        and routed DEFs of both release 1.6 blocks against
-       ``tests/release16/release16.md5``. ``make release16-check-bad``: a
+       ``tests/release16/release16.md5``, and the wide-bank block's against
+       ``tests/release17/release17.md5``. ``make release-check-bad``: a
        netlist with one line added fails it.
    * - W3
      - Wide-bank derivative. The comparison as planned passed one define

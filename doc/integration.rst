@@ -8,6 +8,10 @@ and it carries the feed encoder's market-data bus from its west edge to the
 gateway on its east edge. The ports and their behavior are specified in
 interface.rst, and the block itself in plan.rst.
 
+Release 1.8 keeps the three layouts of release 1.7 byte for byte. It times
+the setup and hold checks of the SRAM inputs under the 10% SRAM derate
+(SRAM estimates below), and its RTL checks run through scan shift (Scan).
+
 Release 1.7 adds ``batfish_pra_l4_wide``, the four-lane engine with four
 256x64 level banks, on an outline of its own. Its outline and pin figures
 come from the floorplan and pin checks of its layout. Release 1.6 puts both
@@ -27,7 +31,7 @@ Release 1.7: the wide-bank derivative
 
 Release 1.7 has three blocks. ``batfish_pra`` and ``batfish_pra_l4`` are
 release 1.6's, and their netlists and routed layouts rebuild byte for byte
-(``make release16-check``). ``batfish_pra_l4_wide`` is ``batfish_pra_l4``
+(``make release-check``). ``batfish_pra_l4_wide`` is ``batfish_pra_l4``
 with four ``fakeram_256x64`` level banks, one for each lane, in place of
 eight ``fakeram7_256x32``, for a chip that keeps fewer and wider SRAM
 macros. It runs at 775.8 ps only. All three blocks carry the cell name
@@ -1062,7 +1066,10 @@ The block has 16 scan chains, from ``scan_in[i]`` on the north edge to
 ``scan_out[i]`` on the south edge. Hold ``scan_en`` at 0 in the functional
 mode. In the shift mode ``scan_en`` is held at 1, every clock gate opens
 through its test enable, and ``clk`` runs at 10 ns (100 MHz). The SRAMs are
-not in the chains.
+not in the chains. The RTL has no chains, so in an RTL simulation a shift
+only loads every gated register. The RTL's checks are off from the first
+shift edge until the block's reset has been low again, and its outputs are
+defined again from the reset window on, so reset the block after a shift.
 
 .. list-table:: Chains (run 08, ``make scan-sim``)
    :header-rows: 1
@@ -1113,11 +1120,31 @@ SRAM estimates
 
 The 12 SRAMs (eight ``fakeram7_256x32``, two ``fakeram_256x128``, two
 ``fakeram7_64x256``) have typical timing views only. Every path through them
-is timed at SS and FF from that one view under a 10% derate, so those
-figures are estimates, and so are the SRAM powers (1.2, 3.5 and 4.0 mW a
-macro at the full access rate) and the power and IR figures above. In run 08
-setup into the SRAMs keeps at least 82.6 ps at SS and hold at least 19.3 ps
-at FF.
+is timed at SS and FF from that one view under a 10% derate, on their delays
+and on the setup and hold checks of their inputs, which read 55 ps where the
+view gives 50 ps. Those figures are therefore estimates, and so are the SRAM
+powers (1.2, 3.5 and 4.0 mW a macro at the full access rate) and the power
+and IR figures above. ``make sram-timing`` reports the worst slack of every
+SRAM input group in both modes at SS and FF.
+
+.. list-table:: Worst SRAM-input slack under the check derate (run 26, ps)
+   :header-rows: 1
+
+   * - Block
+     - Setup at SS
+     - Hold at FF
+   * - ``batfish_pra``, 775.8 ps
+     - 148.1
+     - 17.4
+   * - ``batfish_pra``, 711.1 ps
+     - 83.4
+     - 17.4
+   * - ``batfish_pra_l4``
+     - 105.3
+     - 18.2
+   * - ``batfish_pra_l4_wide``
+     - 108.2
+     - 17.8
 
 
 Hand-off views

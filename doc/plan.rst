@@ -597,7 +597,9 @@ is issued during the drain. The drain ends with the lane gates closing after
 an allocation pass.
 
 An assertion in the RTL checks each of these rules in every simulation of the
-testbench. The launch registers are checked by value, together with the
+testbench. The checks are off while ``scan_en`` is high and after a shift
+until the local reset has been low again, because every gated register loads
+in a shift cycle and leaves a state that the function did not produce. The launch registers are checked by value, together with the
 descriptor slot that feeds them, which must hold from the reciprocal start
 until the level is captured. An enable on them that opens while the slot holds
 still therefore loads the value that they already hold and is not seen.
@@ -1217,7 +1219,9 @@ Timing budgets
      - SS and FF (0.77 V, 0 C), 8 ps of uncertainty
    * - Derates
      - 5% early and late on cells and nets, 10% on the SRAMs, which have a
-       typical view only
+       typical view only, on their delays and on the setup and hold checks
+       of their inputs. The layout flow's constraints carry the SRAM delay
+       derate only, and its hold margin of 7 ps covers the 5 ps of the check
    * - Trial placement
      - worst setup slack at SS of -39 ps or better (5% of the period), with
        scan flops, clock gates, OCV and uncertainty in
@@ -1544,7 +1548,8 @@ clones too are RVT gates clocked ahead of their registers.
 The SRAM inputs have 711.1 - 23 - 55 ps less the early tap of the SRAM
 clock, which is 20 to 45 ps at FF (``make clock-check``). Release 1.3
 keeps +72.1 ps at the allocation banks and more elsewhere at SS, and +19.9
-to +30.6 ps of hold at FF, so the tap stays as it is.
+to +30.6 ps of hold at FF, timed then with the view's 50 ps checks, so the
+tap stays as it is.
 
 Fixes
 ~~~~~
