@@ -4,62 +4,68 @@ Runs
 Each row is one run of the flow at full size, at ``LANES`` = 8 up to run 17
 and at ``LANES`` = 4 for the derivative ``batfish_pra_l4`` in run 19. Slacks are in
 ps, from the flow's own reports: setup at SS and hold at FF, with 5% OCV,
-the 10% SRAM derate and 23 ps (setup) or 8 ps (hold) of uncertainty. Before
+the 10% SRAM delay derate and 23 ps (setup) or 8 ps (hold) of uncertainty. Before
 the clock tree, hold is timed with an ideal clock and is not repaired.
 Overflow is that of global routing, and DRC counts the router's violations.
 Area is standard-cell area without taps and fill.
 
-====  =========  =========  ======  =====  =========  ======  ==========  ======
-Run   Stage      WNS        TNS     Hold   Overflow   DRC     Area (um2)  Cells
-====  =========  =========  ======  =====  =========  ======  ==========  ======
-01    synthesis  -36 [1]    --      --     --         --      9,351       65,009
-02a   placement  +13.7      0       -10.5  --         --      --          72,338
-02b   placement  +19.8      0       -10.1  --         --      --          73,029
-03a   routing    -162.8     -445.8  +10.2  not kept   0       --          81,211
-03b   routing    +2.3       0       +9.6   1,366 [2]  0       11,871      80,362
-04    sign-off   +8.9 [3]   0       +5.7   --         99 [4]  11,870      80,362
-05    routing    +12.2      0       +10.0  --         0       --          82,152
-06    routing    +1.2       0       +9.1   --         0       --          80,143
-06s   sign-off   +7.5 [3]   0       +8.1   --         0       11,829      80,143
-07    routing    +2.2       0       +10.2  --         0       11,722      77,814
-07s   sign-off   +7.0 [3]   0       +10.1  --         0       11,722      77,814
-08a   routing    +15.4      0       +10.6  --         4 [5]   --          77,691
-08b   routing    +15.4      0       +13.1  --         0       --          77,723
-08    routing    +7.5       0       +13.0  --         0       --          78,632
-08s   sign-off   +11.2 [3]  0       +12.6  --         0       11,779      78,632
-11    ECO 1      +7.0       0       +10.7  --         0       11,810      78,818
-11s   sign-off   +11.2 [3]  0       +10.2  --         0       11,810      78,818
-13a   sign-off   -3.0 [3]   -6.7    +15.0  --         0       --          75,860
-13b   sign-off   +15.8 [3]  0       +14.9  --         0       --          78,867
-13c   sign-off   +2.2 [3]   0       +13.2  --         0       --          78,492
-13g   sign-off   +12.9 [3]  0       +10.0  --         0       --          77,599
-13    routing    +12.5      0       +9.1   --         0       --          75,789
-13s   sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
-15    ECO 2      +12.5      0       +9.1   --         0       11,608      75,789
-15s   sign-off   +16.1 [3]  0       +9.1   --         0       11,608      75,789
-17a   routing    -4.5 [6]   -95.1   +8.1   --         0       --          75,971
-17as  sign-off   -4.8 [3]   -14.0   +8.0   --         --      --          75,971
-17b   routing    +5.1       0       +6.3   --         0       --          77,134
-17bs  sign-off   +11.4 [3]  0       +9.6   --         --      --          77,134
-17c   routing    +12.7      0       +9.2   --         0       11,772      77,377
-17cs  sign-off   +20.0 [3]  0       +9.8   --         --      --          77,377
-19a   routing    +14.4 [7]  0       +8.8   0          2 [5]   --          58,743
-19b   routing    +15.5 [7]  0       +9.0   0          0       --          59,088
-19c   routing    +14.5 [7]  0       +8.3   --         0       --          59,782
-19d   routing    +16.8 [7]  0       +9.1   --         0       --          59,681
-19bs  sign-off   +22.6 [3]  0       +8.9   --         0       9,265       59,088
-21a   routing    +0.7 [8]   0       +10.3  --         0       10,828      74,370
-21b   routing    +13.8 [8]  0       +9.5   --         0       8,517       54,842
-21c   routing    +6.3 [8]   0       +10.0  --         0       10,975      74,695
-21d   routing    +17.4 [8]  0       +10.7  --         0       8,538       55,039
-21e   routing    +5.2 [8]   0       +8.7   --         0       10,795      72,819
-21f   routing    +25.5 [8]  0       +11.0  --         0       8,517       55,032
-21fs  sign-off   +33.6 [3]  0       +10.8  --         0       8,517       55,032
-21g   routing    +0.4 [8]   0       +10.3  --         0       10,978      76,181
-21gs  sign-off   +9.1 [3]   0       +9.9   --         0       10,978      76,181
-24    routing    +16.3 [9]  0       +8.7   --         0       8,454       54,589
-24s   sign-off   +21.7 [3]  0       +8.3   --         0       8,454       54,589
-====  =========  =========  ======  =====  =========  ======  ==========  ======
+====  =========  ==========  ======  =====  =========  ======  ==========  ======
+Run   Stage      WNS         TNS     Hold   Overflow   DRC     Area (um2)  Cells
+====  =========  ==========  ======  =====  =========  ======  ==========  ======
+01    synthesis  -36 [1]     --      --     --         --      9,351       65,009
+02a   placement  +13.7       0       -10.5  --         --      --          72,338
+02b   placement  +19.8       0       -10.1  --         --      --          73,029
+03a   routing    -162.8      -445.8  +10.2  not kept   0       --          81,211
+03b   routing    +2.3        0       +9.6   1,366 [2]  0       11,871      80,362
+04    sign-off   +8.9 [3]    0       +5.7   --         99 [4]  11,870      80,362
+05    routing    +12.2       0       +10.0  --         0       --          82,152
+06    routing    +1.2        0       +9.1   --         0       --          80,143
+06s   sign-off   +7.5 [3]    0       +8.1   --         0       11,829      80,143
+07    routing    +2.2        0       +10.2  --         0       11,722      77,814
+07s   sign-off   +7.0 [3]    0       +10.1  --         0       11,722      77,814
+08a   routing    +15.4       0       +10.6  --         4 [5]   --          77,691
+08b   routing    +15.4       0       +13.1  --         0       --          77,723
+08    routing    +7.5        0       +13.0  --         0       --          78,632
+08s   sign-off   +11.2 [3]   0       +12.6  --         0       11,779      78,632
+11    ECO 1      +7.0        0       +10.7  --         0       11,810      78,818
+11s   sign-off   +11.2 [3]   0       +10.2  --         0       11,810      78,818
+13a   sign-off   -3.0 [3]    -6.7    +15.0  --         0       --          75,860
+13b   sign-off   +15.8 [3]   0       +14.9  --         0       --          78,867
+13c   sign-off   +2.2 [3]    0       +13.2  --         0       --          78,492
+13g   sign-off   +12.9 [3]   0       +10.0  --         0       --          77,599
+13    routing    +12.5       0       +9.1   --         0       --          75,789
+13s   sign-off   +16.1 [3]   0       +9.1   --         0       11,608      75,789
+15    ECO 2      +12.5       0       +9.1   --         0       11,608      75,789
+15s   sign-off   +16.1 [3]   0       +9.1   --         0       11,608      75,789
+17a   routing    -4.5 [6]    -95.1   +8.1   --         0       --          75,971
+17as  sign-off   -4.8 [3]    -14.0   +8.0   --         --      --          75,971
+17b   routing    +5.1        0       +6.3   --         0       --          77,134
+17bs  sign-off   +11.4 [3]   0       +9.6   --         --      --          77,134
+17c   routing    +12.7       0       +9.2   --         0       11,772      77,377
+17cs  sign-off   +20.0 [3]   0       +9.8   --         --      --          77,377
+19a   routing    +14.4 [7]   0       +8.8   0          2 [5]   --          58,743
+19b   routing    +15.5 [7]   0       +9.0   0          0       --          59,088
+19c   routing    +14.5 [7]   0       +8.3   --         0       --          59,782
+19d   routing    +16.8 [7]   0       +9.1   --         0       --          59,681
+19bs  sign-off   +22.6 [3]   0       +8.9   --         0       9,265       59,088
+21a   routing    +0.7 [8]    0       +10.3  --         0       10,828      74,370
+21b   routing    +13.8 [8]   0       +9.5   --         0       8,517       54,842
+21c   routing    +6.3 [8]    0       +10.0  --         0       10,975      74,695
+21d   routing    +17.4 [8]   0       +10.7  --         0       8,538       55,039
+21e   routing    +5.2 [8]    0       +8.7   --         0       10,795      72,819
+21f   routing    +25.5 [8]   0       +11.0  --         0       8,517       55,032
+21fs  sign-off   +33.6 [3]   0       +10.8  --         0       8,517       55,032
+21g   routing    +0.4 [8]    0       +10.3  --         0       10,978      76,181
+21gs  sign-off   +9.1 [3]    0       +9.9   --         0       10,978      76,181
+24    routing    +16.3 [9]   0       +8.7   --         0       8,454       54,589
+24s   sign-off   +21.7 [3]   0       +8.3   --         0       8,454       54,589
+26a   routing    +3.9 [10]   0       +8.3   --         0       --          71,118
+26b   routing    +16.3 [10]  0       +9.1   --         0       --          54,871
+26c   routing    +1.1 [10]   0       +11.0  --         0       --          55,294
+26d   routing    +1.5 [10]   0       +10.2  --         0       --          71,779
+26e   routing    +15.3 [10]  0       +8.6   --         0       --          55,392
+26f   routing    +5.1 [10]   0       +9.9   --         0       --          55,141
+====  =========  ==========  ======  =====  =========  ======  ==========  ======
 
 [1] By the synthesis tool's layout estimate, not by a placed design.
 
@@ -85,8 +91,15 @@ area, taps and fill included.
 (``21_area.rst``): 21a, 21c, 21e and 21g at eight lanes, timed at 711.1 ps,
 and 21b, 21d and 21f at four lanes. 21g and 21f are release 1.6's layouts.
 Run 21gs is timed at 711.1 ps, where the sign-off at 775.8 ps gives +73.8 ps.
+
 [9] Run 24 is the wide-bank derivative ``batfish_pra_l4_wide`` on its own
 outline (``24_wide.rst``), release 1.7's layout of that block.
+
+[10] Runs 26a to 26f put the SRAM check derate into the flow's own
+constraints (``26_sram_checks.rst``): 26a to 26c with a new synthesis, 26d to
+26f with release 1.7's netlists, each at eight lanes (711.1 ps), four lanes
+and with wide banks. None was kept, and release 1.8 keeps release 1.7's
+layouts. The DRC column counts the router's markers after the ECO stage.
 
 The flow's worst path of run 17a is ``scan_en`` to a clock gate's test
 enable, which the sign-off's functional mode holds at 0. Runs 17as to 17cs
@@ -159,6 +172,11 @@ Records:
   sign-off and comparison with release 1.6's four-lane block.
 - ``25_release17.rst``: the release run of 1.7 from a fresh clone of
   ``d7e0365``, the four configurations signed off.
+- ``26_sram_checks.rst``: release 1.8, the SRAM input checks under the
+  derate on the unchanged layouts, the trial runs with the derate in the
+  flow's constraints, and the RTL checks in scan shift.
+- ``27_release18.rst``: the release run of 1.8 from a fresh clone of
+  ``462e8e2``, the four configurations signed off on release 1.7's layouts.
 
 Run 11 is ECO 1 on the routed database of run 08 (``11_eco1.rst``): 316
 cells added, 130 removed, none moved, signed off with its own configuration.
