@@ -19,7 +19,18 @@ the flow and the ports:
 Each block also has two `fakeram_256x128` allocation banks and two
 `fakeram7_64x256` fill banks.
 
-![Routed layout of batfish_pra_l4_wide, release 1.7, with macros and clock](runs/batfish_pra_l4_wide_clock.png)
+![Routed layout of batfish_pra_l4_wide, release 1.7 and 1.8, with macros and clock](runs/batfish_pra_l4_wide_clock.png)
+
+**Release 1.8** keeps release 1.7's three layouts byte for byte and corrects
+two faults in the files that they are built and timed from
+(`runs/26_sram_checks.rst`). The setup and hold checks of the SRAM inputs
+are now timed under the 10% SRAM derate in both modes, at 55 ps against the
+view's 50 ps, and every SRAM input keeps positive slack on the unchanged
+layouts (`make sram-timing`). The RTL's checks run through scan shift and
+stay off until the next reset, which a new shift-mode bench shows
+(`make sim-shift`), with the netlists unchanged byte for byte. The interface
+document also states the egress beat timing after a wait and six rules that
+it left open.
 
 **Release 1.7** adds `batfish_pra_l4_wide` for partitions whose chip keeps
 fewer, wider SRAM macros: the four-lane engine with four 256x64 level banks,
@@ -29,22 +40,17 @@ bits 63:32, so the block is the four-lane block at every port, cycle for
 cycle (`doc/interface.rst`). Its outline is derived from its own synthesis
 at 62% and 1.6:1, with the two wide banks of each half facing one shared pin
 channel (`doc/integration.rst`). `batfish_pra` and `batfish_pra_l4` are
-release 1.6's: their netlists and routed DEFs rebuild byte for byte, which
-`make release16-check` holds in CI and in `make signoff`.
+release 1.6's. The netlists and routed DEFs of all three rebuild byte for
+byte, which `make release-check` holds in CI and in `make signoff`.
 
-Sign-off: `signoff run signoff/batfish_pra_l4_wide.toml --record` on run 24
-ended in SIGNOFF PASS with 28 checks, the die and logic-power goals among
-them (`runs/24_wide.rst`), and the project's own checks passed on the same
-layout (`make wide-signoff-level`). Release 1.6's three configurations keep
-their sign-off of runs 21g and 21f (`runs/21_area.rst`, `runs/22_release16.rst`).
-**Release 1.7 is commit `d7e0365`**: a fresh clone of it ran `make signoff
-SIGNOFF_FLAGS=--release`, rebuilt release 1.6's netlists and routed DEFs to
-their MD5s and run 24 byte for byte, and ended in SIGNOFF PASS for
+**Release 1.8 is commit `462e8e2`**: a fresh clone of it ran `make signoff
+SIGNOFF_FLAGS=--release` in 197 minutes, rebuilt the three layouts to
+their release 1.6 and 1.7 MD5s, and ended in SIGNOFF PASS for
 `batfish_pra`, `batfish_pra_1406`, `batfish_pra_l4` and `batfish_pra_l4_wide`
 with 29 checks each, the lock and the record included
-(`runs/25_release17.rst`). CI passed on a clean clone of it in 22.2
-minutes. The figures below come from the runs that it names. Everything
-after it is docs only.
+(`runs/27_release18.rst`). CI passed on a clean clone of it in 40.3
+minutes, beside the release run's sign-off. The figures below come from the
+runs that it names. Everything after it is docs only.
 
 `make` builds the eight-lane block in `build/batfish_pra/`, `make l4` the
 four-lane block in `build/batfish_pra_l4/` and `make wide` the wide-bank
@@ -52,24 +58,26 @@ block in `build/batfish_pra_l4_wide/` (`make l4-TARGET` and `make
 wide-TARGET` run any target at those levels). `make signoff` builds the three
 and signs off all four configurations.
 
-**Earlier releases.** Release 1.6 is commit `f9b3f34` (both blocks on
-derived outlines), release 1.5 is commit `eb4128b` (release 1.4 and the
+**Earlier releases.** Release 1.7 is commit `d7e0365` (the wide-bank
+derivative), release 1.6 is commit `f9b3f34` (both blocks on derived
+outlines), release 1.5 is commit `eb4128b` (release 1.4 and the
 four-lane derivative), release 1.4 is commit `611c376` (release 1.3 closed at
 the 711.1 ps grade as well), release 1.3 is commit `09ca15d` (release 1.2 with
 ECO 2, made in metal only from release 1.2's spare cells), release 1.2 is
 commit `17d66ce`, release 1.1 is commit `5b217cc` (release 1.0 with ECO 1)
 and release 1.0 is commit `99eef03`. Each was signed off by a release run from
-a fresh clone (`runs/22_release16.rst`, `runs/20_release15.rst`,
+a fresh clone (`runs/25_release17.rst`, `runs/22_release16.rst`, `runs/20_release15.rst`,
 `runs/18_release14.rst`, `runs/16_release13.rst`, `runs/14_release12.rst`,
 `runs/12_release11.rst`, `runs/10_release.rst`). Releases 1.4 to 1.6 stay
-buildable at their commits: check one out and run `make signoff` there. At
+buildable at their commits: check one out and run `make signoff` there.
+Release 1.7's sign-off times the SRAM input checks at the view's 50 ps. At
 `eb4128b`, `make` builds release 1.4's layout byte for byte and `make l4`
 release 1.5's derivative. At `09ca15d`, `make eco-gds` builds release 1.3 on
 release 1.2's layout, and at `5b217cc` release 1.1 on release 1.0's. The
 targets and results of earlier releases are in their run records and in this
 README at their commits.
 
-## Targets and results of release 1.7
+## Targets and results of release 1.8
 
 The limits are the locked `signoff/batfish_pra.limits.toml`,
 `signoff/batfish_pra_1406.limits.toml`, `signoff/batfish_pra_l4.limits.toml`
@@ -77,12 +85,16 @@ and `signoff/batfish_pra_l4_wide.limits.toml`, with the goals of each
 configuration. The eight-lane figures come from run 21g, the four-lane
 figures from run 21f, each with its sign-off and the project's checks
 (`runs/21_area.rst`), and the wide-bank figures from run 24 with its
-sign-off and checks (`runs/24_wide.rst`).
+sign-off and checks (`runs/24_wide.rst`). Release 1.8's release run
+(`runs/27_release18.rst`) signed the same layouts off again with the SRAM
+check derate, and the SRAM-input figures come from its `make sram-timing`
+(`runs/26_sram_checks.rst`).
 
 | Target | Limit | `batfish_pra` at 775.8 ps | `batfish_pra` at 711.1 ps | `batfish_pra_l4` | `batfish_pra_l4_wide` | Source |
 |---|---|---|---|---|---|---|
 | Setup | SS, 5% OCV, 23 ps uncertainty | +73.8 ps | +9.1 ps | +33.6 ps | +21.7 ps | sign-off slack |
 | Hold | SS and FF, 8 ps uncertainty | +9.9 ps (FF), +26.9 ps (SS) | the same | +10.8 ps (FF), +27.1 ps (SS) | +8.3 ps (FF), +24.9 ps (SS) | sign-off slack |
+| SRAM inputs | setup and hold checks at 55 ps (the view's 50 ps under the 10% derate), SS and FF, both modes | setup +148.1 ps at SS, hold +17.4 ps at FF | setup +83.4 ps, hold +17.4 ps | +105.3 ps, +18.2 ps | +108.2 ps, +17.8 ps | `make sram-timing` |
 | Shift mode | 10 ns, 2.0 ns port delays | +7.65 ns setup, hold met | the same | +7.62 ns | +7.60 ns | sign-off slack |
 | Port budgets | by interface and grade | met | met | met | met | sign-off sdc, constrained |
 | Residue loop | single cycle, no exception | setup +116.9 ps, hold +87.4 ps at SS, +39.1 ps at FF | setup +52.2 ps | setup +82.4 ps, hold +77.8 ps, +36.5 ps | setup +85.0 ps, hold +100.2 ps, +48.8 ps | `make loop-report` |
@@ -108,9 +120,10 @@ sign-off and checks (`runs/24_wide.rst`).
 | Equivalence, routed netlist | equal to the RTL | proved with scan_en at 0 | the same | proved | proved | `make equiv`, sign-off equiv |
 | Equivalence, RTL check | sign-off rtl | passes; not a full proof: 1,409 of 48,069 compare points (lane partial products) rest on 20,000 random cycles | the same | passes; 856 of 40,998 on random cycles | passes; 858 of 40,954 on random cycles | sign-off rtl |
 | Function | release 1.4's (8 lanes), 1.5's (4 lanes) and 1.6's four-lane block (wide banks) at the ports | packet for packet, with resets and egress stalls, `in_ready` within its rule and bound | the same | the same against release 1.5 | every port in every cycle against release 1.6's four-lane RTL | `make compare`, `make compare-bad` |
-| Byte-for-byte rebuild | release 1.6's netlists and routed DEFs | MD5 of run 21g | the same | MD5 of run 21f | not applicable | `make release16-check` |
+| Byte-for-byte rebuild | release 1.6's and 1.7's netlists and routed DEFs | MD5 of run 21g | the same | MD5 of run 21f | MD5 of run 24 | `make release-check` |
 | Buffering | as `doc/interface.rst` states | 17 configuration packets or 8 levels taken while egress is stalled, 35 cycles for a 33-beat fill packet | the same | the same | the same | `make port-check`, `make port-check-bad` |
 | Reset | no unknown control output | four-state, ones, zeros, random starts 1 to 30 | the same | the same | the same | `make sim-xcheck`, `make xcheck-starts` |
+| Scan shift in RTL simulation | no RTL check fires in shift, the block runs as specified after the reset | idle and four mid-traffic shifts, seeds 1 to 3 | the same | the same | the same | `make sim-shift` |
 | Coverage | 90% of lines and branches | 99.75% lines, 99.06% branches | the same | 99.76%, 99.09% | 99.76%, 99.09% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | the same | 28 of 30, 17 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
 
@@ -151,7 +164,8 @@ comparison is in `runs/24_wide.rst`. Release 1.6 against releases 1.4 and
   but 8 or 4 (`doc/plan.rst`, Sizing parameter LANES). 64-bit level banks
   are built at four lanes only.
 - The SRAMs have typical views only, so every path through them and the power
-  and IR figures are estimates (10% derate on their timing). The 256x64
+  and IR figures are estimates (10% derate on their delays and on the checks
+  of their inputs). The 256x64
   figure of 1.97 mW is interpolated in word width, since the requirements
   give none. Sign-off counts in the total both the power of their views and
   the locked `power.macro_mw`, so the total may be high by the views' power,
@@ -173,6 +187,16 @@ comparison is in `runs/24_wide.rst`. Release 1.6 against releases 1.4 and
   (`make sim-unit-bad` plants all of these). 91 and 106 change no port of
   the sequencer, and 102 reloads the value that its register already holds,
   so no port test can see them.
+- The layout flow and synthesis read `constraints/batfish_pra.sdc`, which
+  carries the SRAM delay derate but not the check derate, so that release
+  1.7's layouts rebuild byte for byte. With it there every layout ran again
+  and the wide-bank block missed the port-skew bar (runs 26a to 26f,
+  `runs/26_sram_checks.rst`). The flow's hold margin of 7 ps covers the 5 ps
+  of the check derate. The next layout change should move the two lines into
+  that file.
+- The shift-mode bench shifts at the functional period, not at 10 ns, and
+  does not check that `md_out_data` holds its last beat while
+  `md_out_valid` is low.
 - The wide-bank block's port skew (34.3 ps at sign-off against 38.8 ps) and
   latest register (388.8 ps against 400 ps) are its closest margins. Both
   pass and were not worked on. Its setup slack and total loop lost margin
@@ -201,7 +225,7 @@ comparison is in `runs/24_wide.rst`. Release 1.6 against releases 1.4 and
   level banks' blockage of M1 to M4, not by a routing rule
   (`runs/07_clock_tree.rst`).
 - The ECO scripts stay for the next change, but have not run on release 1.4
-  to 1.7's databases: the metal-only scripts last ran on release 1.2's for
+  to 1.8's databases: the metal-only scripts last ran on release 1.2's for
   ECO 2, and the base-layer scripts on release 1.0's for ECO 1.
 - The hand-off Liberty views get their clock-tree and clock-to-output
   derates from `scripts/view_derate.py`, which edits the written views and is
@@ -231,15 +255,18 @@ comment.
 For release 1.7, commit `50d2553` added the 64-bit level banks in the
 generate block `g_level_wide`, with the 256x32 loop left in place so that
 release 1.6's netlists stay byte for byte.
+For release 1.8, commit `f0b6ed6` changed assertion code only, after the
+shift-mode bench of `a2749e7` failed on it, and the three netlists stayed
+byte for byte.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs. For each of the three levels side by side (logs in `build/ci/`): lock, design, bench, coverage and mutants, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan, scan and spare-cell checks, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence, the scan shift simulation, the reset check, the pin check with its failing run and the column check's failing run. Then `release16-check` and its failing run, the model checks, the unit benches and their planted faults, the failing runs of the clock and loop checks, the port comparisons with their planted faults, the port-level test with its failing runs and `level-steps` |
+| `make ci` | The test command that CI runs. For each of the three levels side by side (logs in `build/ci/`): lock, design, bench, coverage and mutants, the flow through detailed routing and GDS, the early sign-off on the placed DEF, the floorplan, scan and spare-cell checks, the router and slack check against `signoff/pending`, the clock check, the loop reports, equivalence, the SRAM input timing with its failing run, the scan shift simulation, the reset check, the shift-mode bench, the pin check with its failing run and the column check's failing run. Then `release-check` and its failing run, the model checks, the unit benches and their planted faults, the failing runs of the clock and loop checks, the port comparisons with their planted faults, the port-level test with its failing runs and `level-steps` |
 | `make`, `make l4`, `make wide` | Synthesis, floorplan, placement with the spare cells, clock tree, routing, the routing ECO and GDS of the eight-lane block in `build/batfish_pra/` (closed at 711.1 ps), of the four-lane block in `build/batfish_pra_l4/`, or of the wide-bank block in `build/batfish_pra_l4_wide/`; `make l4-TARGET` and `make wide-TARGET` run any target at those levels |
-| `make signoff` | The three levels from a clean checkout side by side, their own checks and hand-off views, `release16-check`, the shared checks, the whole sign-off of the four configurations with `--record` (compared, not recorded, with `SIGNOFF_FLAGS=--release`), the power breakdown of each and `power-compare` |
-| `make release16-check`, `make release16-check-bad` | Release 1.6's netlists and routed DEFs against their MD5s in `tests/release16/release16.md5`, and the check shown failing on a changed netlist |
+| `make signoff` | The three levels from a clean checkout side by side, their own checks and hand-off views, `release-check`, the shared checks, the whole sign-off of the four configurations with `--record` (compared, not recorded, with `SIGNOFF_FLAGS=--release`), the power breakdown of each and `power-compare` |
+| `make release-check`, `make release-check-bad` | Release 1.6's netlists and routed DEFs and the wide-bank block's of release 1.7 against their MD5s in `tests/release16/release16.md5` and `tests/release17/release17.md5`, and the check shown failing on a changed netlist |
 | `make column-check-bad` | The floorplan on a trial that its centre-column check must stop: an 80% core at eight lanes, release 1.4's arrangement at four, a 60 um ingress gap with wide banks |
 | `make unit-area`, `make group-timing` | Standard-cell area by unit from a synthesis that keeps the units apart, reconciled to the flat netlist, and the worst setup slack between the register groups of `flow/timing_groups.txt` on the routed layout |
 | `make level-steps` | One level of the workload stepped from its capture at 8 and 4 lanes |
@@ -247,11 +274,12 @@ release 1.6's netlists stay byte for byte.
 | `make route-check`, `make route-usage` | Router markers and slack against `signoff/pending`, the Vt mix and spare cells of the routed netlist, and the routed track usage over the allocation banks and the market-data band |
 | `make clock-check`, `make clock-check-bad` | Port-register skew against 5% of 711.1 ps and insertion delay at SS, TT and FF, and the same check shown failing on a damaged set |
 | `make gate-timing` | The enable setup slack of every clock gate at SS, its clones taken together, at each grade's period |
+| `make sram-timing`, `make sram-timing-bad` | The worst setup and hold slack of every SRAM input group in both modes at SS and FF, each grade in the functional mode, with the library checks held to 55 ps, and the check shown failing without the check derate |
 | `make loop-report`, `make loop-report-bad` | The residue and total loops timed on the routed layout at SS and FF at each grade, and the check shown failing on a renamed register |
 | `make handoff` | The hand-off views in `build/batfish_pra/handoff/` (`make l4-handoff` for the four-lane block): GDS, LEF, netlist, SPEF, Liberty of the functional mode of each grade and of the shift mode at SS, TT and FF with the block's derates, the resolved SDC of each mode, grade and corner, and the loop reports |
 | `make pin-check`, `make pin-check-bad`, `make view-check-bad` | The floorplan's pins against the order list `flow/pin_order.txt` (release 1.4's edges, order and layers) and the regions of its macros, the same check shown failing on two swapped pins, and the derate check shown failing on a view as written, at each grade |
 | `make power-report`, `make power-compare` | Power by group, unit, register and clock branch from the level's sign-off, and the wide-bank block's beside the four-lane block's with the SRAM views and the locked SRAM figures apart |
-| `make sim-bench`, `make sim-unit`, `make sim-unit-bad`, `make sim-xcheck`, `make xcheck-starts` | The testbench, the unit benches, the unit benches on planted faults, the reset check from four start states, and the reset check from random starts 1 to 30, in the simulator |
+| `make sim-bench`, `make sim-unit`, `make sim-unit-bad`, `make sim-xcheck`, `make xcheck-starts`, `make sim-shift` | The testbench, the unit benches, the unit benches on planted faults, the reset check from four start states, the reset check from random starts 1 to 30, and the shift-mode bench, in the simulator |
 | `make cases` | The cases of `tests/cases/eco2` from the generator |
 | `make compare`, `make compare-bad` | The port comparison of release 1.4 against `rtl/` and of release 1.5 against `rtl/` at four lanes (packet for packet, with the `in_ready` rule and bound), of release 1.6's four-lane RTL against the wide-bank block (every port in every cycle, with the bank-count stop), of release 1.2 against 1.3 and of release 1.1 against 1.2, and the same benches shown failing on planted faults and on both sides wide |
 | `make port-check`, `make port-before`, `make port-check-bad` | The packets accepted while egress is stalled and the egress beat rate of the three blocks against `doc/interface.rst`, the same figures of releases 1.4 and 1.5, and the test shown failing on a ring and an egress queue one entry short |
@@ -273,9 +301,9 @@ testbench and the project's own checks.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | The RTL, one module per file, and behavioral models of the four SRAMs |
-| `tb/`, `tests/` | The top-level testbench (release 1.3's, locked), unit and scan benches (the lane pair's and the sequencer's among them), the reset check, the level-step probe, the floorplan outline test, the generated cases and their generator, the port comparison bench with releases 1.1 to 1.6 as generated patches, and release 1.6's MD5s |
+| `tb/`, `tests/` | The top-level testbench (release 1.3's, locked), unit and scan benches (the lane pair's and the sequencer's among them), the reset check, the level-step probe, the floorplan outline test, the generated cases and their generator, the port comparison bench with releases 1.1 to 1.6 as generated patches, and release 1.6's and 1.7's MD5s |
 | `model/` | The Python reference model, the bit-accurate lane arithmetic with its sweep, and the vector writer of the fixed-width product bench |
-| `constraints/` | SDC for the functional, flow and shift modes, the functional one for both grades |
+| `constraints/` | SDC for the functional and shift modes and for the flow, the functional one for both grades |
 | `flow/`, `tools/`, `mk/` | The layout scripts with the settings of each level (`flow/batfish_pra.tcl`, `flow/batfish_pra_l4.tcl`, `flow/batfish_pra_l4_wide.tcl`) and the pin order list all three read, the tool layer, and the make includes of the scan simulation, the clock and loop checks, the hand-off, the comparisons, the port-level test and the unit benches' planted faults |
 | `scripts/` | The project's own checks and the hand-off scripts |
 | `signoff/` | The sign-off configurations of the two grades and of the two derivatives, the locked limits and the pending list |
