@@ -37,7 +37,8 @@ layouts, for example at eight lanes::
     sim-shift: seed 1 passed
 
 CI (``.ci/run`` with an empty home) passed on a clean clone of ``462e8e2``
-in 40.3 minutes, while the release run's sign-off ran beside it.
+in 40.3 minutes, while the release run's sign-off ran beside it, and on
+another clean clone in 32.6 minutes with nothing else running.
 
 The sign-off's audit of the functional constraints took about 32 minutes in
 each configuration, and the release run 197 minutes against run 25's 107.

@@ -48,8 +48,8 @@ SIGNOFF_FLAGS=--release` in 197 minutes, rebuilt the three layouts to
 their release 1.6 and 1.7 MD5s, and ended in SIGNOFF PASS for
 `batfish_pra`, `batfish_pra_1406`, `batfish_pra_l4` and `batfish_pra_l4_wide`
 with 29 checks each, the lock and the record included
-(`runs/27_release18.rst`). CI passed on a clean clone of it in 40.3
-minutes, beside the release run's sign-off. The figures below come from the
+(`runs/27_release18.rst`). CI passed on a clean clone of it in 32.6
+minutes alone, and in 40.3 beside the release run's sign-off. The figures below come from the
 runs that it names. Everything after it is docs only.
 
 `make` builds the eight-lane block in `build/batfish_pra/`, `make l4` the
