@@ -149,10 +149,10 @@ arming flag, and the hold checks took their antecedent from
 ``$past(rst_n === 1'b1 && ...)``, so an RTL simulation stopped at the first
 shift edge. The new shift-mode bench (``tests/scan/batfish_pra_shift_tb.sv``,
 ``make sim-shift``) shifts with the engine idle and in four mid-traffic rounds,
-resets and checks traffic against the model. On the RTL before the mend::
+resets and checks traffic against the model. On the RTL before the mend the
+first failure was ``u_ingress.header_hold`` at the first edge after
+``scan_en`` rose (edge 273 of the eight-lane run), and the run ended::
 
-    ERROR: rtl/pra_ingress.sv:564: [ProcAssertFail] concurrent assertion failed
-           Time: 211460  Scope: batfish_pra_shift_tb.dut.u_ingress.header_hold
     sim-shift: seed 1 FAILED, exit 1, log build/bench/sim/shift.1.log
 
 with 172 failed assertions at eight lanes and 180 at four (``header_hold``,
